@@ -1,0 +1,354 @@
+==============================
+hrc: host-regeneration canceller
+==============================
+
+The ``hrc`` block removes the analog FM host from eight hybrid FM IBOC
+channels, so that the OFDM demodulator behind it sees only the digital
+sidebands. For every channel we demodulate the host from the composite
+itself, remodulate a clean unit-amplitude copy of it (the replica), and let an
+adaptive filter of 96 complex taps match the replica to the composite. The
+filter output is subtracted from the delayed composite. The difference, the
+residual, is both the block's output and the error that trains the filter.
+
+The block runs on one core clock of 6.221 ns (160.7445 MHz), which is exactly
+216 cycles per OFDM sample (744.1875 kS/s). It is one flat hard block in IHP
+SG13G2 with nine two-port 256x32 SRAM macros on an L-shaped outline.
+
+The bit-exact reference is ``model/hrc_model.py``. This document and the model
+say the same thing; where the text gives a formula, the model function of the
+same name is its executable form.
+
+Parameters
+==========
+
+``LANES`` sets the size. The block serves ``2*LANES`` channels, and each lane
+carries ``T = 96/LANES`` taps of every channel.
+
+======  ========  =====  ===================  =============================
+LANES   Channels  T      Replica ring (words)  Coefficient address
+======  ========  =====  ===================  =============================
+4       0 to 7    24     32, ``n mod 32``      ``c*32 + k``
+3       0 to 5    32     40, ``n mod 40``      ``c*32 + k``
+2       0 to 3    48     64, ``n mod 64``      ``c*64 + k``
+======  ========  =====  ===================  =============================
+
+The design is built with ``LANES = 4``. The choice and the cell count behind it
+are recorded in ``runs/``.
+
+Data path
+=========
+
+Follow one sample of channel ``c``. Its index ``n`` counts the channel's
+samples since reset, starting at 0.
+
+Input
+-----
+
+``in_valid``, ``in_chan``, ``in_i`` and ``in_q`` are registered at the port
+with no logic in front of the registers. The sample then enters an
+eight-entry FIFO in flip-flops. The input has no backpressure, so the FIFO's
+write side never stalls. A registered sample is dropped, and raises one sticky
+status flag, in this order of priority:
+
+#. memory clearing is in progress (clearing drop),
+#. its tag is ``2*LANES`` or more (unserved-tag drop),
+#. the FIFO holds eight samples (overflow drop).
+
+While ``rst_n`` is low the input register is held in reset, so samples are
+ignored and no flag is set.
+
+Host demodulator
+----------------
+
+One vectoring CORDIC, shared by all channels, gives the phase of the
+composite ``d[n] = (i, q)``. Phases are binary angles of 16 bits, in units of
+``2^-16`` turn. The CORDIC (``cordic_vector``) works on 20-bit signed
+``x``, ``y`` and a 16-bit ``z``:
+
+* start: if ``i < 0`` then ``x = -4i``, ``y = -4q``, ``z = 32768``;
+  otherwise ``x = 4i``, ``y = 4q``, ``z = 0``;
+* 14 steps, ``s = 0`` to 13: if ``y >= 0`` then ``x += y >>> s``,
+  ``y -= x >>> s``, ``z += A[s]``, else the opposite signs. Both updates use
+  the values from before the step. ``>>>`` is an arithmetic shift (floor);
+* the phase is ``z mod 2^16``.
+
+``A`` is arctan(2^-s) in units of ``2^-16`` turn:
+8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1.
+
+The instantaneous frequency is ``f[n] = phase[n] - phase[n-1]``, wrapped to
+16-bit signed, with ``phase[-1] = 0``. A fixed 15-tap symmetric low-pass keeps
+the sideband energy out of the replica::
+
+    h = -3, -7, -10, 4, 54, 135, 214, 250, 214, 135, 54, 4, -10, -7, -3   (sum 1024)
+    g[n] = round(sum(h[j] * f[n-j], j = 0..14) / 4)
+
+with ``f[n-j] = 0`` before the first sample. ``g`` carries 8 bits below the
+16-bit phase unit, so the remodulator integrates the frequency without
+losing its fraction. Its cut-off is near 0.12 of the sample rate (about
+89 kHz), which keeps the FM baseband and rejects the sidebands, which start
+near 129 kHz.
+
+Per-channel state here is the previous phase and 14 earlier frequency
+samples, in flip-flops.
+
+Remodulator
+-----------
+
+A 24-bit phase accumulator per channel integrates the filtered frequency:
+``phi[n] = (phi[n-1] + g[n]) mod 2^24``, with ``phi[-1] = 0``. A rotation
+CORDIC (``cordic_rotate``), shared by all channels, turns ``p = phi[n] >> 8``
+(16 bits) into the replica ``x[n]``:
+
+* quadrant ``q = ((p + 8192) >> 14) mod 4`` and remainder
+  ``z = ((p + 8192) mod 16384) - 8192``;
+* start vector ``x = 79580``, ``y = 0``;
+* 14 steps: if ``z >= 0`` then ``x -= y >>> s``, ``y += x >>> s``,
+  ``z -= A[s]``, else the opposite signs;
+* quadrant 1 gives ``(-y, x)``, 2 gives ``(-x, -y)``, 3 gives ``(y, -x)``;
+* ``x[n] = (round(x / 4), round(y / 4))``.
+
+The start value 79580 sets the amplitude to about 32761, so that no component
+ever exceeds 32767 and the replica is never saturated. ``+1.0`` is not a Q1.15
+value, and a start vector of full scale would round cosine 0 to 32768, which
+wraps to -1.0. The model's tests run every one of the 65536 phases (largest
+component 32763).
+
+Sideband buffer
+---------------
+
+The composite is delayed by ``D = 32`` samples in one two-port macro, 32 words
+per channel, word ``c*32 + (n mod 32)``, I in bits 31:16 and Q in 15:0. When a
+sample enters the front end, that word is read, which gives ``d[n-32]`` (zero
+for the first 32 samples after reset). ``d[n]`` is written into the same word
+in a later cycle. The old value travels with the sample, so the order holds
+even when one channel arrives twice in quick succession.
+
+Canceller
+---------
+
+The filter has 96 complex taps ``w[k]`` per channel. For sample ``n``:
+
+* Filter: ``y[n] = sum(w[k] * x[n-k], k = 0..95)``, complex, at full width.
+  Each real product is Q2.30, each component of a complex product 33 bits, a
+  lane sum of 24 taps 38 bits and the sum of four lanes 40 bits.
+* Residual: ``e[n] = sat(round(((d[n-32] << 15) - y[n]) / 2^15))`` for I and Q
+  (``subtract``). The difference is taken at full width and rounded once, then
+  saturated once to 16 bits.
+* Update: the filter uses ``w[k]`` as read, before this sample's update, and
+  the update uses the previous residual (delayed LMS with a one-sample delay)::
+
+      P = e[n-1] * conj(x[n-1-k])          (I: ei*xi + eq*xq, Q: eq*xi - ei*xq)
+      w[k] <= sat(round(((w[k] << (15+s)) + P) / 2^(15+s)))
+
+  This is ``w + P * 2^-s`` rounded once to Q1.15 and saturated once
+  (``update_tap``). Because ``w << (15+s)`` has no bits below the rounding
+  point, the sum can be formed as ``w + ((P + 2^(14+s) - neg) >>> (15+s))``,
+  where ``neg`` is 1 when ``w + (P >>> (15+s))`` is negative. The step ``s``
+  is a power of two, so lanes take ``e`` in Q1.15 and shift the product.
+
+``e[-1]``, ``x[m]`` for ``m < 0`` and all ``w[k]`` start at zero after reset.
+
+Per-channel settings act on the whole update of one sample, as taken at the
+start of that sample's pass:
+
+=========  ======  =====================================================
+adapt      freeze  Update written back
+=========  ======  =====================================================
+1          0       the LMS update above
+1          1       ``w[k]`` unchanged (the canceller keeps working)
+0          either  zero (the canceller is cleared and bypassed)
+=========  ======  =====================================================
+
+With adapt at 0 the filter still uses the coefficients as read for that
+sample, so the output is ``d[n-32]`` from the second such sample on.
+
+Residual power
+--------------
+
+Each channel has a 32-bit residual power ``P`` that follows the residual
+energy ``E = ei^2 + eq^2`` with a time constant of 64 samples::
+
+    P <= P + round((E - P) / 64)            (power_update)
+
+Rounding is to nearest with ties away from zero, so on a constant ``E`` the
+power settles within 31 of it. ``P`` stays within 0 to 2^31 and resets to 0.
+It is updated once per residual.
+
+Rounding and saturation
+-----------------------
+
+``round(v / 2^m)`` is to nearest, ties away from zero: for ``v >= 0`` it is
+``(v + 2^(m-1)) >> m``, for ``v < 0`` it is ``-((-v + 2^(m-1)) >> m)``.
+Only three places round a signal: the residual, the coefficient write and the
+replica. Only the residual and the coefficient write saturate.
+
+Two cases show why the order matters. With ``d = 0.5`` and ``y = 1.25`` the
+residual must be -0.75; rounding or saturating ``y`` to Q1.15 first would give
+-0.5. With ``d`` = 4 LSB and ``y`` = 2.5 LSB, ``round(d - y)`` is 2, while
+``d - round(y)`` is 1.
+
+Schedule
+========
+
+A pass is the work of one sample in the canceller. A pass of channel ``c``
+runs in all lanes at once, one tap per lane per cycle, for ``T`` cycles. In
+pass cycle ``j`` lane ``l`` reads coefficient ``w[Tl + j]`` and replica
+``x[n - Tl - j]``, which is the filter operand of tap ``Tl + j`` and the
+update operand of tap ``Tl + j - 1``. The update of the lane's last tap needs
+one more replica, ``x[n - Tl - T]``, which the lane reads on the delay line's
+second port. So a lane makes ``T + 1`` replica reads and ``T`` coefficient
+reads and writes in a pass, and a new pass can start every ``T`` cycles.
+
+At the start of every pass the control sends the pass word
+``(c, n mod R, e[n-1], s, adapt, freeze, x[n])`` to all lanes. ``e[n-1]`` is
+the channel's stored error and ``x[n]`` is written into lane 0's ring. A pass
+of channel ``c`` starts only when:
+
+* the front end has the channel's sample ready with its replica and
+  ``d[n-32]``,
+* the previous pass has issued its last tap, and
+* no earlier pass of channel ``c`` is still in the pipeline, which is the
+  interlock: its error must be stored before the next pass reads it.
+
+Passes are started in arrival order. The interlock only bites on a malformed
+input stream in which one channel arrives twice in quick succession; the pass
+then waits for the first residual and the output stays bit-exact.
+
+Replica hand-off
+----------------
+
+Lane ``l`` holds taps ``Tl`` to ``Tl + T - 1`` and needs ``x[n - Tl]`` to
+``x[n - Tl - T]``. Lane 0 receives ``x[n]`` in the pass word. Lane ``l+1``
+needs ``x[n+1 - T(l+1)]`` for the channel's next pass, which lane ``l`` reads
+in this pass as the filter operand of its oldest tap (pass cycle ``T - 1``).
+Lane ``l`` hands that value to lane ``l+1`` together with the channel and
+its index. The hand-off is one whole pass of that channel ahead of need, so
+pipeline registers across the inner corner cost nothing. Because the next
+sample can be written while the current pass still reads its oldest one, each
+channel's ring holds at least ``T + 2`` words (see Parameters).
+
+The two ports of a macro never address the same word in one cycle. In the
+delay line, port A reads and port B does one read (the oldest replica) and
+one write (the new or handed-on sample) per pass. In the coefficient macro,
+port A reads and port B writes the updated tap a fixed number of cycles
+later. A coefficient written in one pass is read again only in the channel's
+next pass, after the interlock.
+
+Reduction and subtraction
+-------------------------
+
+Each lane sends its 38-bit lane sums (I and Q) to the corner. The corner adds
+the lane sums at full width, subtracts the sum from ``d[n-32] << 15``, rounds
+once and saturates once. The residual goes to the output register with tag
+``c``, to the channel's residual power, and into the error store, where the
+channel's next pass picks it up.
+
+Throughput
+----------
+
+With eight channels a frame of eight samples needs eight passes of ``T = 24``
+cycles, 192 cycles of the 216. The remaining 24 cover the pipeline's start and
+the stall budget of 16 cycles. At ``LANES`` = 2 or 3 the frame is four passes
+of 48 or six of 32 cycles, again 192.
+
+The bench figure ``frame_cycles`` is ``2*LANES`` times the largest number of
+non-stalled cycles between two consecutive outputs of one frame, in the
+workload where each frame's eight samples arrive in consecutive cycles. It must
+be at most 200. With back-to-back passes it is ``2*LANES*T = 192``.
+
+Stall and the output stream
+===========================
+
+The output is a valid and ready stream. A word is transferred in a cycle in
+which ``out_valid`` and ``out_ready`` are both high. ``out_valid`` comes
+straight from a flip-flop and stays high, with the same word, until the word is
+taken. The sink must not wait for ``out_valid`` before raising ``out_ready``,
+because a low ready stalls the whole block.
+
+``out_ready`` is registered at the port, in three copies, one for each
+floorplan region (upper, bottom, corner). A registered ready that is low
+freezes every pipeline register, clock-gate enable and macro enable of its
+region on the next edge. Between ready falling and the freeze there is one
+cycle in which the pipeline still advances. Residuals are at least ``T``
+non-stalled cycles apart, so the output register is never asked to take a
+second word while it holds one, and there is no skid buffer. A bench assertion
+checks that.
+
+The flag behind ``out_valid`` is cleared by the transfer itself, also in a
+cycle in which the rest of the block is frozen. A word that waits during a
+stall is therefore transferred exactly once when ready returns, although the
+registered ready still reads low in that cycle.
+
+The stall does not freeze the input register and the FIFO's write side, the
+ready registers, the output flag, the APB domain, the core half of the APB
+bridge and the register file. The residual power takes each residual on its
+first non-stalled edge only, so a residual that waits through a stall is
+counted once.
+
+FIFO depth
+----------
+
+The worst input pattern is a whole frame in eight consecutive cycles, with
+ready held low for 16 cycles in the 216-cycle window. A frame needs 192
+non-stalled pass cycles, so even with the full stall budget the lanes finish a
+frame 8 cycles before the next one arrives. Samples of the previous frame
+that have not started their pass by then wait inside the front end, which
+holds one sample in each of its stages (vectoring CORDIC, low-pass,
+rotation CORDIC and the ready replica), not in the FIFO. The FIFO therefore
+is empty when a frame starts and holds at most eight samples, when the burst
+arrives during a stall and nothing is popped. Eight entries are enough, with
+no margin for a ninth sample in a window. The stall bench runs this pattern
+and checks the overflow flag.
+
+Memory clearing
+===============
+
+After ``rst_n`` is released, a clearing sequence writes zero into every word
+of every macro, through port B, one address per non-stalled cycle (256
+cycles). During clearing the block drops input samples (clearing drop) and
+keeps ``out_valid`` low. Clearing advances only while the registered ready is
+high, like every other macro access. Register accesses are served normally
+during clearing, and the status register shows it.
+
+Resets
+======
+
+``rst_n`` resets the core domain: the pipeline, the FIFO, the output, the
+registers and the core half of the APB bridge. It is asserted asynchronously
+and released through a two-flop synchronizer on ``clk``. Clearing starts
+when it ends. While the core domain is in reset, an APB access completes with
+``pslverr`` and has no effect, and samples on ``in_*`` are ignored. After the
+release, the registers hold their reset values.
+
+``presetn`` resets the APB half of the bridge only, through its own
+synchronizer on ``pclk``. The core's settings stay as they are. After
+``presetn`` the bridge raises no new request until the synchronized
+acknowledge reads low, so a half-finished handshake neither repeats nor
+invents an access. The bridge's holding registers for address, direction and
+write data have no reset and load only while the handshake is idle, so a
+reset in mid-access can't tear them while the core reads them.
+
+In ``scan_mode`` the reset synchronizers are bypassed.
+
+Registers
+=========
+
+The registers sit in the core domain behind a four-phase request and
+acknowledge bridge from ``pclk``. Addresses are byte addresses on
+``paddr[11:0]``, one 32-bit word each, ``paddr[1:0]`` = 0.
+
+==============  ==========  =========================================  ==============  =========
+Address         Name        Fields                                     Reset           Access
+==============  ==========  =========================================  ==============  =========
+0x000 + 4c      CTRL c      [3:0] step ``s``, [8] adapt, [9] freeze    s 10, adapt 1   RW
+0x040 + 4c      POWER c     [31:0] residual power ``P``                0               RO
+0x080           STATUS      [0] overflow drop, [1] clearing drop,      0               W1C, RO
+                            [2] unserved-tag drop, [8] clearing,
+                            [18:16] ``LANES``
+==============  ==========  =========================================  ==============  =========
+
+A write of CTRL with ``s`` outside 6 to 14 is rejected with ``pslverr`` and
+changes nothing. CTRL and POWER of an unserved channel (``c >= 2*LANES``), a
+write to POWER, and any other address give ``pslverr`` with read data 0. The
+three drop flags are sticky and each is cleared by writing 1 to it; a drop in
+the same cycle as the clearing write leaves the flag set.
