@@ -1,0 +1,73 @@
+# Tools of the hrc flow: gatesyn synthesizes, laypnr runs OpenROAD-flow-scripts, eqcheck
+# proves the netlists against the RTL. flow/flow.mk includes this file and names the
+# targets; every tool command of the flow is here.
+
+SYNTH_DIR := $(FLOW_BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/hrc.v
+LAYOUT_WORK := $(FLOW_BUILD)/orfs
+LAYOUT_RESULTS := $(LAYOUT_WORK)/results/ihp-sg13g2/hrc/base
+LAYOUT_REPORTS := $(LAYOUT_WORK)/reports/ihp-sg13g2/hrc/base
+EQCHECK_DIR = $(realpath $(BUILD))/flow/eqcheck
+
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# Threads of one run, pinned to as many cores
+PINNED := taskset -c 0-$(shell expr $(FLOW_THREADS) - 1)
+
+RTL_FILES := $(shell $(PYTHON) flow/design_files.py design.json | grep -v '^+incdir')
+
+# Synthesis
+$(SYNTH_DIR)/files.f: design.json flow/design_files.py
+	mkdir -p $(SYNTH_DIR)
+	$(PYTHON) flow/design_files.py design.json > $@
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/files.f tools/synth.tcl constraints/hrc_func.sdc $(RTL_FILES)
+	$(PINNED) gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR)/files.f $(SYNTH_DIR) $(FLOW_THREADS) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	cp constraints/hrc_func.sdc $(SYNTH_DIR)/hrc.sdc
+	$(PYTHON) flow/cell_report.py $@ $(SLOW_LIBS) > $(SYNTH_DIR)/cells.txt
+	grep -E "^(cells|registers|area|worst slack|total negative)" $(SYNTH_DIR)/results.txt
+	tail -2 $(SYNTH_DIR)/cells.txt
+
+# Layout: OpenROAD-flow-scripts on laypnr, from the synthesized netlist. The flow is told
+# with -o to take the netlist as it stands, which also keeps it from noticing a new one,
+# so any change of the netlist, scripts or settings empties the flow's folder first.
+LAYOUT_INPUTS := $(wildcard flow/*.tcl flow/*.cfg) flow/config.mk constraints/hrc_func.sdc
+LAYOUT_MAKE = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_WORK) \
+    OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(FLOW_THREADS) \
+    -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(LAYOUT_INPUTS)
+	rm -rf $(LAYOUT_WORK)
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(SYNTH_NETLIST) $@
+	cp $(SYNTH_DIR)/hrc.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+layout-%: $(LAYOUT_RESULTS)/1_2_yosys.v
+	$(LAYOUT_MAKE) $*
+
+# A flow database as DEF and its timing, through the flow's own environment
+$(FLOW_BUILD)/%.def: $(LAYOUT_RESULTS)/%.odb
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/export.tcl) DATABASE=$*.odb DEF_OUT=$@ > $(FLOW_BUILD)/$*.def.log 2>&1
+
+$(FLOW_BUILD)/%.v: $(LAYOUT_RESULTS)/%.odb
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/export.tcl) DATABASE=$*.odb VERILOG_OUT=$@ > $(FLOW_BUILD)/$*.v.log 2>&1
+
+$(FLOW_BUILD)/%_timing.txt: $(LAYOUT_RESULTS)/%.odb
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) DATABASE=$*.odb SDC=$*.sdc \
+	    GLOBAL_ROUTED=$(if $(filter 5_%,$*),1,0) REPORT=$@ > $(FLOW_BUILD)/$*_timing.log 2>&1
+
+# Equivalence of the synthesized netlist, or of EQCHECK_NETLIST, with the RTL
+.PHONY: eqcheck
+EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
+eqcheck: $(SYNTH_NETLIST)
+	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
+	gatesyn ref --top hrc $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+	    --threads $(FLOW_THREADS) -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1
+	$(PYTHON) tools/eqcheck_job.py --netlist $(EQCHECK_NETLIST) --stages $(SYNTH_DIR)/stages \
+	    --folder $(EQCHECK_DIR) --threads $(FLOW_THREADS) $(SLOW_LIBS)
+	cd $(EQCHECK_DIR) && $(PINNED) eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	    tail -5 eqcheck.log; exit $$status
