@@ -1,0 +1,9 @@
+# Global routing layers and capacity
+
+set_routing_layers -signal Metal2-Metal5
+
+# Metal2 carries most pin access, so it gives up the most capacity
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15

@@ -1,0 +1,223 @@
+# L outline of hrc and the places derived from it, in microns
+
+namespace eval outline {
+    variable width 2740.0
+    variable height 1960.0
+    if {[info exists ::env(OUTLINE_WIDTH)]} { set width $::env(OUTLINE_WIDTH) }
+    if {[info exists ::env(OUTLINE_HEIGHT)]} { set height $::env(OUTLINE_HEIGHT) }
+
+    # Notch for the demodulator, rounded down to 5 um
+    variable notch_width [expr {floor(0.40 * $width / 5.0) * 5.0}]
+    variable notch_height [expr {floor(0.45 * $height / 5.0) * 5.0}]
+    variable arm_width [expr {$width - $notch_width}]
+    variable arm_height [expr {$height - $notch_height}]
+
+    # Macro size and spacing
+    # Macros side by side keep a full routing channel between them, since the hand-off
+    # from lane 0 to lane 1 runs down between the two delay-line macros of the lower arm.
+    # At 40 um that slot was the most congested place of the global route.
+    variable macro_width 702.83
+    variable macro_height 136.97
+    variable pair_gap 80.0
+    variable coefficient_gap 100.0
+    variable band_gap 20.0
+
+    # Bottom edge left of lane 1's coefficient macro, kept for pins
+    variable test_stretch 300.0
+
+    # Keep-outs
+    variable halo 10.0
+    variable min_channel 80.0
+
+    # Rows and sites
+    # The core sits inside the die by whole sites and tracks, so the outer rails, which
+    # are centred on the row edges, stay inside the die.
+    variable row_height 3.78
+    variable site_width 0.48
+    variable core_margin_x 0.96
+    variable core_margin_y 1.26
+
+    proc die_polygon {} {
+        variable width
+        variable height
+        variable arm_width
+        variable arm_height
+        return [list 0 0 $width 0 $width $arm_height $arm_width $arm_height \
+            $arm_width $height 0 $height]
+    }
+
+    proc core_polygon {} {
+        variable width
+        variable height
+        variable arm_width
+        variable arm_height
+        variable core_margin_x
+        variable core_margin_y
+        set right [expr {$width - $core_margin_x}]
+        set top [expr {$height - $core_margin_y}]
+        set inner_x [expr {$arm_width - $core_margin_x}]
+        set inner_y [expr {$arm_height - $core_margin_y}]
+        return [list $core_margin_x $core_margin_y $right $core_margin_y $right $inner_y \
+            $inner_x $inner_y $inner_x $top $core_margin_x $top]
+    }
+
+    proc area {} {
+        variable width
+        variable height
+        variable notch_width
+        variable notch_height
+        return [expr {$width * $height - $notch_width * $notch_height}]
+    }
+
+    proc snap_down {value grid {offset 0}} {
+        return [expr {floor(($value - $offset) / $grid + 1e-6) * $grid + $offset}]
+    }
+
+    proc snap_up {value grid {offset 0}} {
+        return [expr {ceil(($value - $offset) / $grid - 1e-6) * $grid + $offset}]
+    }
+
+    # Lower-left corner and orientation of each macro, by role and lane. R0 has the pins
+    # on the bottom edge, MX on the top edge.
+    proc macro_sites {} {
+        variable width
+        variable height
+        variable arm_height
+        variable macro_width
+        variable macro_height
+        variable pair_gap
+        variable coefficient_gap
+        variable band_gap
+        variable test_stretch
+        variable row_height
+        variable site_width
+        variable core_margin_x
+        variable core_margin_y
+
+        set left_column $core_margin_x
+        set second_column [snap_up [expr {$left_column + $macro_width + $pair_gap}] $site_width]
+        set right_column [snap_down [expr {$width - $core_margin_x - $macro_width}] $site_width]
+        set lane1_column [snap_up $test_stretch $site_width]
+        set lane2_column [snap_up [expr {$lane1_column + $macro_width + $coefficient_gap}] $site_width]
+        set bottom_row $core_margin_y
+        set top_row [snap_down [expr {$height - $core_margin_y - $macro_height}] $row_height $core_margin_y]
+        set band_row [snap_down [expr {$arm_height - $core_margin_y - $macro_height}] $row_height $core_margin_y]
+        set sideband_row [snap_up [expr {$arm_height + $band_gap}] $row_height $core_margin_y]
+
+        return [list \
+            coefficient 0 [list $left_column $top_row R0] \
+            delay 0 [list $second_column $top_row R0] \
+            sideband 0 [list $left_column $sideband_row MX] \
+            delay 1 [list $left_column $band_row R0] \
+            delay 2 [list $second_column $band_row R0] \
+            delay 3 [list $right_column $band_row R0] \
+            coefficient 1 [list $lane1_column $bottom_row MX] \
+            coefficient 2 [list $lane2_column $bottom_row MX] \
+            coefficient 3 [list $right_column $bottom_row MX]]
+    }
+
+    proc site {role lane} {
+        foreach {site_role site_lane place} [macro_sites] {
+            if {$site_role eq $role && $site_lane == $lane} { return $place }
+        }
+        return ""
+    }
+
+    # Pin stretches along the edges: edge, start and end
+    # The samples enter between the sideband buffer and lane 0's macros, the stream
+    # leaves from the lowest fifth of the notch's inner edge, and the bottom edge keeps
+    # the stretches that the lower arm's coefficient macros leave free.
+    proc pin_stretches {} {
+        variable arm_height
+        variable height
+        variable macro_width
+        variable macro_height
+        variable halo
+
+        set sample_start [expr {[lindex [site sideband 0] 1] + $macro_height + $halo}]
+        set sample_end [expr {[lindex [site coefficient 0] 1] - $halo}]
+        set stream_end [expr {$arm_height + 0.2 * ($height - $arm_height)}]
+        set test_end [expr {[lindex [site coefficient 1] 0] - $halo}]
+        set control_start [expr {[lindex [site coefficient 2] 0] + $macro_width + $halo}]
+        set control_end [expr {[lindex [site coefficient 3] 0] - $halo}]
+
+        return [list \
+            sample [list left $sample_start $sample_end] \
+            stream [list notch [expr {$arm_height + $halo}] $stream_end] \
+            test [list bottom $halo $test_end] \
+            control [list bottom $control_start $control_end]]
+    }
+
+    # Regions as boxes: the corner around the inner corner, the upper arm left of it and
+    # the lower arm on both sides of it
+    proc regions {} {
+        variable width
+        variable height
+        variable arm_width
+        variable arm_height
+        variable macro_width
+        set corner_left [expr {[lindex [site delay 2] 0] + $macro_width}]
+        set corner_right [lindex [site delay 3] 0]
+        return [list \
+            upper [list [list 0 $arm_height $corner_left $height]] \
+            bottom [list [list 0 0 $corner_left $arm_height] [list $corner_right 0 $width $arm_height]] \
+            corner [list [list $corner_left 0 $corner_right $arm_height] \
+                [list $corner_left $arm_height $arm_width $height]]]
+    }
+
+    # Corner above the lower arm's coefficient macros, which must stay free of macros
+    proc corridor {} {
+        variable arm_height
+        variable macro_height
+        lassign [dict get [regions] corner] lower upper
+        lassign $lower left bottom right top
+        set floor [expr {[lindex [site coefficient 2] 1] + $macro_height}]
+        return [list [list $left $floor $right $arm_height] $upper]
+    }
+
+    proc json_boxes {boxes} {
+        return "\[[join [lmap box $boxes {string cat "\[" [join $box {, }] "\]"}] {, }]\]"
+    }
+
+    proc json {} {
+        set fields {}
+        foreach name {width height notch_width notch_height arm_width arm_height macro_width
+                macro_height halo min_channel} {
+            variable $name
+            lappend fields "\"$name\": [set $name]"
+        }
+        lappend fields "\"area\": [area]"
+        lappend fields "\"polygon\": \[[join [die_polygon] {, }]\]"
+
+        set items {}
+        foreach {role lane place} [macro_sites] {
+            lassign $place x y orientation
+            lappend items "{\"role\": \"$role\", \"lane\": $lane, \"x\": $x, \"y\": $y, \"orientation\": \"$orientation\"}"
+        }
+        lappend fields "\"macros\": \[[join $items {, }]\]"
+
+        set items {}
+        foreach {name stretch} [pin_stretches] {
+            lassign $stretch edge start end
+            lappend items "\"$name\": {\"edge\": \"$edge\", \"start\": $start, \"end\": $end}"
+        }
+        lappend fields "\"stretches\": {[join $items {, }]}"
+
+        set items {}
+        foreach {name boxes} [regions] {
+            lappend items "\"$name\": [json_boxes $boxes]"
+        }
+        lappend fields "\"regions\": {[join $items {, }]}"
+        lappend fields "\"corridor\": [json_boxes [corridor]]"
+        return "{[join $fields {, }]}"
+    }
+}
+
+# As a script: die, core or json
+if {[info exists argv0] && [file tail $argv0] eq "outline.tcl"} {
+    switch [lindex $argv 0] {
+        die { puts [outline::die_polygon] }
+        core { puts [outline::core_polygon] }
+        json { puts [outline::json] }
+    }
+}
