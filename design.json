@@ -24,23 +24,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 6.221, "target_ns": 6.221},
-    {"port": "pclk", "period_ns": 20, "target_ns": 20}
+    {
+      "port": "clk",
+      "period_ns": 6.221,
+      "target_ns": 6.221
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20,
+      "target_ns": 20
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "hrc_tb",
-    "files": ["tb/hrc_tb.sv"],
+    "files": [
+      "tb/hrc_ref_pkg.sv",
+      "tb/hrc_tb.sv"
+    ],
     "inc": [],
-    "data": [],
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases/hrc_vectors_ctrl.hex",
+      "tests/cases/hrc_vectors_in.hex",
+      "tests/cases/hrc_vectors_out.hex",
+      "tests/cases/hrc_saturate_ctrl.hex",
+      "tests/cases/hrc_saturate_in.hex",
+      "tests/cases/hrc_saturate_out.hex"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=vectors",
+      "+test=saturate",
+      "+test=stall",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=registers",
+      "+test=drops",
+      "+test=repeat",
+      "+test=phase",
+      "+test=settings",
+      "+test=random"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/hrc_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/hrc_func.sdc"]},
-  "goal": {"figure": "bench_frame_cycles", "claimed": 192},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/hrc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": 192
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

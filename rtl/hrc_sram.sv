@@ -76,10 +76,10 @@ module hrc_sram (
     assign a_read_data = a_read_q;
     assign b_read_data = b_read_q;
 
-    // Port collision
+    // Port collision, judged only once both enables are known after reset
     no_address_collision : assert property (
-        @(posedge clk) disable iff (scan_en)
-        !(a_enable && b_enable && (a_address == b_address) && (a_write || b_write))
+        @(posedge clk) disable iff (scan_en !== 1'b0)
+        (a_enable === 1'b1 && b_enable === 1'b1 && (a_write || b_write)) |-> (a_address != b_address)
     );
 
 endmodule

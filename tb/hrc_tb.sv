@@ -1,0 +1,1331 @@
+// Self-checking top-level testbench of hrc
+
+`timescale 1ns / 1ps
+
+module hrc_tb;
+  import hrc_ref_pkg::*;
+
+`ifdef HRC_LANES
+  localparam int LANES = `HRC_LANES;
+`else
+  localparam int LANES = 4;
+`endif
+  localparam int SERVED = 2 * LANES;
+  localparam int PASS_CYCLES = 96 / LANES;
+  localparam int FRAME_PERIOD = 216;
+  localparam int FIFO_DEPTH = 8;
+  localparam int STALL_BUDGET = 16;
+  localparam int FRAME_CYCLES_LIMIT = 200;
+  localparam int ERROR_LIMIT = 20;
+  localparam int VECTOR_DEPTH = 1024;
+
+  // Register map
+  localparam logic [11:0] POWER_BASE = 12'h040;
+  localparam logic [11:0] STATUS_ADDRESS = 12'h080;
+  localparam logic [31:0] CTRL_RESET = 32'h0000_010A;
+  localparam logic [31:0] CTRL_FIELDS = 32'h0000_030F;
+  localparam int OVERFLOW_DROP = 0;
+  localparam int CLEARING_DROP = 1;
+  localparam int UNSERVED_DROP = 2;
+  localparam int CLEARING = 8;
+  localparam logic [31:0] STATUS_IDLE = 32'(LANES) << 16;
+
+  // Ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic in_valid = 1'b0;
+  logic [2:0] in_chan = '0;
+  logic [15:0] in_i = '0;
+  logic [15:0] in_q = '0;
+  logic out_valid;
+  logic out_ready = 1'b1;
+  logic [2:0] out_chan;
+  logic [15:0] out_i;
+  logic [15:0] out_q;
+  logic pclk = 1'b0;
+  logic presetn = 1'b0;
+  logic psel = 1'b0;
+  logic penable = 1'b0;
+  logic pwrite = 1'b0;
+  logic [11:0] paddr = '0;
+  logic [31:0] pwdata = '0;
+  logic [31:0] prdata;
+  logic pready;
+  logic pslverr;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [11:0] scan_in = '0;
+  logic [11:0] scan_out;
+
+`ifdef HRC_LANES
+  hrc #(.LANES(`HRC_LANES)) dut (.*);
+`else
+  hrc dut (.*);
+`endif
+
+  // Clocks
+  real period_ns = 6.221;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns))
+      $display("core clock period %0.3f ns", period_ns);
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #3.7;
+    forever begin
+      #10.0;
+      pclk = ~pclk;
+    end
+  end
+
+  // Run state
+  string test_name = "";
+  longint cycle = 0;
+  longint active_cycle = 0;
+  longint watchdog_cycles = 0;
+  int errors = 0;
+  bit reset_seen = 1'b0;
+
+  hrc_channel_model reference[8];
+  hrc_signal source[8];
+  int setting_step[8];
+  bit setting_adapt[8];
+  bit setting_freeze[8];
+
+  typedef struct {
+    int channel;
+    int value_i;
+    int value_q;
+    bit accepted;
+    bit has_file;
+    int file_i;
+    int file_q;
+    int frame;
+  } sample_t;
+
+  typedef struct {
+    int channel;
+    int value_i;
+    int value_q;
+    int frame;
+    int index;
+  } expected_t;
+
+  sample_t input_queue[$];
+  expected_t expected[$];
+  int sample_count[8];
+  int driven_count = 0;
+  int accepted_count = 0;
+  int received_count = 0;
+  int file_mismatches = 0;
+  longint first_output[int];
+
+  // Frame figure
+  bit measure_frames = 1'b0;
+  int last_frame = -1;
+  longint last_output_active = 0;
+  longint largest_gap = 0;
+
+  // Stall budget
+  bit budget_check = 1'b0;
+  bit ready_history[FRAME_PERIOD];
+  int history_index = 0;
+  int ready_low_count = 0;
+  bit budget_broken = 1'b0;
+
+  // Vectors from the model
+  logic [31:0] vector_control[8];
+  logic [35:0] vector_input[VECTOR_DEPTH];
+  logic [35:0] vector_output[VECTOR_DEPTH];
+
+  // Errors and the end of a run
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR at %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH FAIL: %s stopped after %0d errors", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0 && budget_broken == 1'b0) begin
+      $display("%s: %0d samples driven, %0d accepted, %0d outputs checked, %0d cycles", test_name,
+               driven_count, accepted_count, received_count, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %s with %0d errors", test_name, errors);
+    end
+    $finish;
+  endtask
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin
+      $display("ERROR: watchdog expired at cycle %0d with %0d outputs outstanding", cycle, expected.size());
+      $display("BENCH FAIL: %s watchdog", test_name);
+      $finish;
+    end
+  end
+
+  // Reference and settings
+  function automatic void restart_references();
+    accepted_count -= expected.size();
+    for (int c = 0; c < 8; c++) begin
+      reference[c] = new();
+      setting_step[c] = 10;
+      setting_adapt[c] = 1'b1;
+      setting_freeze[c] = 1'b0;
+      sample_count[c] = 0;
+    end
+    expected.delete();
+    first_output.delete();
+    last_frame = -1;
+  endfunction
+
+  function automatic logic [31:0] ctrl_word(int step, bit adapt, bit freeze);
+    return 32'(step) | (32'(adapt) << 8) | (32'(freeze) << 9);
+  endfunction
+
+  function automatic logic [31:0] ctrl_shadow(int channel);
+    return ctrl_word(setting_step[channel], setting_adapt[channel], setting_freeze[channel]);
+  endfunction
+
+  function automatic void predict(sample_t sample);
+    expected_t entry;
+    int c;
+    c = sample.channel;
+    reference[c].process(sample.value_i, sample.value_q, setting_step[c], setting_adapt[c],
+                         setting_freeze[c], entry.value_i, entry.value_q);
+    if (sample.has_file && (entry.value_i != sample.file_i || entry.value_q != sample.file_q)) begin
+      file_mismatches++;
+      fail($sformatf("reference differs from the model vectors: channel %0d sample %0d gives (%0d, %0d), file (%0d, %0d)",
+                     c, sample_count[c], entry.value_i, entry.value_q, sample.file_i, sample.file_q));
+    end
+    entry.channel = c;
+    entry.frame = sample.frame;
+    entry.index = sample_count[c];
+    sample_count[c]++;
+    expected.push_back(entry);
+    accepted_count++;
+  endfunction
+
+  // Input driver: one queued sample per cycle, driven on the falling edge
+  always @(negedge clk) begin
+    sample_t sample;
+    if (input_queue.size() > 0) begin
+      sample = input_queue.pop_front();
+      in_valid = 1'b1;
+      in_chan = 3'(sample.channel);
+      in_i = 16'(sample.value_i);
+      in_q = 16'(sample.value_q);
+      driven_count++;
+      if (sample.accepted && rst_n === 1'b1)
+        predict(sample);
+    end else begin
+      in_valid = 1'b0;
+      in_chan = '0;
+      in_i = '0;
+      in_q = '0;
+    end
+  end
+
+  function automatic void queue_sample(int channel, int value_i, int value_q, bit accepted, int frame);
+    sample_t sample;
+    sample.channel = channel;
+    sample.value_i = value_i;
+    sample.value_q = value_q;
+    sample.accepted = accepted;
+    sample.has_file = 1'b0;
+    sample.file_i = 0;
+    sample.file_q = 0;
+    sample.frame = frame;
+    input_queue.push_back(sample);
+  endfunction
+
+  function automatic void queue_source(int channel, bit accepted, int frame);
+    int value_i;
+    int value_q;
+    source[channel].next(value_i, value_q);
+    queue_sample(channel, value_i, value_q, accepted, frame);
+  endfunction
+
+  // One sample of every served channel in consecutive cycles, starting at channel first
+  function automatic void queue_frame(int first, int frame);
+    for (int k = 0; k < SERVED; k++)
+      queue_source((first + k) % SERVED, 1'b1, frame);
+  endfunction
+
+  function automatic int outstanding();
+    return expected.size() + input_queue.size();
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_until_cycle(longint target);
+    while (cycle < target)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_drained(int limit);
+    int waited;
+    waited = 0;
+    while (outstanding() > 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (outstanding() > 0)
+      fail($sformatf("%0d outputs still missing after %0d cycles", outstanding(), limit));
+  endtask
+
+  // Output monitor
+  function automatic void take_output(int channel, int value_i, int value_q);
+    expected_t entry;
+    int position;
+
+    received_count++;
+    position = -1;
+    foreach (expected[k]) begin
+      if (position < 0 && expected[k].channel == channel)
+        position = k;
+    end
+    if (position < 0) begin
+      fail($sformatf("unexpected output: channel %0d (%0d, %0d)", channel, value_i, value_q));
+      return;
+    end
+    if (position > 0)
+      fail($sformatf("output of channel %0d overtook %0d earlier samples (first: channel %0d)",
+                     channel, position, expected[0].channel));
+    entry = expected[position];
+    expected.delete(position);
+    if (entry.value_i != value_i || entry.value_q != value_q)
+      fail($sformatf("channel %0d sample %0d: expected (%0d, %0d), got (%0d, %0d)", channel,
+                     entry.index, entry.value_i, entry.value_q, value_i, value_q));
+
+    if (!first_output.exists(entry.frame))
+      first_output[entry.frame] = cycle;
+
+    if (measure_frames) begin
+      if (entry.frame == last_frame && active_cycle - last_output_active > largest_gap)
+        largest_gap = active_cycle - last_output_active;
+      last_frame = entry.frame;
+      last_output_active = active_cycle;
+    end
+  endfunction
+
+  logic held_valid = 1'b0;
+  logic [34:0] held_word = '0;
+
+  always @(posedge clk) begin
+    if (out_ready === 1'b1)
+      active_cycle <= active_cycle + 1;
+
+    if (rst_n !== 1'b1) begin
+      if (reset_seen && out_valid !== 1'b0)
+        fail("out_valid is not low while rst_n is low");
+      held_valid <= 1'b0;
+    end else if (reset_seen) begin
+      if ($isunknown(out_valid))
+        fail("out_valid is unknown after reset");
+      if (held_valid && (out_valid !== 1'b1 || {out_chan, out_i, out_q} !== held_word))
+        fail($sformatf("offered word %h changed before it was taken", held_word));
+      if (out_valid === 1'b1 && out_ready === 1'b1)
+        take_output(int'(out_chan), int'($signed(out_i)), int'($signed(out_q)));
+      held_valid <= out_valid === 1'b1 && out_ready !== 1'b1;
+      held_word <= {out_chan, out_i, out_q};
+    end
+  end
+
+  // The output register is never overwritten while it holds an untaken word
+  property output_held;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      out_valid && !out_ready |=> out_valid && $stable({out_chan, out_i, out_q});
+  endproperty
+
+  output_held_check: assert property (output_held);
+
+  // Stall budget of the stimulus itself
+  always @(posedge clk) begin
+    bit low;
+    low = out_ready !== 1'b1;
+    ready_low_count = ready_low_count + int'(low) - int'(ready_history[history_index]);
+    ready_history[history_index] = low;
+    history_index = (history_index + 1) % FRAME_PERIOD;
+    if (budget_check && ready_low_count > STALL_BUDGET && !budget_broken) begin
+      budget_broken = 1'b1;
+      fail($sformatf("stimulus held ready low for %0d cycles in one window", ready_low_count));
+    end
+  end
+
+  task automatic stall(int length);
+    @(negedge clk);
+    out_ready = 1'b0;
+    repeat (length) @(negedge clk);
+    out_ready = 1'b1;
+  endtask
+
+  // APB master, driven 1 ns after the pclk edge. A presetn pulse counts up
+  // apb_resets, which ends the access in flight without touching the bus.
+  int apb_resets = 0;
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            input bit now, output logic [31:0] read_data, output bit error,
+                            output bit completed);
+    int waited;
+    int resets;
+    resets = apb_resets;
+    read_data = '0;
+    error = 1'b0;
+    completed = 1'b0;
+    if (!now) begin
+      @(posedge pclk);
+      #1;
+    end
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = data;
+    @(posedge pclk);
+    #1;
+    if (presetn !== 1'b1 || apb_resets != resets)
+      return;
+    penable = 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge pclk);
+      if (presetn !== 1'b1 || apb_resets != resets)
+        return;
+      if (pready === 1'b1) begin
+        completed = 1'b1;
+        read_data = prdata;
+        error = pslverr === 1'b1;
+        if ($isunknown(pslverr) || (!write && $isunknown(prdata)))
+          fail($sformatf("unknown pslverr or prdata from address %h", address));
+        break;
+      end
+      if ($isunknown(pready))
+        fail($sformatf("pready unknown during an access to %h", address));
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("APB access to %h not completed after 400 pclk cycles", address));
+        break;
+      end
+    end
+    #1;
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+  endtask
+
+  function automatic void note_ctrl_write(logic [11:0] address, logic [31:0] data);
+    int channel;
+    if (address < POWER_BASE && address[1:0] == 2'b00) begin
+      channel = int'(address >> 2);
+      setting_step[channel] = int'(data[3:0]);
+      setting_adapt[channel] = data[8];
+      setting_freeze[channel] = data[9];
+    end
+  endfunction
+
+  // With now set, the access follows the last one with no idle cycle
+  task automatic apb_write(logic [11:0] address, logic [31:0] data, bit expect_error, bit now = 1'b0);
+    logic [31:0] read_data;
+    bit error;
+    bit completed;
+    apb_access(1'b1, address, data, now, read_data, error, completed);
+    if (completed && error != expect_error)
+      fail($sformatf("write of %h to %h: pslverr %0d, expected %0d", data, address, error, expect_error));
+    if (completed && !error)
+      note_ctrl_write(address, data);
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data, input bit expect_error,
+                          input bit now = 1'b0);
+    bit error;
+    bit completed;
+    apb_access(1'b0, address, '0, now, data, error, completed);
+    if (completed && error != expect_error)
+      fail($sformatf("read of %h: pslverr %0d, expected %0d", address, error, expect_error));
+  endtask
+
+  task automatic check_read(logic [11:0] address, logic [31:0] value, logic [31:0] mask, bit now = 1'b0);
+    logic [31:0] data;
+    apb_read(address, data, 1'b0, now);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("read of %h gave %h, expected %h (mask %h)", address, data, value, mask));
+  endtask
+
+  task automatic check_error_access(logic [11:0] address);
+    logic [31:0] data;
+    apb_read(address, data, 1'b1);
+    if (data !== '0)
+      fail($sformatf("rejected read of %h returned %h, not 0", address, data));
+    apb_write(address, 32'h0000_0107, 1'b1);
+  endtask
+
+  task automatic write_settings(int channel, int step, bit adapt, bit freeze);
+    apb_write(12'(4 * channel), ctrl_word(step, adapt, freeze), 1'b0);
+  endtask
+
+  task automatic check_power(int channel);
+    check_read(POWER_BASE + 12'(4 * channel), 32'(reference[channel].power), '1);
+  endtask
+
+  task automatic check_ctrl_all();
+    for (int c = 0; c < SERVED; c++)
+      check_read(12'(4 * c), ctrl_shadow(c), CTRL_FIELDS);
+  endtask
+
+  // Both resets are low from time 0, released briefly and asserted again, so
+  // that the synchronized resets inside see a falling edge. In a simulation
+  // that starts at zero, a flop on a gated clock takes its asynchronous reset
+  // only from that edge.
+  task automatic reset_core_and_apb();
+    repeat (4) @(posedge pclk);
+    #1;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    repeat (3) @(posedge pclk);
+    #1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    restart_references();
+    repeat (8) @(posedge clk);
+    reset_seen = 1'b1;
+    @(negedge pclk);
+    presetn = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_clearing_done();
+    logic [31:0] status;
+    int reads;
+    reads = 0;
+    do begin
+      apb_read(STATUS_ADDRESS, status, 1'b0);
+      reads++;
+    end while (status[CLEARING] !== 1'b0 && reads < 100);
+    if (status[CLEARING] !== 1'b0)
+      fail("memory clearing did not end");
+  endtask
+
+  task automatic start_run();
+    reset_core_and_apb();
+    wait_clearing_done();
+  endtask
+
+  task automatic end_run(logic [31:0] status_expected);
+    wait_drained(4000);
+    wait_cycles(3 * PASS_CYCLES);
+    if (accepted_count != received_count)
+      fail($sformatf("%0d samples accepted but %0d outputs taken", accepted_count, received_count));
+    check_read(STATUS_ADDRESS, status_expected, '1);
+    for (int c = 0; c < SERVED; c++)
+      check_power(c);
+    finish_run();
+  endtask
+
+  function automatic void use_fm_sources(real amplitude, real deviation, real sideband);
+    for (int c = 0; c < 8; c++) begin
+      source[c] = new();
+      source[c].set_fm(amplitude * (0.75 + 0.05 * c), deviation * (0.6 + 0.1 * c), sideband);
+    end
+  endfunction
+
+  function automatic real decibels(real power);
+    return 10.0 * $log10(power + 1.0e-3);
+  endfunction
+
+  // Workload: one frame of every served channel per 216 cycles, ready high
+  localparam int WORKLOAD_FRAMES = 120;
+
+  task automatic run_workload();
+    longint start;
+    real composite;
+    real value_i;
+    real value_q;
+
+    watchdog_cycles = 40000;
+    start_run();
+    for (int c = 0; c < SERVED; c++)
+      write_settings(c, 7 + c % 3, 1'b1, 1'b0);
+    use_fm_sources(20000.0, 35000.0, 2000.0);
+    budget_check = 1'b1;
+    measure_frames = 1'b1;
+
+    @(posedge clk);
+    start = cycle;
+    for (int frame = 0; frame < WORKLOAD_FRAMES; frame++) begin
+      queue_frame(frame % SERVED, frame);
+      wait_until_cycle(start + longint'(frame + 1) * FRAME_PERIOD);
+    end
+    wait_drained(2000);
+
+    $display("FIGURE frame_cycles %0d", SERVED * largest_gap);
+    if (SERVED * largest_gap > FRAME_CYCLES_LIMIT)
+      fail($sformatf("frame_cycles %0d is over %0d", SERVED * largest_gap, FRAME_CYCLES_LIMIT));
+    if (largest_gap == 0)
+      fail("no two outputs of one frame were seen");
+
+    // Convergence, for information
+    for (int c = 0; c < SERVED; c++) begin
+      composite = 0.0;
+      for (int k = 0; k < DELAY; k++) begin
+        value_i = reference[c].composite_i[k];
+        value_q = reference[c].composite_q[k];
+        composite += (value_i * value_i + value_q * value_q) / DELAY;
+      end
+      $display("channel %0d, step %0d: composite %0.1f dB, residual power %0.1f dB", c, setting_step[c],
+               decibels(composite), decibels(real'(reference[c].power)));
+    end
+    end_run(STATUS_IDLE);
+  endtask
+
+  // Model vectors
+  task automatic load_vectors(string name, output int count);
+    foreach (vector_input[k]) begin
+      vector_input[k] = '1;
+      vector_output[k] = '1;
+    end
+    foreach (vector_control[k])
+      vector_control[k] = '1;
+    $readmemh({"tests/cases/hrc_", name, "_ctrl.hex"}, vector_control);
+    $readmemh({"tests/cases/hrc_", name, "_in.hex"}, vector_input);
+    $readmemh({"tests/cases/hrc_", name, "_out.hex"}, vector_output);
+    count = 0;
+    while (count < VECTOR_DEPTH && vector_input[count][35:32] != 4'hF)
+      count++;
+    if (count == 0)
+      fail({"no vectors read for ", name});
+    for (int k = 0; k < count; k++) begin
+      if (vector_output[k][35:32] !== vector_input[k][35:32])
+        fail($sformatf("vector file %s: output %0d does not match its input", name, k));
+    end
+    for (int c = 0; c < SERVED; c++) begin
+      if ($isunknown(vector_control[c]) || vector_control[c] == '1)
+        fail($sformatf("vector file %s: no CTRL for channel %0d", name, c));
+    end
+  endtask
+
+  function automatic void queue_vector(int k, int frame);
+    sample_t sample;
+    sample.channel = int'(vector_input[k][35:32]);
+    sample.value_i = int'($signed(vector_input[k][31:16]));
+    sample.value_q = int'($signed(vector_input[k][15:0]));
+    sample.accepted = 1'b1;
+    sample.has_file = 1'b1;
+    sample.file_i = int'($signed(vector_output[k][31:16]));
+    sample.file_q = int'($signed(vector_output[k][15:0]));
+    sample.frame = frame;
+    input_queue.push_back(sample);
+  endfunction
+
+  task automatic report_rounding(int channels);
+    int subtract_ties;
+    int subtract_saturations;
+    int update_ties;
+    int update_saturations;
+    int large_sums;
+    subtract_ties = 0;
+    subtract_saturations = 0;
+    update_ties = 0;
+    update_saturations = 0;
+    large_sums = 0;
+    for (int c = 0; c < channels; c++) begin
+      subtract_ties += reference[c].subtract_ties;
+      subtract_saturations += reference[c].subtract_saturations;
+      update_ties += reference[c].update_ties;
+      update_saturations += reference[c].update_saturations;
+      large_sums += reference[c].large_sums;
+    end
+    $display("subtractor: %0d ties, %0d saturations, %0d filter sums beyond 1.0", subtract_ties,
+             subtract_saturations, large_sums);
+    $display("coefficient write: %0d ties, %0d saturations", update_ties, update_saturations);
+  endtask
+
+  // General vector set: frames of eight lines, one frame per 216 cycles
+  task automatic run_vectors();
+    int count;
+    longint start;
+
+    watchdog_cycles = 20000;
+    load_vectors("vectors", count);
+    start_run();
+    for (int c = 0; c < SERVED; c++)
+      apb_write(12'(4 * c), vector_control[c], 1'b0);
+
+    @(posedge clk);
+    start = cycle;
+    for (int frame = 0; frame * 8 < count; frame++) begin
+      for (int k = frame * 8; k < frame * 8 + 8 && k < count; k++) begin
+        if (int'(vector_input[k][35:32]) < SERVED)
+          queue_vector(k, frame);
+      end
+      wait_until_cycle(start + longint'(frame + 1) * FRAME_PERIOD);
+    end
+    report_rounding(SERVED);
+    $display("%0d outputs of the reference compared with the model vectors, %0d differ", accepted_count,
+             file_mismatches);
+    if (reference[2].subtract_ties == 0)
+      fail("channel 2 of the vectors met no tie at the subtractor");
+    end_run(STATUS_IDLE);
+  endtask
+
+  // Saturation set: two channels at step 6, at most four samples outstanding
+  task automatic run_saturate();
+    int count;
+
+    watchdog_cycles = 60000;
+    load_vectors("saturate", count);
+    start_run();
+    for (int c = 0; c < SERVED; c++)
+      apb_write(12'(4 * c), vector_control[c], 1'b0);
+
+    for (int k = 0; k < count; k++) begin
+      while (outstanding() >= 4)
+        @(posedge clk);
+      queue_vector(k, k);
+      @(posedge clk);
+    end
+    wait_drained(4000);
+    report_rounding(2);
+    if (reference[0].update_saturations == 0 || reference[1].update_saturations == 0)
+      fail("the coefficients of channels 0 and 1 did not both saturate");
+    if (reference[0].subtract_saturations == 0 || reference[1].subtract_saturations == 0)
+      fail("the residuals of channels 0 and 1 did not both saturate");
+    if (reference[0].update_ties + reference[1].update_ties == 0)
+      fail("no tie at the coefficient write");
+    end_run(STATUS_IDLE);
+  endtask
+
+  // Stall: one stretch per window, swept over the pass phases, then started on offered words
+  task automatic run_stall();
+    longint start;
+    longint stall_start;
+    longint last_stall;
+    int frames;
+    int swept;
+    int triggered;
+    int length;
+    int skip;
+    bit phase_seen[PASS_CYCLES];
+    int phases;
+    bit stalls_done;
+    longint latency;
+
+    swept = PASS_CYCLES;
+    triggered = 16;
+    frames = swept + 2 * triggered;
+    watchdog_cycles = longint'(frames + 10) * FRAME_PERIOD + 4000;
+    start_run();
+    for (int c = 0; c < SERVED; c++)
+      write_settings(c, 8, 1'b1, 1'b0);
+    use_fm_sources(22000.0, 40000.0, 2500.0);
+    budget_check = 1'b1;
+    foreach (phase_seen[k])
+      phase_seen[k] = 1'b0;
+
+    @(posedge clk);
+    start = cycle;
+    stalls_done = 1'b0;
+    fork
+      begin
+        for (int frame = 0; frame < frames && !stalls_done; frame++) begin
+          queue_frame(0, frame);
+          wait_until_cycle(start + longint'(frame + 1) * FRAME_PERIOD);
+        end
+        if (!stalls_done)
+          fail("the traffic ended before the stall stretches");
+      end
+      begin
+        // Frame 1 runs without a stall and gives the latency to its first output
+        wait_until_cycle(start + 2 * FRAME_PERIOD);
+        if (!first_output.exists(1)) begin
+          fail("frame 1 gave no output");
+          first_output[1] = start + FRAME_PERIOD;
+        end
+        latency = first_output[1] - (start + FRAME_PERIOD);
+
+        // One stretch a frame, each starting one cycle later in the frame than
+        // the last, while the frame's passes and outputs are running
+        last_stall = 0;
+        for (int k = 0; k < swept; k++) begin
+          stall_start = start + longint'(k + 2) * FRAME_PERIOD + latency + PASS_CYCLES / 2 + k;
+          wait_until_cycle(stall_start);
+          phase_seen[(stall_start - start - latency) % PASS_CYCLES] = 1'b1;
+          length = (k % 4 == 3) ? 1 + (k % STALL_BUDGET) : STALL_BUDGET;
+          stall(length);
+          last_stall = stall_start;
+        end
+
+        // Ready falls in the same cycle as an offered word
+        for (int k = 0; k < triggered; k++) begin
+          wait_until_cycle(last_stall + FRAME_PERIOD + 1);
+          skip = k % SERVED;
+          @(negedge clk);
+          while (out_valid !== 1'b1 || skip > 0) begin
+            if (out_valid === 1'b1)
+              skip--;
+            @(negedge clk);
+          end
+          last_stall = cycle;
+          out_ready = 1'b0;
+          length = 1 + (k * 5) % STALL_BUDGET;
+          if (k % 2 == 0)
+            length = STALL_BUDGET;
+          repeat (length) @(negedge clk);
+          out_ready = 1'b1;
+        end
+        stalls_done = 1'b1;
+      end
+    join
+
+    phases = 0;
+    foreach (phase_seen[k])
+      phases += int'(phase_seen[k]);
+    $display("stall stretches: %0d swept over %0d of %0d pass phases from %0d cycles after a frame, %0d started on an offered word",
+             swept, phases, PASS_CYCLES, latency + PASS_CYCLES / 2, triggered);
+    if (phases != PASS_CYCLES)
+      fail("the stall stretches missed a pass phase");
+    end_run(STATUS_IDLE);
+  endtask
+
+  // rst_n alone in mid-traffic
+  task automatic run_core_reset();
+    longint start;
+    logic [31:0] data;
+    logic [31:0] value;
+    bit error;
+    bit completed;
+    bit stop_traffic;
+
+    watchdog_cycles = 30000;
+    start_run();
+    write_settings(1, 7, 1'b1, 1'b0);
+    write_settings(2, 9, 1'b1, 1'b1);
+    use_fm_sources(18000.0, 30000.0, 1800.0);
+
+    @(posedge clk);
+    start = cycle;
+    stop_traffic = 1'b0;
+    fork
+      begin
+        for (int frame = 0; !stop_traffic; frame++) begin
+          queue_frame(frame % SERVED, frame);
+          wait_until_cycle(start + longint'(frame + 1) * FRAME_PERIOD);
+        end
+      end
+      begin
+        // The reset also falls in the middle of a register write
+        wait_until_cycle(start + 6 * FRAME_PERIOD + 80);
+        fork
+          apb_access(1'b1, 12'h000, ctrl_word(13, 1'b1, 1'b0), 1'b0, data, error, completed);
+          begin
+            wait_until_cycle(start + 6 * FRAME_PERIOD + 90);
+            #(period_ns * 0.37);
+            rst_n = 1'b0;
+            restart_references();
+            $display("rst_n asserted at cycle %0d with samples in flight", cycle);
+          end
+        join
+        if (!completed || !error)
+          fail($sformatf("the write cut by rst_n: completed %0d, pslverr %0d", completed, error));
+
+        // Accesses while the core is in reset
+        apb_write(12'h000, ctrl_word(12, 1'b1, 1'b0), 1'b1);
+        apb_read(12'h004, data, 1'b1);
+        if (data !== '0)
+          fail($sformatf("read during the core reset returned %h", data));
+        apb_read(STATUS_ADDRESS, data, 1'b1);
+        if (data !== '0)
+          fail($sformatf("read during the core reset returned %h", data));
+        wait_until_cycle(cycle + FRAME_PERIOD);
+        stop_traffic = 1'b1;
+      end
+    join
+    wait_cycles(20);
+
+    // Release, with an access in the first pclk cycle after it
+    @(posedge pclk);
+    #1;
+    rst_n = 1'b1;
+    value = ctrl_word(12, 1'b0, 1'b1);
+    apb_access(1'b1, 12'h00C, value, 1'b1, data, error, completed);
+    if (!completed)
+      fail("the access right after the core reset did not complete");
+    else if (!error)
+      note_ctrl_write(12'h00C, value);
+    $display("write in the first pclk cycle after rst_n: %s", error ? "rejected" : "served");
+
+    // Served normally while the memories clear
+    apb_read(STATUS_ADDRESS, data, 1'b0);
+    if (data[CLEARING] !== 1'b1)
+      fail($sformatf("STATUS %h during clearing does not show it", data));
+    if (data[2:0] !== 3'b000)
+      fail($sformatf("STATUS %h shows a drop after a reset without input", data));
+    check_read(12'h004, CTRL_RESET, '1);
+    wait_clearing_done();
+
+    check_ctrl_all();
+    for (int c = 0; c < SERVED; c++)
+      check_read(POWER_BASE + 12'(4 * c), 32'h0, '1);
+    check_read(STATUS_ADDRESS, STATUS_IDLE, '1);
+
+    // Fresh traffic after the reset
+    @(posedge clk);
+    start = cycle;
+    for (int frame = 0; frame < 20; frame++) begin
+      queue_frame(0, frame);
+      wait_until_cycle(start + longint'(frame + 1) * FRAME_PERIOD);
+    end
+    end_run(STATUS_IDLE);
+  endtask
+
+  // presetn alone in mid-handshake while the core is stalled
+  task automatic run_apb_reset();
+    longint start;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] third_value;
+    logic [31:0] unused;
+    bit error;
+    bit completed;
+    bit write_error;
+    bit write_completed;
+    int target;
+    int other;
+    real delay_ns;
+
+    watchdog_cycles = 30000;
+    start_run();
+    for (int c = 0; c < SERVED; c++)
+      write_settings(c, 8, 1'b1, 1'b0);
+    use_fm_sources(18000.0, 30000.0, 1800.0);
+
+    // Traffic on channels 2 and up, then hold ready low with passes in flight
+    @(posedge clk);
+    start = cycle;
+    for (int frame = 0; frame < 6; frame++) begin
+      for (int c = 2; c < SERVED; c++)
+        queue_source(c, 1'b1, frame);
+      wait_until_cycle(start + longint'(frame + 1) * FRAME_PERIOD);
+    end
+    for (int c = 2; c < SERVED; c++)
+      queue_source(c, 1'b1, 6);
+    wait_cycles(SERVED + 30);
+    @(negedge clk);
+    out_ready = 1'b0;
+
+    // Pulses alternate between two pclk edges long and 4 ns short
+    for (int k = 0; k < 28; k++) begin
+      target = k % 2;
+      other = 1 - target;
+      old_value = ctrl_shadow(target);
+      new_value = ctrl_word(6 + (k % 9), 1'b1, 1'(k % 3 == 1));
+      if (new_value == old_value)
+        new_value = ctrl_word(14, 1'b1, 1'b0);
+      delay_ns = 3.0 + 4.9 * k;
+      write_completed = 1'b0;
+      write_error = 1'b0;
+      completed = 1'b0;
+
+      fork
+        apb_access(1'b1, 12'(4 * target), new_value, 1'b0, unused, write_error, write_completed);
+        begin
+          @(posedge pclk);
+          #(1.0 + delay_ns);
+          presetn = 1'b0;
+          apb_resets++;
+          psel = 1'b0;
+          penable = 1'b0;
+          if (k % 2 == 0) begin
+            repeat (2) @(posedge pclk);
+            if (pready !== 1'b0 || pslverr !== 1'b0)
+              fail("pready or pslverr is not low while presetn is low");
+            #1;
+          end else begin
+            #4.0;
+          end
+
+          // The next access starts in the first pclk cycle after presetn ends
+          presetn = 1'b1;
+          apb_access(1'b0, 12'(4 * target), '0, 1'b1, data, error, completed);
+        end
+      join
+      if (!completed || error)
+        fail($sformatf("read after presetn: completed %0d, pslverr %0d", completed, error));
+      else if (write_completed && !write_error && (data & CTRL_FIELDS) != new_value)
+        fail($sformatf("CTRL %0d reads %h after a completed write of %h", target, data, new_value));
+      else if ((data & CTRL_FIELDS) != old_value && (data & CTRL_FIELDS) != new_value)
+        fail($sformatf("CTRL %0d reads %h after presetn, neither old %h nor new %h", target, data,
+                       old_value, new_value));
+      else
+        note_ctrl_write(12'(4 * target), data);
+      $display("presetn %0.1f ns into a write, %s: CTRL %0d %s", delay_ns, k % 2 == 0 ? "long" : "short",
+               target, (data & CTRL_FIELDS) == new_value ? "written once" : "unchanged");
+
+      third_value = ctrl_word(6 + ((k + 4) % 9), 1'b1, 1'b0);
+      apb_write(12'(4 * target), third_value, 1'b0, 1'b1);
+      check_read(12'(4 * target), third_value, '1, 1'b1);
+      check_read(12'(4 * other), ctrl_shadow(other), '1, 1'b1);
+    end
+
+    // Core settings untouched by the APB resets
+    for (int c = 2; c < SERVED; c++)
+      check_read(12'(4 * c), ctrl_shadow(c), '1);
+    @(negedge clk);
+    out_ready = 1'b1;
+    wait_drained(3000);
+
+    @(posedge clk);
+    start = cycle;
+    for (int frame = 0; frame < 8; frame++) begin
+      queue_frame(0, frame);
+      wait_until_cycle(start + longint'(frame + 1) * FRAME_PERIOD);
+    end
+    end_run(STATUS_IDLE);
+  endtask
+
+  // Register map, with ready held low during the accesses
+  task automatic run_registers();
+    longint start;
+    logic [31:0] data;
+    logic [31:0] first;
+
+    watchdog_cycles = 30000;
+    reset_core_and_apb();
+
+    // Samples during clearing set the clearing drop
+    wait_cycles(30);
+    for (int k = 0; k < 4; k++)
+      queue_sample(k % SERVED, 1000, -1000, 1'b0, 0);
+    apb_read(STATUS_ADDRESS, data, 1'b0);
+    if (data[CLEARING] !== 1'b1)
+      fail($sformatf("STATUS %h does not show clearing", data));
+    wait_clearing_done();
+    check_read(STATUS_ADDRESS, STATUS_IDLE | (32'h1 << CLEARING_DROP), '1);
+
+    @(negedge clk);
+    out_ready = 1'b0;
+    check_ctrl_all();
+    for (int c = 0; c < SERVED; c++) begin
+      write_settings(c, 6 + (c * 5) % 9, 1'(c % 3 != 2), 1'(c % 2));
+      check_read(12'(4 * c), ctrl_shadow(c), '1);
+    end
+
+    // Back-to-back accesses, each setup phase right after the last access phase
+    check_read(12'h000, ctrl_shadow(0), '1);
+    for (int c = 1; c < SERVED; c++)
+      check_read(12'(4 * c), ctrl_shadow(c), '1, 1'b1);
+    for (int c = 0; c < SERVED; c++) begin
+      apb_write(12'(4 * c), ctrl_word(14 - c, 1'b1, 1'b0), 1'b0, 1'b1);
+      check_read(12'(4 * c), ctrl_shadow(c), '1, 1'b1);
+      check_read(STATUS_ADDRESS, STATUS_IDLE | (32'h1 << CLEARING_DROP), '1, 1'b1);
+    end
+
+    // Undefined bits are dropped on write
+    apb_write(12'h000, 32'hFFFF_FFF7, 1'b0);
+    check_read(12'h000, 32'h0000_0307, '1);
+    apb_write(12'h000, ctrl_word(14, 1'b1, 1'b0), 1'b0);
+    check_read(12'h000, ctrl_word(14, 1'b1, 1'b0), '1);
+
+    // Steps outside 6 to 14 are rejected and change nothing
+    apb_write(12'h004, ctrl_word(5, 1'b0, 1'b1), 1'b1);
+    apb_write(12'h004, ctrl_word(15, 1'b1, 1'b1), 1'b1);
+    apb_write(12'h004, ctrl_word(0, 1'b0, 1'b0), 1'b1);
+    check_read(12'h004, ctrl_shadow(1), '1);
+
+    // Unmapped, unaligned and read-only
+    check_error_access(12'h020);
+    check_error_access(12'h03C);
+    check_error_access(12'h060);
+    check_error_access(12'h07C);
+    check_error_access(12'h084);
+    check_error_access(12'h0FC);
+    check_error_access(12'h400);
+    check_error_access(12'hFFC);
+    check_error_access(12'h001);
+    check_error_access(12'h042);
+    check_error_access(12'h083);
+    for (int c = SERVED; c < 8; c++) begin
+      check_error_access(12'(4 * c));
+      check_error_access(POWER_BASE + 12'(4 * c));
+    end
+    apb_write(POWER_BASE, 32'h1234_5678, 1'b1);
+    check_read(POWER_BASE, 32'h0, '1);
+
+    // Drop flags clear on a written 1 only
+    apb_write(STATUS_ADDRESS, 32'h0000_0000, 1'b0);
+    apb_write(STATUS_ADDRESS, 32'h0000_0005, 1'b0);
+    check_read(STATUS_ADDRESS, STATUS_IDLE | (32'h1 << CLEARING_DROP), '1);
+    apb_write(STATUS_ADDRESS, 32'hFFFF_FFFF, 1'b0);
+    check_read(STATUS_ADDRESS, STATUS_IDLE, '1);
+    @(negedge clk);
+    out_ready = 1'b1;
+
+    // Residual power against the reference, read while the channels are idle
+    for (int c = 0; c < SERVED; c++)
+      write_settings(c, 7 + c % 4, 1'b1, 1'b0);
+    use_fm_sources(24000.0, 30000.0, 3000.0);
+    for (int block = 0; block < 3; block++) begin
+      @(posedge clk);
+      start = cycle;
+      for (int frame = 0; frame < 8; frame++) begin
+        queue_frame(frame % SERVED, 8 * block + frame);
+        wait_until_cycle(start + longint'(frame + 1) * FRAME_PERIOD);
+      end
+      wait_drained(1000);
+      for (int c = 0; c < SERVED; c++)
+        check_power(c);
+    end
+    apb_read(POWER_BASE, first, 1'b0);
+    wait_cycles(50);
+    check_read(POWER_BASE, first, '1);
+    end_run(STATUS_IDLE);
+  endtask
+
+  // Drops, each alone with its own flag
+  task automatic run_drops();
+    longint start;
+    logic [31:0] data;
+
+    watchdog_cycles = 30000;
+    use_fm_sources(18000.0, 30000.0, 1800.0);
+    reset_core_and_apb();
+
+    // Clearing drop
+    wait_cycles(20);
+    for (int k = 0; k < 3; k++)
+      queue_source(k % SERVED, 1'b0, 0);
+    wait_clearing_done();
+    check_read(STATUS_ADDRESS, STATUS_IDLE | (32'h1 << CLEARING_DROP), '1);
+    apb_write(STATUS_ADDRESS, 32'h1 << CLEARING_DROP, 1'b0);
+    check_read(STATUS_ADDRESS, STATUS_IDLE, '1);
+    for (int c = 0; c < SERVED; c++)
+      write_settings(c, 8, 1'b1, 1'b0);
+
+    @(posedge clk);
+    start = cycle;
+    for (int frame = 0; frame < 4; frame++) begin
+      queue_frame(0, frame);
+      wait_until_cycle(start + longint'(frame + 1) * FRAME_PERIOD);
+    end
+    wait_drained(1000);
+    check_read(STATUS_ADDRESS, STATUS_IDLE, '1);
+
+    // Overflow: with the block stalled nothing leaves the FIFO, so of sixteen
+    // samples in a row the first eight are kept
+    @(negedge clk);
+    out_ready = 1'b0;
+    wait_cycles(6);
+    for (int k = 0; k < 2 * FIFO_DEPTH; k++)
+      queue_source(k % SERVED, 1'(k < FIFO_DEPTH), 4);
+    wait_cycles(2 * FIFO_DEPTH + 6);
+    @(negedge clk);
+    out_ready = 1'b1;
+    wait_drained(2000);
+    check_read(STATUS_ADDRESS, STATUS_IDLE | (32'h1 << OVERFLOW_DROP), '1);
+    apb_write(STATUS_ADDRESS, 32'h1 << OVERFLOW_DROP, 1'b0);
+    check_read(STATUS_ADDRESS, STATUS_IDLE, '1);
+
+    // Unserved tag
+    if (SERVED < 8) begin
+      @(posedge clk);
+      start = cycle;
+      for (int frame = 0; frame < 3; frame++) begin
+        queue_frame(0, 10 + frame);
+        queue_sample(SERVED + frame % (8 - SERVED), 1234, 4321, 1'b0, 10 + frame);
+        wait_until_cycle(start + longint'(frame + 1) * FRAME_PERIOD);
+      end
+      wait_drained(1000);
+      check_read(STATUS_ADDRESS, STATUS_IDLE | (32'h1 << UNSERVED_DROP), '1);
+      apb_write(STATUS_ADDRESS, 32'h1 << UNSERVED_DROP, 1'b0);
+    end else begin
+      // Every tag is served at LANES = 4, so no unserved-tag drop can be provoked
+      $display("unserved-tag drop not reachable: LANES %0d serves every tag", LANES);
+    end
+    check_read(STATUS_ADDRESS, STATUS_IDLE, '1);
+
+    @(posedge clk);
+    start = cycle;
+    for (int frame = 0; frame < 4; frame++) begin
+      queue_frame(frame % SERVED, 20 + frame);
+      wait_until_cycle(start + longint'(frame + 1) * FRAME_PERIOD);
+    end
+    end_run(STATUS_IDLE);
+  endtask
+
+  // One channel twice or three times in quick succession
+  task automatic run_repeat();
+    int burst[$];
+    int gap;
+
+    watchdog_cycles = 30000;
+    start_run();
+    for (int c = 0; c < SERVED; c++)
+      write_settings(c, 7, 1'b1, 1'b0);
+    use_fm_sources(20000.0, 35000.0, 2500.0);
+
+    // Fill the delay lines first, so the repeats meet adapted coefficients
+    for (int frame = 0; frame < 34; frame++) begin
+      queue_frame(0, frame);
+      wait_cycles(FRAME_PERIOD);
+    end
+
+    for (int k = 0; k < 24; k++) begin
+      burst.delete();
+      case (k % 6)
+        0: burst = {k % SERVED, k % SERVED};
+        1: burst = {k % SERVED, k % SERVED, k % SERVED};
+        2: burst = {0, 1, 0, 1, (k + 2) % SERVED, (k + 2) % SERVED};
+        3: burst = {k % SERVED, (k + 1) % SERVED, (k + 1) % SERVED, (k + 1) % SERVED, k % SERVED};
+        4: burst = {SERVED - 1, SERVED - 1, 0, 0, SERVED - 1};
+        default: burst = {k % SERVED, (k + 3) % SERVED, k % SERVED, (k + 3) % SERVED, k % SERVED, k % SERVED};
+      endcase
+      gap = (k / 6) % 3;
+      foreach (burst[j]) begin
+        queue_source(burst[j], 1'b1, 100 + k);
+        wait_cycles(1 + gap * (j % 2) * 2);
+      end
+      wait_drained(2000);
+      wait_cycles(k % 5);
+    end
+    end_run(STATUS_IDLE);
+  endtask
+
+  // Unmodulated host with the replica at phase 0, pi/2, pi and 3pi/2
+  task automatic run_phase();
+    longint start;
+
+    watchdog_cycles = 20000;
+    start_run();
+    for (int c = 0; c < 8; c++) begin
+      source[c] = new();
+      source[c].set_tone(c == 0 ? 32767.0 : 20000.0, 1.5707963267948966 * (c % 4), c < 4 ? 0.0 : 1500.0);
+    end
+    for (int c = 0; c < SERVED; c++)
+      write_settings(c, 8, 1'b1, 1'b0);
+
+    @(posedge clk);
+    start = cycle;
+    for (int frame = 0; frame < 44; frame++) begin
+      queue_frame(0, frame);
+      wait_until_cycle(start + longint'(frame + 1) * FRAME_PERIOD);
+    end
+    wait_drained(2000);
+    for (int c = 0; c < SERVED && c < 4; c++)
+      $display("channel %0d: replica (%0d, %0d), largest component %0d", c, reference[c].replica_i[0],
+               reference[c].replica_q[0], reference[c].largest_replica);
+    end_run(STATUS_IDLE);
+  endtask
+
+  // Adapt, freeze and step changed between a channel's samples
+  task automatic run_settings();
+    int step;
+    bit adapt;
+    bit freeze;
+
+    watchdog_cycles = 30000;
+    start_run();
+    use_fm_sources(20000.0, 35000.0, 2500.0);
+    for (int frame = 0; frame < 34; frame++) begin
+      queue_frame(0, frame);
+      wait_cycles(SERVED + 2);
+      wait_drained(2000);
+
+      // Every channel is idle now
+      for (int c = 0; c < SERVED; c++) begin
+        if ((frame + c) % 3 == 0) begin
+          step = 6 + (frame * 3 + c) % 9;
+          adapt = (frame + c) % 7 != 3 && (frame + c) % 7 != 4;
+          freeze = (frame + 2 * c) % 5 == 1;
+          write_settings(c, step, adapt, freeze);
+        end
+      end
+    end
+    end_run(STATUS_IDLE);
+  endtask
+
+  // Random order, gaps, repeats and ready within the stall budget
+  task automatic run_random();
+    int channel;
+    int samples;
+    bit done;
+
+    watchdog_cycles = 40000;
+    start_run();
+    for (int c = 0; c < SERVED; c++)
+      write_settings(c, 6 + $urandom_range(8), 1'b1, 1'(c == 3));
+    use_fm_sources(20000.0, 40000.0, 3000.0);
+    budget_check = 1'b1;
+    samples = 40 * SERVED;
+    done = 1'b0;
+    channel = 0;
+
+    fork
+      begin
+        for (int k = 0; k < samples; k++) begin
+          if ($urandom_range(9) != 0)
+            channel = $urandom_range(SERVED - 1);
+          while (outstanding() >= FIFO_DEPTH)
+            @(posedge clk);
+          queue_source(channel, 1'b1, k);
+          wait_cycles(1 + ($urandom_range(3) == 0 ? 0 : $urandom_range(50)));
+        end
+        wait_drained(3000);
+        done = 1'b1;
+      end
+      begin
+        while (!done) begin
+          @(negedge clk);
+          if (ready_low_count < STALL_BUDGET - 1 && $urandom_range(40) == 0) begin
+            out_ready = 1'b0;
+            repeat (1 + $urandom_range(STALL_BUDGET - 2 - ready_low_count)) @(negedge clk);
+            out_ready = 1'b1;
+          end
+        end
+      end
+    join
+    end_run(STATUS_IDLE);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("test %s, LANES %0d", test_name, LANES);
+    foreach (ready_history[k])
+      ready_history[k] = 1'b0;
+    use_fm_sources(16000.0, 30000.0, 1600.0);
+    restart_references();
+
+    case (test_name)
+      "workload": run_workload();
+      "vectors": run_vectors();
+      "saturate": run_saturate();
+      "stall": run_stall();
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "registers": run_registers();
+      "drops": run_drops();
+      "repeat": run_repeat();
+      "phase": run_phase();
+      "settings": run_settings();
+      "random": run_random();
+      default: begin
+        $display("BENCH FAIL: unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
