@@ -1,0 +1,207 @@
+=================
+hrc design review
+=================
+
+Before any design work, the plan was reviewed apart from its writing, with
+the requirements and the plan as the only input. Concrete cases were worked
+through it step by step and its budgets were recomputed, in three readings
+(normal operation, limits and mode changes, and budgets). A fault was kept
+only when it could be shown with a failing case. Rows R1 to R11 come from that
+review. Rows S1 to S4 come from a second review of the corrected plan. The
+plan in ``doc/plan.rst`` carries the fixes below, and later changes to the
+architecture get the same treatment.
+
+Bench runs are named by their plusarg (``+test=stall``). ``make bench-lanes``
+runs the same bench built with ``LANES`` = 2 and 3. The model tests are
+the classes of ``model/test_hrc_model.py``. Layout items are covered by runs
+recorded in ``runs/``. The status column says what has run so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 24 22 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - The memory maps aliased below four lanes. With two lanes and
+       address ``c*32 + k``, channel 0 tap 40 and channel 1 tap 8 share
+       coefficient word 40. With three lanes a lane needs 33 replica samples
+       of a channel, and a ring of 32 words overwrites ``x[n-32l-32]``
+       before the lane's last update has read it.
+     - serious
+     - Coefficients at ``c*64 + k`` with two lanes. A replica ring of at
+       least ``T + 2`` words a channel (32, 40 with a modulo pointer, 64).
+     - Model class ``MemoryMaps``. ``make bench-lanes``, bit-exact over
+       enough samples for each tap to have been updated, next to the
+       ``LANES`` = 4 bench.
+     - Model tests pass. Bench not run yet.
+   * - R2
+     - Ready falls while word W is offered. The registered ready still reads
+       high, so a valid that follows it falls in the next cycle and W is
+       not offered again. A sink that waits for valid before raising ready
+       deadlocks.
+     - serious
+     - An ordinary handshake. A word moves when valid and ready are both
+       high, ``out_valid`` holds the word until it is taken, the registered
+       ready freezes the rest on the next edge, and the sink must not wait
+       for valid.
+     - ``+test=stall``, with ready falling in the same cycle as a valid word
+       at each phase of a pass. The assertion that the output register is
+       not overwritten while it holds an untaken word.
+     - Not run yet
+   * - R3
+     - Rounding before the subtraction loses range and moves ties. For
+       ``d`` = 0.5 and ``y`` = 1.25 the residual is -0.75, but clipping
+       ``y`` to Q1.15 first gives -0.5. For ``d`` = 4 LSB and ``y`` =
+       2.5 LSB, ``d - round(y)`` is 1 where ``round(d - y)`` is 2. The
+       coefficient write had the same tie fault.
+     - serious
+     - Subtract at full width, then round once and saturate once. The
+       coefficient write rounds only the full-width sum of ``w`` and the
+       shifted product.
+     - Model classes ``Rounding``, ``Subtractor`` and ``CoefficientWrite``.
+       ``+test=vectors`` with ties and with ``|y|`` over 1.0 at the
+       subtractor and the coefficient write. ``+test=saturate``, where a
+       step of 2^-6 drives the loop into saturation.
+     - Model tests pass. Bench not run yet.
+   * - R4
+     - The sideband ring was one word short. With ``D`` = 32, ``d[n]``
+       written on entry overwrites the word that still holds ``d[n-32]``,
+       so each residual uses ``d[n]``. A channel that arrives twice in quick
+       succession breaks ``D`` = 31 as well.
+     - moderate
+     - Read ``d[n-32]`` when the sample enters, write ``d[n]`` into the same
+       word later, and carry the old value along with the sample.
+     - Model test ``Loop.test_delay_line_order``. ``+test=repeat``, one
+       channel back to back with its residuals checked bit for bit.
+     - Model tests pass. Bench not run yet.
+   * - R5
+     - With a full-scale start vector the cosine near phase 0 rounds to
+       32768, which wraps to -1.0, and the replica may not saturate.
+     - minor
+     - A rotation start value of 79580, so that no component goes over
+       32767 (the largest is 32763).
+     - Model class ``Cordic`` over all 65536 phases. ``+test=phase``, an
+       unmodulated host at phase 0 and pi/2.
+     - Model tests pass. Bench not run yet.
+   * - R6
+     - The stall froze the APB bridge, so a write under a long low ready
+       was not acknowledged. A ``presetn`` pulse while the stalled core
+       held the last acknowledge let the next write complete on that stale
+       acknowledge and be lost. Address and data taken straight from the
+       ports could tear on ``presetn``.
+     - serious
+     - The core half of the bridge and the registers run outside the stall.
+       The access is held in ``pclk`` registers for the whole handshake.
+       After ``presetn`` no request is raised until the synchronized
+       acknowledge reads low.
+     - ``+test=stall`` with register accesses while ready is low.
+       ``+test=apb_reset``, ``presetn`` alone in mid-handshake with the
+       core stalled, then an access in the first cycle after it.
+       ``+test=core_reset``, ``rst_n`` alone in mid-traffic, then an access
+       in the first cycle after it.
+     - Not run yet
+   * - R7
+     - One sticky drop flag is always set. Samples during clearing set it,
+       and with two lanes so does each tag from 4 to 7, so it can't show a
+       FIFO overflow.
+     - minor
+     - Three sticky flags (overflow, clearing, unserved tag), each cleared by
+       writing 1.
+     - ``+test=drops``, which provokes each drop alone and reads the three
+       flags.
+     - Not run yet
+   * - R8
+     - The regions could not be drawn. The arm under the notch is 1094 um
+       wide and two 703 um macros need 1446 um. A sideband macro at the
+       corner left a 20 um slot for about 230 signals.
+     - serious
+     - Lane 0 and the front end in the upper arm, lanes 1 to 3 as columns in
+       the bottom arm, the sideband buffer in the upper arm, a corridor free
+       of macros at the inner corner, fixed macro coordinates, and density
+       checked by region.
+     - First placement and global route of the designed floorplan in
+       ``runs/``, with density by region and overflow in the corridor and
+       the channels.
+     - Not run yet
+   * - R9
+     - The macro read path has 0.08 ns, not 0.25 ns (6.221 - 0.19 -
+       5.32 x 1.05 - 0.31 for the scan flop setup - 0.055 for the derate on
+       the gated clock). Hold into the macro address and data pins at the
+       fast corner needs 0.34 to 0.37 ns against 0.13 ns from a scan flop.
+     - serious
+     - The clock script taps each macro clock about 0.3 ns ahead of its
+       lane's registers and writes the skew down.
+     - Placed and routed timing by path group in ``runs/``, for the read
+       registers at the slow corner and the macro input hold checks at the
+       fast corner.
+     - Not run yet
+   * - R10
+     - The ready fan-out failed on its figures. 0.39 + 4.5 x 1.05 + 0.21
+       is 5.32 ns, later than a gate enable is due (4.8 to 5.3 ns) and
+       0.47 ns after the macro enable (``MEN``) is due.
+     - moderate
+     - 3.0 ns from the ready copies to the farthest gate enable and macro
+       enable, through one buffer tree for each region.
+     - Placed timing in ``runs/``, with the worst clock-gating check and the
+       worst ``MEN`` setup from the ready registers.
+     - Not run yet
+   * - R11
+     - An IR check fed at each ``TopMetal1`` pin shows under 1% and hides a
+       real drop of about 3% on a stripe fed from one end. A uniform
+       ``Metal5`` pitch can miss a macro's supply pins.
+     - moderate
+     - Feed points only where the chip's ``TopMetal2`` straps cross, at the
+       pitch in the integration notes. ``Metal5`` stripes placed for each
+       macro.
+     - The ir check of ``signoff`` with ``power.sources`` at the
+       ``TopMetal2`` strap crossings, and the grid check that each macro
+       supply pin is reached.
+     - Not run yet
+   * - S1
+     - A word held through a stall is transferred twice. When ready returns,
+       the registered ready still reads low in the cycle of the transfer, so
+       a frozen output register offers the same word again in the next
+       cycle.
+     - serious
+     - The flag behind ``out_valid`` is cleared by the transfer itself and
+       is not frozen by the stall. ``out_valid`` comes straight from that
+       flag.
+     - ``+test=stall``, which counts outputs against inputs and expects
+       each word once, and the output register assertion.
+     - Not run yet
+   * - S2
+     - ``presetn`` during a write can corrupt the core's settings. The
+       holding registers on the APB side clear bit by bit while the core is
+       sampling them.
+     - serious
+     - The address, direction and write data holding registers have no reset
+       and load only while the handshake is idle. The core's read data and
+       error registers are built the same way.
+     - ``+test=apb_reset``. A zero-delay simulation can't show the tear, so
+       the structure is checked by the crossing check of ``signoff`` as a
+       qualified crossing.
+     - Not run yet
+   * - S3
+     - After reset the registers are out of reach while the demodulator holds
+       ready low. Clearing is frozen by the stall, and accesses during
+       clearing were to be refused, so software can't get in.
+     - serious
+     - Accesses during clearing are served normally, and ``pslverr`` is
+       given only while the core is in reset. Clearing advances only while
+       ready is high, as ``doc/interface.rst`` states.
+     - ``+test=core_reset`` with ready held low after the reset.
+     - Not run yet
+   * - S4
+     - A stall can add the same residual to the power register many times,
+       and the formula for the power was not given.
+     - moderate
+     - ``P <= P + round((E - P) / 64)`` on 32 bits, ties away from zero,
+       updated only on the non-stalled edge.
+     - Model class ``Power``. ``+test=registers``, and ``+test=stall`` with
+       ``POWER`` read against the model after stalls.
+     - Model tests pass. Bench not run yet.
