@@ -1,6 +1,6 @@
-==============================
+================================
 hrc: host-regeneration canceller
-==============================
+================================
 
 The ``hrc`` block removes the analog FM host from eight hybrid FM IBOC
 channels, so that the OFDM demodulator behind it sees only the digital
@@ -24,13 +24,13 @@ Parameters
 ``LANES`` sets the size. The block serves ``2*LANES`` channels, and each lane
 carries ``T = 96/LANES`` taps of every channel.
 
-======  ========  =====  ===================  =============================
+======  ========  =====  ====================  =============================
 LANES   Channels  T      Replica ring (words)  Coefficient address
-======  ========  =====  ===================  =============================
+======  ========  =====  ====================  =============================
 4       0 to 7    24     32, ``n mod 32``      ``c*32 + k``
 3       0 to 5    32     40, ``n mod 40``      ``c*32 + k``
 2       0 to 3    48     64, ``n mod 64``      ``c*64 + k``
-======  ========  =====  ===================  =============================
+======  ========  =====  ====================  =============================
 
 The design is built with ``LANES = 4``. The choice and the cell count behind it
 are recorded in ``runs/``.
@@ -352,3 +352,200 @@ changes nothing. CTRL and POWER of an unserved channel (``c >= 2*LANES``), a
 write to POWER, and any other address give ``pslverr`` with read data 0. The
 three drop flags are sticky and each is cleared by writing 1 to it; a drop in
 the same cycle as the clearing write leaves the flag set.
+
+Pipeline
+========
+
+Each unit below is written for 6.221 ns at the slow corner: a 16x16 multiply
+fills a stage, and macro read data is registered on arrival and spends a
+whole stage in that register before any arithmetic.
+
+Front end
+---------
+
+The front end pops a sample as soon as its first stage is free, so a backlog
+waits in its stages and not in the FIFO. It sustains one sample every 18
+cycles.
+
+======================  ======  ==================================================
+Stage                   Cycles  Work
+======================  ======  ==================================================
+Vectoring CORDIC        15      start vector, 14 steps; the sideband word is read
+                                in the first cycle and ``d[n]`` written back in
+                                the second
+Low-pass                18      frequency, 15 taps over the channel's history,
+                                rounding; the channel's accumulator is read
+                                meanwhile
+Rotation CORDIC         15      accumulator update, 14 steps, quadrant, rounding
+Offer                   open    ``x[n]`` and ``d[n-32]`` wait for the pass
+======================  ======  ==================================================
+
+From pop to offer is 48 cycles.
+
+Lane
+----
+
+Cycle ``j`` is when tap ``j``'s addresses are at the macro pins.
+
+=====  ===============================================================
+Cycle  Registered
+=====  ===============================================================
+-1     pass word, on arrival
+j      coefficient and replica addresses at port A
+j+1    macro read data (inside the SRAM wrapper)
+j+2    operands ``w`` and ``x``; at the last tap, the hand-off
+j+3    four filter products; the update operand; ``w`` delayed
+j+4    filter sums of products (33 bits); four update products
+j+5    lane sum (38 bits); update product (33 bits)
+j+6    shift, round and saturate of the new coefficient
+j+7    coefficient written on port B
+=====  ===============================================================
+
+Per pass the coefficient macro reads ``c*32 + j`` (``c*64 + j`` at two lanes)
+on port A in cycles 0 to ``T-1`` and writes tap ``j`` on port B at ``j+7``.
+The replica ring of lanes 1 to 3 reads ``x[n-Tl-j]`` on port A in cycles 0 to
+``T-1``, the oldest replica on port B at ``T`` and writes the handed-on sample
+on port B at ``T+4``. Lane 0 writes ``x[n]`` on port B in cycle 1, takes tap
+0's operand from the pass word, and reads the oldest replica at ``T``. Passes
+of other channels use other words, and a same-channel pass waits for the
+interlock, so the two ports never meet on one word.
+
+Control and subtractor
+----------------------
+
+Counted from the cycle in which a pass is decided:
+
+======  =========================================================
+Cycle   Work
+======  =========================================================
+0       start decided from registered inputs
+1       pass word and the front end's take registered
+2 - 3   lanes register the pass word; tap 0 at the macro pins
+T+8     lane sums leave the lanes
+T+9     corner registers the lane sums' valid bits
+T+10    corner registers the sums
+T+11    two pair sums (39 bits)
+T+12    total (40 bits)
+T+13    difference from ``d[n-32] << 15`` (41 bits)
+T+14    residual rounded and saturated; error store written
+======  =========================================================
+
+A pass's residual is ready ``T + 14`` cycles after its start, 38 cycles at four
+lanes. A repeated channel's second pass starts ``T + 15`` cycles after its
+first.
+
+Sizes
+=====
+
+The first synthesis (``runs/r01_first_synthesis.rst``) gave 63,803 cells at
+four lanes, 9,304 of them flip-flops, and 0.98 mm2 of standard cells. A lane is
+about 12,400 cells, so four lanes are nearest the planned 103,000 and the
+design keeps ``LANES = 4``. The nine macros are 702.83 x 136.97 um each,
+0.866 mm2 together.
+
+Clock gating
+============
+
+Every pipeline flip-flop is clocked through ``hrc_clock_gate``, a wrapper of
+``sg13g2_slgcp_1`` whose enable is the region's not-stalled signal and the
+unit's own activity, and whose test input is ``scan_en``. The flops outside
+the gates are the input register, the FIFO storage (gated by its write alone),
+the ready copies, the output flag, the synchronizers and the APB domain.
+
+Floorplan
+=========
+
+The outline is an L: a rectangle of width ``W`` and height ``H`` that loses its
+upper-right corner, ``0.4 W`` wide and ``0.45 H`` tall, to the OFDM
+demodulator. The macros set the shape. Each is 703 um long with its signal
+pins on one long edge, so the upper arm must hold lane 0's two macros side by
+side with an 80 um channel between them, 1486 um, and the bottom arm holds
+lanes 1 to 3 as columns, each between its coefficient macro at the bottom edge
+(pins up) and its delay-line macro at the top of the arm (pins down).
+
+The size follows the placed area. Placement of the first synthesis with scan
+flops gave 1.17 mm2 of cells (``runs/r02_first_placement.rst``), and the clock
+tree and repair add about 10%, so we plan for 1.30 mm2 of cells and 0.87 mm2 of
+macros. At 62% utilization the L is then 3.50 mm2. With ``L = 0.82 W H`` and
+``W/H`` about 1.45 this gives ``W`` 2485 um and ``H`` 1714 um, and the upper arm
+must be at least 1486 um wide, which needs ``W`` of 2477 um or more. We take
+``W = 2500`` um and ``H = 1720`` um:
+
+=============================  ====================
+Figure                         Value
+=============================  ====================
+Bounding box                   2500 x 1720 um
+L area                         3.526 mm2
+Upper arm                      1500 um wide, 774 um tall
+Bottom arm                     2500 um wide, 946 um tall
+Planned utilization            61.4%
+=============================  ====================
+
+The first cut (2740 x 1960 um) left the logic at 46% of the L, because the
+synthesized cells are about half the estimate of the plan.
+
+=========  ===========================================================
+Region     Contents
+=========  ===========================================================
+Upper      front end at the left edge by the input pins, lane 0 to its
+           right below its two macros, sideband buffer macro at the
+           arm's bottom-left
+Bottom     lanes 1, 2 and 3, left to right, each a column between its
+           two macros
+Corner     the macro-free corridor at the inner corner and the strip
+           along the notch's inner edge: lane-sum reduction, subtractor,
+           error store, output register and ready copies, control, APB
+           bridge and registers
+=========  ===========================================================
+
+The replica enters lane 0 from the front end and is handed on lane by lane,
+down into lane 1 and along the bottom arm. The lane sums and the pass word
+meet in the corner, which is the shortest reach to every lane and sits next to
+the output pins. Every signal that crosses between regions is registered on
+both sides, except the stall, which has a whole cycle. The floorplan script
+finds the macros by query, derives every position from ``W`` and ``H``, and
+keeps 80 um channels wherever logic passes between macros.
+
+Pins: the sample input on the left edge, the output stream on the notch's
+inner vertical edge near the inner corner, and APB, clocks, resets and scan on
+free stretches of the bottom edge. The pin order is ``flow/pin_order.cfg``.
+Signals use Metal1 to Metal5.
+
+Clocks
+======
+
+``clk`` enters at the bottom edge. Its tree is built by the flow's own script,
+with the trunk toward the lane regions. Each macro's clock pin is tapped about
+0.3 ns ahead of its lane's registers. The macro read path has only 0.08 ns with
+balanced clocks (5.59 ns of derated clock-to-output, 0.31 ns of scan-flop
+setup and 0.19 ns of uncertainty against 6.221 ns), and the advance gives it
+about 0.38 ns. The same advance gives the macro's address and data inputs
+their hold margin at the fast corner, where they need 0.34 to 0.37 ns.
+
+The registered ready reaches every clock-gate enable and macro enable within
+3.0 ns through a buffer tree for each region. That leaves room for the gate's
+setup (0.29 ns), its early clock and the macro enable's setup (about 0.6 ns).
+
+``pclk`` is a small tree of its own. In ``shift`` mode both clocks are one
+25 MHz tester clock.
+
+Scan
+====
+
+Flip-flops are swapped for scan flip-flops after the floorplan, and twelve
+chains, balanced within one flop, are stitched by location after the first
+global placement. The ``pclk`` flops open chain 0, followed by a lockup latch.
+``scan_mode`` bypasses the reset synchronizers, clock gates take ``scan_en`` on
+their test input, and both macro enables are held low while ``scan_en`` is
+high. No chain ends on a synchronizer's first stage.
+
+Power grid
+==========
+
+``Metal1`` rails, horizontal ``Metal5`` stripes and vertical ``TopMetal1``
+stripes, which carry the block's supply pins. Each macro gets its own
+``Metal5`` stripes across the full height of its ``Metal4`` supply pins.
+``TopMetal2`` is left empty for the chip's power straps. Static drop must stay
+within 3% on each rail under the sustained eight-channel workload. The drop is
+computed with feed points only where the chip's ``TopMetal2`` straps cross the
+block's ``TopMetal1`` stripes, at the pitch given in ``doc/integration.rst``.

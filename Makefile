@@ -1,0 +1,39 @@
+# hrc block: tests, layout flow and sign-off
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+BUILD := build
+
+.PHONY: all test model-test unit-test bench-lanes signoff-ci signoff clean
+
+all: test
+
+# Model
+model-test:
+	cd model && $(PYTHON) -m unittest test_hrc_model
+
+# Unit benches
+unit-test:
+	tests/unit/run.sh
+	tests/unit/front_end/run.sh
+
+# The top bench at two and three lanes
+bench-lanes:
+	tb/run_lanes.sh 2 3
+
+# Sign-off's function checks on the sources
+signoff-ci:
+	$(SIGNOFF) run signoff/hrc.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
+
+include tools/sim.mk
+include flow/flow.mk
+
+# Everything CI runs
+test: model-test unit-test bench-lanes bench-poppy signoff-ci flow-ci
+
+# The whole sign-off on a layout rebuilt from this checkout
+signoff: flow-ci
+	$(SIGNOFF) run signoff/hrc.toml
+
+clean:
+	rm -rf $(BUILD)/*
