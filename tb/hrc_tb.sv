@@ -873,6 +873,23 @@ module hrc_tb;
     if (data[2:0] !== 3'b000)
       fail($sformatf("STATUS %h shows a drop after a reset without input", data));
     check_read(12'h004, CTRL_RESET, '1);
+
+    // A sink that holds ready low after the reset: clearing waits for it,
+    // while register accesses are still served
+    @(posedge clk);
+    #1;
+    out_ready = 1'b0;
+    wait_cycles(400);
+    value = ctrl_word(11, 1'b1, 1'b0);
+    apb_write(12'h008, value, 1'b0);
+    note_ctrl_write(12'h008, value);
+    check_read(12'h008, value, '1);
+    apb_read(STATUS_ADDRESS, data, 1'b0);
+    if (data[CLEARING] !== 1'b1)
+      fail($sformatf("STATUS %h: clearing ended while ready was low", data));
+    @(posedge clk);
+    #1;
+    out_ready = 1'b1;
     wait_clearing_done();
 
     check_ctrl_all();
