@@ -27,12 +27,13 @@ signoff-ci:
 
 include tools/sim.mk
 include flow/flow.mk
+include tests/checks.mk
 
 # Everything CI runs
-test: model-test unit-test bench-lanes bench-poppy signoff-ci flow-ci
+test: model-test unit-test bench-lanes bench-poppy signoff-ci flow-ci checks check-cases
 
 # The whole sign-off on a layout rebuilt from this checkout
-signoff: flow-ci
+signoff: flow-ci checks
 	$(SIGNOFF) run signoff/hrc.toml
 
 clean:
