@@ -550,7 +550,9 @@ testbench must accept both.
      - Accepted into the FIFO, because its write side doesn't stall, unless
        the FIFO is full.
    * - Sample that finds the FIFO full
-     - Dropped, overflow flag set.
+     - Dropped, overflow flag set. The FIFO counts as full only if it holds
+       eight samples and its head is not taken in the same cycle; a sample
+       that arrives while the head leaves is accepted.
    * - Sample with an unserved tag
      - Dropped, unserved-tag flag set. This can only happen in a build with
        fewer than four lanes, because ``in_chan`` has 3 bits.
@@ -582,8 +584,9 @@ testbench must accept both.
      - The access ends with ``pslverr``. Whether a write took effect is
        undefined, and the core's registers are reset in any case.
    * - ``presetn`` while an APB access is in flight
-     - The access is abandoned. A write that had already reached the core
-       took effect once. No access is repeated or invented, and no register
+     - The access is abandoned on the bus. Its handshake with the core runs to
+       its end, so a write takes effect once or not at all, depending on how
+       far it had come. No access is repeated or invented, and no register
        has a read side effect.
    * - The two ports of one macro
      - They never address the same word in one cycle, by construction of the
