@@ -28,6 +28,47 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the twelve chains are stitched after the first global placement"
 
+# Structure
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "the lockup latch between the pclk flops and the clk flops of scan chain 0"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[4]", "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "bits of the APB write data that no register field holds"
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.u_pclk_half.request_q", "u_apb_bridge.u_core_half.acknowledge_q"]
+reason = "the four-phase request and acknowledge of the APB bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.u_pclk_half.held_address", "u_apb_bridge.u_pclk_half.held_write", "u_apb_bridge.u_pclk_half.held_write_data"]
+reason = "address, direction and write data are held in pclk registers for the whole handshake and used by the core only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.u_core_half.answer_read_data_q", "u_apb_bridge.u_core_half.answer_error_q"]
+reason = "the core's answer is held until the synchronized acknowledge lets the pclk side take it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is released through two-flop synchronizers on clk, and on pclk for the bridge's view of the core"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "the APB reset is released through a two-flop synchronizer on pclk"
+
 # Port budgets beyond the specification's, for ports that it leaves open
 
 [[timing.port]]
