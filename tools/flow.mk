@@ -34,7 +34,9 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/files.f tools/synth.tcl constraints/hrc_func.sdc 
 # Layout: OpenROAD-flow-scripts on laypnr, from the synthesized netlist. The flow is told
 # with -o to take the netlist as it stands, which also keeps it from noticing a new one,
 # so any change of the netlist, scripts or settings empties the flow's folder first.
-LAYOUT_INPUTS := $(wildcard flow/*.tcl flow/*.cfg) flow/config.mk constraints/hrc_func.sdc
+REPORT_SCRIPTS := flow/export.tcl flow/timing_report.tcl flow/clock_report.tcl flow/handoff.tcl flow/flow_checks.tcl
+LAYOUT_INPUTS := $(filter-out $(REPORT_SCRIPTS),$(wildcard flow/*.tcl flow/*.cfg)) flow/config.mk \
+    constraints/hrc_func.sdc constraints/hrc_shift.sdc
 LAYOUT_MAKE = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_WORK) \
     OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(FLOW_THREADS) \
@@ -56,18 +58,67 @@ $(FLOW_BUILD)/%.def: $(LAYOUT_RESULTS)/%.odb
 $(FLOW_BUILD)/%.v: $(LAYOUT_RESULTS)/%.odb
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/export.tcl) DATABASE=$*.odb VERILOG_OUT=$@ > $(FLOW_BUILD)/$*.v.log 2>&1
 
-$(FLOW_BUILD)/%_timing.txt: $(LAYOUT_RESULTS)/%.odb
+$(FLOW_BUILD)/%_timing.txt: $(LAYOUT_RESULTS)/%.odb flow/timing_report.tcl flow/shift_mode.tcl
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) DATABASE=$*.odb SDC=$*.sdc \
-	    GLOBAL_ROUTED=$(if $(filter 5_%,$*),1,0) REPORT=$@ > $(FLOW_BUILD)/$*_timing.log 2>&1
+	    REPORT=$@ > $(FLOW_BUILD)/$*_timing.log 2>&1
 
-# Equivalence of the synthesized netlist, or of EQCHECK_NETLIST, with the RTL
-.PHONY: eqcheck
-EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
-eqcheck: $(SYNTH_NETLIST)
+# Files that sign-off reads, from the final database
+FINAL_DIR := $(FLOW_BUILD)/final
+$(FINAL_DIR)/hrc.def: $(LAYOUT_RESULTS)/6_final.def
+	mkdir -p $(FINAL_DIR)
+	cp $< $@
+
+$(FINAL_DIR)/hrc.gds: $(LAYOUT_RESULTS)/6_final.gds
+	mkdir -p $(FINAL_DIR)
+	cp $< $@
+
+$(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_RESULTS)/6_final.odb &: $(LAYOUT_RESULTS)/1_2_yosys.v
+	$(LAYOUT_MAKE) finish
+
+# Hand-off views, each corner in a session of its own with the kit's extraction rules of
+# that corner, and timing models from constraints without the driving cells
+HANDOFF_DIR := $(FLOW_BUILD)/handoff
+KIT_RCX := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+CORNER_RCX_slow := $(KIT_RCX)/ihp-sg13g2.max.magic.rules
+CORNER_RCX_fast := $(KIT_RCX)/ihp-sg13g2.min.magic.rules
+
+$(HANDOFF_DIR)/hrc_views.sdc: constraints/hrc_func.sdc
+	mkdir -p $(HANDOFF_DIR)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/hrc.lef: $(LAYOUT_RESULTS)/6_final.odb flow/handoff.tcl flow/lef_outline.py
+	mkdir -p $(HANDOFF_DIR)
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/handoff.tcl) VIEW=lef OUT=$(HANDOFF_DIR) > $(HANDOFF_DIR)/lef.log 2>&1
+	$(PYTHON) flow/lef_outline.py $(HANDOFF_DIR)/hrc_abstract.lef $@
+
+$(HANDOFF_DIR)/hrc.v: $(LAYOUT_RESULTS)/6_final.odb flow/handoff.tcl
+	mkdir -p $(HANDOFF_DIR)
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/handoff.tcl) VIEW=netlist OUT=$(HANDOFF_DIR) > $(HANDOFF_DIR)/netlist.log 2>&1
+
+$(HANDOFF_DIR)/hrc_%.lib $(HANDOFF_DIR)/hrc_%.spef: $(LAYOUT_RESULTS)/6_final.odb flow/handoff.tcl $(HANDOFF_DIR)/hrc_views.sdc
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/handoff.tcl) VIEW=corner OUT=$(HANDOFF_DIR) CORNERS=$* \
+	    SCAN_FREE=0 VIEW_SDC=$(HANDOFF_DIR)/hrc_views.sdc VIEW_RCX_RULES=$(CORNER_RCX_$*) \
+	    > $(HANDOFF_DIR)/$*.log 2>&1
+
+# The flow's own checks on the routed database
+$(FINAL_DIR)/flow_checks.txt: $(LAYOUT_RESULTS)/6_final.odb flow/flow_checks.tcl flow/shift_mode.tcl
+	mkdir -p $(FINAL_DIR)
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/flow_checks.tcl) DATABASE=6_final.odb SDC=6_final.sdc \
+	    REPORT=$@ > $(FINAL_DIR)/flow_checks.log 2>&1
+ROUTE_DRC := $(LAYOUT_REPORTS)/5_route_drc.rpt
+
+$(FLOW_BUILD)/%_clock.txt: $(LAYOUT_RESULTS)/%.odb flow/clock_report.tcl
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) DATABASE=$*.odb SDC=$*.sdc \
+	    REPORT=$@ > $(FLOW_BUILD)/$*_clock.log 2>&1
+
+# Equivalence of the synthesized netlist, or of EQUIVALENCE_NETLIST, with the RTL
+.PHONY: equivalence
+EQUIVALENCE_NETLIST ?= $(SYNTH_NETLIST)
+equivalence: $(SYNTH_NETLIST)
 	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
 	gatesyn ref --top hrc $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
 	    --threads $(FLOW_THREADS) -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1
-	$(PYTHON) tools/eqcheck_job.py --netlist $(EQCHECK_NETLIST) --stages $(SYNTH_DIR)/stages \
+	$(PYTHON) tools/eqcheck_job.py --netlist $(EQUIVALENCE_NETLIST) --stages $(SYNTH_DIR)/stages \
 	    --folder $(EQCHECK_DIR) --threads $(FLOW_THREADS) $(SLOW_LIBS)
 	cd $(EQCHECK_DIR) && $(PINNED) eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	    tail -5 eqcheck.log; exit $$status
