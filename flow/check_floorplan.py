@@ -272,7 +272,7 @@ def main():
     for line in (FLOW / "pin_order.cfg").read_text().splitlines():
         words = line.split()
         if words and not words[0].startswith("#"):
-            order[words[0]] = expand_pins(words[1:])
+            order.setdefault(words[0], []).extend(expand_pins(words[1:]))
     listed = [pin for pins in order.values() for pin in pins]
     missing = sorted(set(layout["pins"]) - set(listed))
     checks.judge("pin order covers every port", not missing, f"{len(missing)} ports not in pin_order.cfg {missing[:4]}")
@@ -332,17 +332,26 @@ def main():
                 loads.setdefault(net, []).append((instance, pin))
     scan_flops = {name for name, component in components.items() if component["master"].startswith("sg13g2_sdf")}
 
+    # Repairs put buffers, delay cells and pairs of inverters into the chains
+    def passed_on(instance):
+        master = components[instance]["master"]
+        if re.match(r"sg13g2_(buf|dlygate)", master):
+            return drives.get((instance, "X"))
+        if master.startswith("sg13g2_inv"):
+            return drives.get((instance, "Y"))
+        return None
+
     def follow(net, depth=0):
-        """Scan flop or latch that a net feeds, through buffers and delay cells."""
+        """Scan flop or latch that a net feeds, through buffers, delay cells and inverters."""
         for instance, pin in loads.get(net, []):
             master = components[instance]["master"]
             if pin == "SCD" or (master.startswith("sg13g2_dllrq") and pin == "D"):
                 return instance
-        if depth < 8:
+        if depth < 12:
             for instance, pin in loads.get(net, []):
-                master = components[instance]["master"]
-                if re.match(r"sg13g2_(buf|dlygate)", master):
-                    found = follow(drives.get((instance, "X")), depth + 1)
+                output = passed_on(instance)
+                if output:
+                    found = follow(output, depth + 1)
                     if found:
                         return found
         return None
@@ -350,11 +359,11 @@ def main():
     def reaches_port(net, port, depth=0):
         if (("PIN", port) in [(instance, pin) for instance, pin in layout["nets"].get(net, [])]):
             return True
-        if depth < 8:
+        if depth < 12:
             for instance, pin in loads.get(net, []):
-                if re.match(r"sg13g2_(buf|dlygate)", components[instance]["master"]):
-                    if reaches_port(drives.get((instance, "X")), port, depth + 1):
-                        return True
+                output = passed_on(instance)
+                if output and reaches_port(output, port, depth + 1):
+                    return True
         return False
 
     lengths = []

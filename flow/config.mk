@@ -14,6 +14,7 @@ export SCAN_FREE = 1
 
 # The flow drops SDC_FILE before the clock tree step, whose hook reads the SDC again
 export HRC_SDC = $(SDC_FILE)
+export HRC_SHIFT_SDC = $(HRC_ROOT)/constraints/hrc_shift.sdc
 
 # Macros and corners
 export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM).lef
@@ -28,8 +29,8 @@ export CORNERS = slow fast
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 
 # Floorplan
-OUTLINE_WIDTH ?= 2740
-OUTLINE_HEIGHT ?= 1960
+OUTLINE_WIDTH ?= 2500
+OUTLINE_HEIGHT ?= 1720
 export OUTLINE_WIDTH OUTLINE_HEIGHT
 export DIE_AREA := $(shell OUTLINE_WIDTH=$(OUTLINE_WIDTH) OUTLINE_HEIGHT=$(OUTLINE_HEIGHT) tclsh $(HRC_FLOW)/outline.tcl die)
 export CORE_AREA := $(shell OUTLINE_WIDTH=$(OUTLINE_WIDTH) OUTLINE_HEIGHT=$(OUTLINE_HEIGHT) tclsh $(HRC_FLOW)/outline.tcl core)
@@ -40,7 +41,9 @@ export MAX_ROUTING_LAYER = Metal5
 export FOOTPRINT_TCL = $(HRC_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(HRC_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(HRC_FLOW)/macro_place.tcl
+export TAPCELL_TCL = $(HRC_FLOW)/rows.tcl
 export PDN_TCL = $(HRC_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(HRC_FLOW)/notch_keepout.tcl
 
 # Placement
 export PLACE_DENSITY = 0.66
@@ -51,4 +54,14 @@ export POST_GLOBAL_PLACE_TCL = $(HRC_FLOW)/scan_stitch.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.1
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
+export PRE_CTS_TCL = $(HRC_FLOW)/clock_trunk.tcl
 export POST_CTS_TCL = $(HRC_FLOW)/cts_post.tcl
+
+# Global route and its repairs
+export PRE_GLOBAL_ROUTE_TCL = $(HRC_FLOW)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HRC_FLOW)/grt_post.tcl
+
+# Detailed routing and finishing
+# Decap cells break the kit's Metal1 spacing rule M1.b next to some cells, so the rows are
+# filled with plain fill cells alone.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,14 +1,15 @@
-# Layout flow of hrc: synthesis, floorplan, placement, clock tree and global route.
-# The tools behind each step are named in tools/flow.mk.
+# Layout flow of hrc, from synthesis to the routed layout, its checks and the hand-off
+# views. The tools behind each step are named in tools/flow.mk.
 
 BUILD ?= build
 PYTHON ?= python3
+SIGNOFF ?= signoff
 FLOW_BUILD := $(abspath $(BUILD))/flow
 FLOW_THREADS ?= 8
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place cts grt place-check place-picture grt-check check-floorplan-case flow-ci
+.PHONY: synth floorplan place cts grt route final handoff place-check place-picture grt-check route-check check-floorplan-case early-check final-equivalence flow-ci
 
 synth: $(SYNTH_NETLIST)
 
@@ -19,6 +20,36 @@ place: layout-place
 cts: layout-cts
 
 grt: layout-grt
+
+route: layout-route
+
+# Routed, filled and streamed with the SRAM layout, as sign-off reads it
+final: $(FINAL_DIR)/hrc.def $(FINAL_DIR)/hrc.gds $(FINAL_DIR)/hrc.png $(FINAL_DIR)/power_sources.toml
+
+$(FINAL_DIR)/hrc.png: $(FINAL_DIR)/hrc.def flow/picture.py
+	klayout -zz -r flow/picture.py -rd def=$< -rd png=$@ -rd width=1000
+
+$(FINAL_DIR)/power_sources.toml: $(FINAL_DIR)/hrc.def flow/power_sources.py
+	$(PYTHON) flow/power_sources.py $< -o $@
+
+# Views for chip integration: layout, abstract, timing models and parasitics at the slow and
+# fast corners, the routed netlist, the constraints and the pin order
+HANDOFF_FILES := hrc.gds hrc.lef hrc.v hrc_slow.lib hrc_fast.lib hrc_slow.spef hrc_fast.spef \
+    hrc_func.sdc hrc_shift.sdc pin_order.cfg
+handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
+	ls -l $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
+
+$(HANDOFF_DIR)/hrc.gds: $(FINAL_DIR)/hrc.gds
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/pin_order.cfg: flow/pin_order.cfg
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
 
 # Floorplan and scan targets held against the placed layout, its timing and a picture
 place-check: place
@@ -40,6 +71,25 @@ grt-check: grt
 check-floorplan-case:
 	mkdir -p $(FLOW_BUILD)
 	! $(PYTHON) flow/check_floorplan.py tests/cases/floorplan_macro_facing_edge.def > $(FLOW_BUILD)/floorplan_case.txt
-	grep "^FAIL macro g_lane\[3\].u_lane.u_coef_ram.u_macro" $(FLOW_BUILD)/floorplan_case.txt
+	grep "^FAIL macro g_lane\[3\].u_lane.u_coef_ram.u_macro: .* R0, site .* MX$$" $(FLOW_BUILD)/floorplan_case.txt
 
-flow-ci: synth place place-check check-floorplan-case grt-check
+# Routed layout: the flow's own checks, its timing and clock reports, and the floorplan and
+# scan targets on the routed DEF
+route-check: final
+	$(MAKE) --no-print-directory $(FINAL_DIR)/flow_checks.txt $(FLOW_BUILD)/6_final_timing.txt $(FLOW_BUILD)/6_final_clock.txt
+	head -5 $(FLOW_BUILD)/6_final_timing.txt
+	grep -A4 "^Registered ready" $(FLOW_BUILD)/6_final_clock.txt
+	$(PYTHON) flow/flow_ci.py $(FINAL_DIR)/flow_checks.txt $(FINAL_DIR)/flow_checks.log $(ROUTE_DRC)
+	$(PYTHON) flow/check_floorplan.py $(FINAL_DIR)/hrc.def > $(FINAL_DIR)/check.txt; \
+	    status=$$?; grep -v "^PASS" $(FINAL_DIR)/check.txt; exit $$status
+
+# Sign-off's early checks of the constraints on the placed layout
+early-check: place
+	$(MAKE) --no-print-directory $(FLOW_BUILD)/3_place.def
+	$(SIGNOFF) run signoff/hrc.toml --early $(FLOW_BUILD)/3_place.def --out $(BUILD)/signoff-early
+
+# The routed netlist against the RTL
+final-equivalence: final
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(LAYOUT_RESULTS)/6_final.v
+
+flow-ci: synth place-check check-floorplan-case route-check early-check final-equivalence

@@ -1,8 +1,8 @@
 # L outline of hrc and the places derived from it, in microns
 
 namespace eval outline {
-    variable width 2740.0
-    variable height 1960.0
+    variable width 2500.0
+    variable height 1720.0
     if {[info exists ::env(OUTLINE_WIDTH)]} { set width $::env(OUTLINE_WIDTH) }
     if {[info exists ::env(OUTLINE_HEIGHT)]} { set height $::env(OUTLINE_HEIGHT) }
 
@@ -19,23 +19,25 @@ namespace eval outline {
     variable macro_width 702.83
     variable macro_height 136.97
     variable pair_gap 80.0
-    variable coefficient_gap 100.0
     variable band_gap 20.0
-
-    # Bottom edge left of lane 1's coefficient macro, kept for pins
-    variable test_stretch 300.0
 
     # Keep-outs
     variable halo 10.0
     variable min_channel 80.0
 
     # Rows and sites
-    # The core sits inside the die by whole sites and tracks, so the outer rails, which
-    # are centred on the row edges, stay inside the die.
+    # The core sits inside the die by whole sites and one whole row, since the floorplan
+    # snaps the rows to multiples of their height from the die's origin. The outer rails,
+    # centred on the row edges, then stay inside the die.
     variable row_height 3.78
     variable site_width 0.48
     variable core_margin_x 0.96
-    variable core_margin_y 1.26
+    variable core_margin_y 3.78
+
+    # The rows end three sites short of the notch's inner edge, because the output pins
+    # there would otherwise stand beside the rails' last via stacks, and the grid drops a
+    # whole row's stacks for one conflict.
+    variable notch_margin 1.44
 
     proc die_polygon {} {
         variable width
@@ -53,9 +55,10 @@ namespace eval outline {
         variable arm_height
         variable core_margin_x
         variable core_margin_y
+        variable notch_margin
         set right [expr {$width - $core_margin_x}]
         set top [expr {$height - $core_margin_y}]
-        set inner_x [expr {$arm_width - $core_margin_x}]
+        set inner_x [expr {$arm_width - $notch_margin}]
         set inner_y [expr {$arm_height - $core_margin_y}]
         return [list $core_margin_x $core_margin_y $right $core_margin_y $right $inner_y \
             $inner_x $inner_y $inner_x $top $core_margin_x $top]
@@ -78,7 +81,9 @@ namespace eval outline {
     }
 
     # Lower-left corner and orientation of each macro, by role and lane. R0 has the pins
-    # on the bottom edge, MX on the top edge.
+    # on the bottom edge, MX on the top edge. Lanes 1 and 2 stand in the two left columns,
+    # under lane 0, and lane 3 at the right edge, so that every lane is a column between
+    # its coefficient macro and its delay line.
     proc macro_sites {} {
         variable width
         variable height
@@ -86,9 +91,7 @@ namespace eval outline {
         variable macro_width
         variable macro_height
         variable pair_gap
-        variable coefficient_gap
         variable band_gap
-        variable test_stretch
         variable row_height
         variable site_width
         variable core_margin_x
@@ -97,8 +100,6 @@ namespace eval outline {
         set left_column $core_margin_x
         set second_column [snap_up [expr {$left_column + $macro_width + $pair_gap}] $site_width]
         set right_column [snap_down [expr {$width - $core_margin_x - $macro_width}] $site_width]
-        set lane1_column [snap_up $test_stretch $site_width]
-        set lane2_column [snap_up [expr {$lane1_column + $macro_width + $coefficient_gap}] $site_width]
         set bottom_row $core_margin_y
         set top_row [snap_down [expr {$height - $core_margin_y - $macro_height}] $row_height $core_margin_y]
         set band_row [snap_down [expr {$arm_height - $core_margin_y - $macro_height}] $row_height $core_margin_y]
@@ -111,8 +112,8 @@ namespace eval outline {
             delay 1 [list $left_column $band_row R0] \
             delay 2 [list $second_column $band_row R0] \
             delay 3 [list $right_column $band_row R0] \
-            coefficient 1 [list $lane1_column $bottom_row MX] \
-            coefficient 2 [list $lane2_column $bottom_row MX] \
+            coefficient 1 [list $left_column $bottom_row MX] \
+            coefficient 2 [list $second_column $bottom_row MX] \
             coefficient 3 [list $right_column $bottom_row MX]]
     }
 
@@ -124,9 +125,10 @@ namespace eval outline {
     }
 
     # Pin stretches along the edges: edge, start and end
-    # The samples enter between the sideband buffer and lane 0's macros, the stream
-    # leaves from the lowest fifth of the notch's inner edge, and the bottom edge keeps
-    # the stretches that the lower arm's coefficient macros leave free.
+    # The samples enter between the sideband buffer and lane 0's macros, and the stream
+    # leaves from the lowest fifth of the notch's inner edge. The bottom edge is free only
+    # below the corner, between lane 2's and lane 3's coefficient macros, so the clock,
+    # APB and scan pins share that one stretch.
     proc pin_stretches {} {
         variable arm_height
         variable height
@@ -137,15 +139,13 @@ namespace eval outline {
         set sample_start [expr {[lindex [site sideband 0] 1] + $macro_height + $halo}]
         set sample_end [expr {[lindex [site coefficient 0] 1] - $halo}]
         set stream_end [expr {$arm_height + 0.2 * ($height - $arm_height)}]
-        set test_end [expr {[lindex [site coefficient 1] 0] - $halo}]
-        set control_start [expr {[lindex [site coefficient 2] 0] + $macro_width + $halo}]
-        set control_end [expr {[lindex [site coefficient 3] 0] - $halo}]
+        set bottom_start [expr {[lindex [site coefficient 2] 0] + $macro_width + $halo}]
+        set bottom_end [expr {[lindex [site coefficient 3] 0] - $halo}]
 
         return [list \
             sample [list left $sample_start $sample_end] \
             stream [list notch [expr {$arm_height + $halo}] $stream_end] \
-            test [list bottom $halo $test_end] \
-            control [list bottom $control_start $control_end]]
+            bottom [list bottom $bottom_start $bottom_end]]
     }
 
     # Regions as boxes: the corner around the inner corner, the upper arm left of it and

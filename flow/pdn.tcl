@@ -11,14 +11,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# The TopMetal1 stripes are the block's supply pins, 5 um wide at a pitch of 75.6 um
-# (20 rows), and the chip's TopMetal2 straps will cross them, so TopMetal2 stays empty.
-# The rails join TopMetal1 by via stacks. Metal5 stripes in the core would run parallel
-# to the rails and block those stacks wherever they lay over a rail, so the core has none.
+# Metal5 runs along the rows like the Metal1 rails, so a Metal5 rail joins only the Metal1
+# rail beneath it, and every row gets one. The stacks between the two are split into
+# single vias every 20.16 um, because a stack along the whole rail would wall off Metal2
+# to Metal4. The TopMetal1 stripes cross the Metal5 rails and are the block's supply
+# pins, and TopMetal2 stays empty for the chip's straps.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal5 -width 0.62 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -spacing 32.8 -pitch 75.6 -offset 18.9
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 Metal5} -split_cuts {Metal2 20.16 Metal3 20.16 Metal4 20.16}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Macro grid
 # Metal5 stripes every 12 um cross the macro's Metal4 supply pins, both the VDD! pins

@@ -35,7 +35,7 @@ for instance in top.each_inst():
     name = instance.cell.name
     if name.startswith("RM_IHPSG13"):
         canvas.shapes(layers["macros"]).insert(instance.bbox())
-    elif name.startswith("sg13g2_"):
+    elif name.startswith("sg13g2_") and not name.startswith("sg13g2_fill"):
         canvas.shapes(layers["cells"]).insert(instance.bbox())
 for info in source.layer_infos():
     index = source.layer(info)
@@ -57,7 +57,7 @@ styles = {
     "cells": (0x3050c0, 0),
     "macros": (0x20a060, 0),
     "blockages": (0xff8000, 5),
-    "TopMetal1": (0xc00000, 1),
+    "TopMetal1": (0xe08080, 1),
     "pins": (0x000000, 0),
 }
 for number, name in enumerate(layers, 1):

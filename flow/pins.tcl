@@ -22,16 +22,20 @@ proc expand_pins {words} {
 }
 
 # Each pin lies inside the die and touches its edge. The layout tool's own move to the
-# edge goes by the bounding box and would put the notch pins out in the notch.
+# edge goes by the bounding box and would put the notch pins out in the notch. The router
+# holds the notch itself as an obstruction, so a notch pin keeps Metal3's spacing of 0.24 um
+# from that edge.
 set pin_length 0.72
 set pin_width 0.2
 set inset [expr {$pin_length / 2}]
+set notch_inset [expr {$inset + 0.24}]
 
 set channel [open $pin_order]
 set lines [split [read $channel] \n]
 close $channel
 
-set placed {}
+# Pins of each stretch, in order over all its lines
+set order {}
 foreach line $lines {
     set line [string trim $line]
     if {$line eq "" || [string index $line 0] eq "#"} continue
@@ -40,8 +44,12 @@ foreach line $lines {
     if {![dict exists $stretches $name]} {
         utl::error FLW 901 "pin_order.cfg names stretch $name, which outline.tcl lacks"
     }
+    dict lappend order $name {*}[expand_pins [lrange $line 1 end]]
+}
+
+set placed {}
+dict for {name pins} $order {
     lassign [dict get $stretches $name] edge start end
-    set pins [expand_pins [lrange $line 1 end]]
     set step [expr {($end - $start) / [llength $pins]}]
 
     set index 0
@@ -57,7 +65,7 @@ foreach line $lines {
                 set size [list $pin_length $pin_width]
             }
             notch {
-                set location [list [expr {$outline::arm_width - $inset}] [outline::snap_down $along 0.42]]
+                set location [list [expr {$outline::arm_width - $notch_inset}] [outline::snap_down $along 0.42]]
                 set layer Metal3
                 set size [list $pin_length $pin_width]
             }
