@@ -9,7 +9,7 @@ FLOW_THREADS ?= 8
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place cts grt route final handoff place-check place-picture grt-check route-check check-floorplan-case early-check final-equivalence flow-ci
+.PHONY: synth floorplan place cts grt route final handoff place-check place-picture grt-check route-check check-floorplan-case power-sources-check early-check final-equivalence flow-ci
 
 synth: $(SYNTH_NETLIST)
 
@@ -31,6 +31,10 @@ $(FINAL_DIR)/hrc.png: $(FINAL_DIR)/hrc.def flow/picture.py
 
 $(FINAL_DIR)/power_sources.toml: $(FINAL_DIR)/hrc.def flow/power_sources.py
 	$(PYTHON) flow/power_sources.py $< -o $@
+
+# Sign-off's drop check reads the committed feed points, which must be those of this layout
+power-sources-check: $(FINAL_DIR)/power_sources.toml
+	diff -q $< signoff/hrc_power.toml || { echo "signoff/hrc_power.toml differs from $<"; exit 1; }
 
 # Views for chip integration: layout, abstract, timing models and parasitics at the slow and
 # fast corners, the routed netlist, the constraints and the pin order
@@ -68,10 +72,12 @@ grt-check: grt
 	head -4 $(FLOW_BUILD)/5_1_grt_timing.txt
 
 # The floorplan check must reject a layout whose macro faces the wrong way
-check-floorplan-case:
-	mkdir -p $(FLOW_BUILD)
-	! $(PYTHON) flow/check_floorplan.py tests/cases/floorplan_macro_facing_edge.def > $(FLOW_BUILD)/floorplan_case.txt
+check-floorplan-case: place
+	$(MAKE) --no-print-directory $(FLOW_BUILD)/3_place.def
+	$(PYTHON) tests/cases/floorplan_case.py $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/floorplan_case.def
+	! $(PYTHON) flow/check_floorplan.py $(FLOW_BUILD)/floorplan_case.def > $(FLOW_BUILD)/floorplan_case.txt
 	grep "^FAIL macro g_lane\[3\].u_lane.u_coef_ram.u_macro: .* R0, site .* MX$$" $(FLOW_BUILD)/floorplan_case.txt
+	test $$(grep -c "^FAIL" $(FLOW_BUILD)/floorplan_case.txt) -eq 1
 
 # Routed layout: the flow's own checks, its timing and clock reports, and the floorplan and
 # scan targets on the routed DEF
@@ -92,4 +98,4 @@ early-check: place
 final-equivalence: final
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(LAYOUT_RESULTS)/6_final.v
 
-flow-ci: synth place-check check-floorplan-case route-check early-check final-equivalence
+flow-ci: synth place-check check-floorplan-case route-check power-sources-check early-check final-equivalence

@@ -2,7 +2,7 @@
 
 namespace eval outline {
     variable width 2500.0
-    variable height 1720.0
+    variable height 1640.0
     if {[info exists ::env(OUTLINE_WIDTH)]} { set width $::env(OUTLINE_WIDTH) }
     if {[info exists ::env(OUTLINE_HEIGHT)]} { set height $::env(OUTLINE_HEIGHT) }
 

@@ -32,7 +32,7 @@ group_path -name macro_reads -from $macros
 group_path -name macro_inputs -to $macros
 group_path -name gate_enables -to [get_pins -of_objects $gates -filter "name == GATE"]
 
-# Summary over all scenes, then the worst slack of each group by scene
+# Summary over all scenes, then the worst endpoint of each group by scene
 set report [open $::env(REPORT) w]
 puts $report "design: $::env(DATABASE)"
 puts $report "worst setup slack (ns): [format %.3f [sta::worst_slack -max]]"
@@ -45,16 +45,9 @@ foreach scene $scenes {
         set channel [open $::env(REPORT) a]
         puts $channel "\n== $scene $delay"
         close $channel
-        report_checks -scenes $scene -path_delay $delay -format slack_only >> $::env(REPORT)
+        report_checks -scenes $scene -path_delay $delay -format end -group_path_count 1 >> $::env(REPORT)
     }
 }
 
-# Worst path of each group: setup at the slow corner, hold at the fast one, and hold in shift
-foreach {scene delay} {slow max fast min shift_fast min} {
-    if {$scene ni $scenes} continue
-    set channel [open $::env(REPORT) a]
-    puts $channel "== $delay paths at $scene"
-    close $channel
-    report_checks -scenes $scene -path_delay $delay -group_path_count 1 -format end >> $::env(REPORT)
-}
+# The worst setup path of each group in full, at the slow corner
 report_checks -scenes slow -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3 >> $::env(REPORT)
