@@ -38,7 +38,7 @@ recorded in ``runs/``. The status column says what has run so far.
      - Model class ``MemoryMaps``. ``make bench-lanes``, bit-exact over
        enough samples for each tap to have been updated, next to the
        ``LANES`` = 4 bench.
-     - Model tests pass. Bench not run yet.
+     - Model tests and ``make bench-lanes`` pass at commit b7ebaeb.
    * - R2
      - Ready falls while word W is offered. The registered ready still reads
        high, so a valid that follows it falls in the next cycle and W is
@@ -52,7 +52,7 @@ recorded in ``runs/``. The status column says what has run so far.
      - ``+test=stall``, with ready falling in the same cycle as a valid word
        at each phase of a pass. The assertion that the output register is
        not overwritten while it holds an untaken word.
-     - Not run yet
+     - Passes at commit b7ebaeb.
    * - R3
      - Rounding before the subtraction loses range and moves ties. For
        ``d`` = 0.5 and ``y`` = 1.25 the residual is -0.75, but clipping
@@ -67,7 +67,7 @@ recorded in ``runs/``. The status column says what has run so far.
        ``+test=vectors`` with ties and with ``|y|`` over 1.0 at the
        subtractor and the coefficient write. ``+test=saturate``, where a
        step of 2^-6 drives the loop into saturation.
-     - Model tests pass. Bench not run yet.
+     - Model tests and both bench runs pass at commit b7ebaeb.
    * - R4
      - The sideband ring was one word short. With ``D`` = 32, ``d[n]``
        written on entry overwrites the word that still holds ``d[n-32]``,
@@ -78,7 +78,7 @@ recorded in ``runs/``. The status column says what has run so far.
        word later, and carry the old value along with the sample.
      - Model test ``Loop.test_delay_line_order``. ``+test=repeat``, one
        channel back to back with its residuals checked bit for bit.
-     - Model tests pass. Bench not run yet.
+     - Passes at commit b7ebaeb.
    * - R5
      - With a full-scale start vector the cosine near phase 0 rounds to
        32768, which wraps to -1.0, and the replica may not saturate.
@@ -87,7 +87,7 @@ recorded in ``runs/``. The status column says what has run so far.
        32767 (the largest is 32763).
      - Model class ``Cordic`` over all 65536 phases. ``+test=phase``, an
        unmodulated host at phase 0 and pi/2.
-     - Model tests pass. Bench not run yet.
+     - Model tests and the bench run pass at commit b7ebaeb.
    * - R6
      - The stall froze the APB bridge, so a write under a long low ready
        was not acknowledged. A ``presetn`` pulse while the stalled core
@@ -104,7 +104,7 @@ recorded in ``runs/``. The status column says what has run so far.
        core stalled, then an access in the first cycle after it.
        ``+test=core_reset``, ``rst_n`` alone in mid-traffic, then an access
        in the first cycle after it.
-     - Not run yet
+     - The three bench runs pass at commit 430d122.
    * - R7
      - One sticky drop flag is always set. Samples during clearing set it,
        and with two lanes so does each tag from 4 to 7, so it can't show a
@@ -114,7 +114,7 @@ recorded in ``runs/``. The status column says what has run so far.
        writing 1.
      - ``+test=drops``, which provokes each drop alone and reads the three
        flags.
-     - Not run yet
+     - Passes at commit b7ebaeb; the unserved-tag drop only at two and three lanes.
    * - R8
      - The regions could not be drawn. The arm under the notch is 1094 um
        wide and two 703 um macros need 1446 um. A sideband macro at the
@@ -127,7 +127,7 @@ recorded in ``runs/``. The status column says what has run so far.
      - First placement and global route of the designed floorplan in
        ``runs/``, with density by region and overflow in the corridor and
        the channels.
-     - Not run yet
+     - Runs 2 and 3: no global-route overflow, densities recorded.
    * - R9
      - The macro read path has 0.08 ns, not 0.25 ns (6.221 - 0.19 -
        5.32 x 1.05 - 0.31 for the scan flop setup - 0.055 for the derate on
@@ -139,7 +139,7 @@ recorded in ``runs/``. The status column says what has run so far.
      - Placed and routed timing by path group in ``runs/``, for the read
        registers at the slow corner and the macro input hold checks at the
        fast corner.
-     - Not run yet
+     - Run 3: macro reads +0.26 ns at the slow corner, macro input hold +0.04 ns at the fast corner.
    * - R10
      - The ready fan-out failed on its figures. 0.39 + 4.5 x 1.05 + 0.21
        is 5.32 ns, later than a gate enable is due (4.8 to 5.3 ns) and
@@ -149,7 +149,7 @@ recorded in ``runs/``. The status column says what has run so far.
        enable, through one buffer tree for each region.
      - Placed timing in ``runs/``, with the worst clock-gating check and the
        worst ``MEN`` setup from the ready registers.
-     - Not run yet
+     - Run 3: ready reach 2.34, 1.81 and 2.13 ns; worst gating check +1.36 ns.
    * - R11
      - An IR check fed at each ``TopMetal1`` pin shows under 1% and hides a
        real drop of about 3% on a stripe fed from one end. A uniform
@@ -161,7 +161,7 @@ recorded in ``runs/``. The status column says what has run so far.
      - The ir check of ``signoff`` with ``power.sources`` at the
        ``TopMetal2`` strap crossings, and the grid check that each macro
        supply pin is reached.
-     - Not run yet
+     - Not run yet: the sign-off drop check waits for the whole sign-off run.
    * - S1
      - A word held through a stall is transferred twice. When ready returns,
        the registered ready still reads low in the cycle of the transfer, so
@@ -173,7 +173,7 @@ recorded in ``runs/``. The status column says what has run so far.
        flag.
      - ``+test=stall``, which counts outputs against inputs and expects
        each word once, and the output register assertion.
-     - Not run yet
+     - Passes at commit b7ebaeb.
    * - S2
      - ``presetn`` during a write can corrupt the core's settings. The
        holding registers on the APB side clear bit by bit while the core is
@@ -185,7 +185,7 @@ recorded in ``runs/``. The status column says what has run so far.
      - ``+test=apb_reset``. A zero-delay simulation can't show the tear, so
        the structure is checked by the crossing check of ``signoff`` as a
        qualified crossing.
-     - Not run yet
+     - Passes at commit b7ebaeb; the crossing check passes on the placed design.
    * - S3
      - After reset the registers are out of reach while the demodulator holds
        ready low. Clearing is frozen by the stall, and accesses during
@@ -195,7 +195,7 @@ recorded in ``runs/``. The status column says what has run so far.
        given only while the core is in reset. Clearing advances only while
        ready is high, as ``doc/interface.rst`` states.
      - ``+test=core_reset`` with ready held low after the reset.
-     - Not run yet
+     - Passes at commit 430d122.
    * - S4
      - A stall can add the same residual to the power register many times,
        and the formula for the power was not given.
@@ -204,4 +204,4 @@ recorded in ``runs/``. The status column says what has run so far.
        updated only on the non-stalled edge.
      - Model class ``Power``. ``+test=registers``, and ``+test=stall`` with
        ``POWER`` read against the model after stalls.
-     - Model tests pass. Bench not run yet.
+     - Both runs pass at commit b7ebaeb.

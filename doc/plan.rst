@@ -443,6 +443,14 @@ about 12,400 cells, so four lanes are nearest the planned 103,000 and the
 design keeps ``LANES = 4``. The nine macros are 702.83 x 136.97 um each,
 0.866 mm2 together.
 
+RTL freeze
+==========
+
+The RTL is frozen as of commit b7ebaeb, the last change to ``rtl/``. The
+outline above was fixed from the routed database of that RTL. From here on an
+RTL change needs a reason from a report, a review or a failing test, given in
+its commit message.
+
 Clock gating
 ============
 
@@ -463,26 +471,32 @@ side with an 80 um channel between them, 1486 um, and the bottom arm holds
 lanes 1 to 3 as columns, each between its coefficient macro at the bottom edge
 (pins up) and its delay-line macro at the top of the arm (pins down).
 
-The size follows the placed area. Placement of the first synthesis with scan
-flops gave 1.17 mm2 of cells (``runs/r02_first_placement.rst``), and the clock
-tree and repair add about 10%, so we plan for 1.30 mm2 of cells and 0.87 mm2 of
-macros. At 62% utilization the L is then 3.50 mm2. With ``L = 0.82 W H`` and
-``W/H`` about 1.45 this gives ``W`` 2485 um and ``H`` 1714 um, and the upper arm
-must be at least 1486 um wide, which needs ``W`` of 2477 um or more. We take
-``W = 2500`` um and ``H = 1720`` um:
+The size follows the placed area. The routed database at RTL freeze
+(``runs/r04_rtl_freeze.rst``) holds 1.210 mm2 of cells, fill and decap
+excluded, and 0.866 mm2 of macros, 2.076 mm2 together. At 62% utilization
+the L is then 3.348 mm2. With ``L = W H - 0.4 W x 0.45 H = 0.82 W H`` and
+``W/H = 1.4`` that would be ``W`` 2391 um and ``H`` 1708 um, but then the upper
+arm, ``0.6 W`` = 1435 um, could not hold lane 0's two macros and the 80 um
+channel between them (1486 um), nor leave the bottom arm's corridor beside the
+notch. So the width is set by the macros, ``W`` = 2500 um (upper arm 1500 um),
+and the height by the area, ``H = 3.348 / (0.82 x 2.5)`` = 1633 um, rounded to
+1640 um. The notch is rounded down to whole 5 um.
 
-=============================  ====================
+=============================  ==========================
 Figure                         Value
-=============================  ====================
-Bounding box                   2500 x 1720 um
-L area                         3.526 mm2
-Upper arm                      1500 um wide, 774 um tall
-Bottom arm                     2500 um wide, 946 um tall
-Planned utilization            61.4%
-=============================  ====================
+=============================  ==========================
+Bounding box                   2500 x 1640 um (W/H 1.52)
+L area                         3,365,000 um2
+Notch                          1000 x 735 um
+Upper arm                      1500 um wide, 735 um tall
+Bottom arm                     2500 um wide, 905 um tall
+Utilization over the L         61.7% at the routed database
+=============================  ==========================
 
-The first cut (2740 x 1960 um) left the logic at 46% of the L, because the
-synthesized cells are about half the estimate of the plan.
+W/H 1.52 is further from 1.4 than the first cut, because the synthesized
+cells are about two thirds of the plan's estimate while the macros are as
+planned. The first cut (2740 x 1960 um) left the logic at 46% of the L, and a
+2500 x 1720 um L (W/H 1.45) at 58.8% (``runs/r03_outline_tree_route.rst``).
 
 =========  ===========================================================
 Region     Contents

@@ -7,12 +7,16 @@ last. Slacks are in ns at the slow corner with 5% derates and the
 specification's uncertainty; placement slack is with ideal clocks. Area is
 standard cells without fill, in mm2. Each run has a record beside this file.
 
-====  =====================  ===========  ==============  ======  ======  ======  ========  =====  =====
-Run   Record                 Commit       Stage reached   WNS     TNS     Hold    Overflow  DRC    Area
-====  =====================  ===========  ==============  ======  ======  ======  ========  =====  =====
-1     r01_first_synthesis    1283fc8      synthesis       n/a     n/a     n/a     n/a       n/a    0.980
-2     r02_first_placement    dfb4ece      global route    +0.047  0.000   +0.100  0         n/a    1.169
-====  =====================  ===========  ==============  ======  ======  ======  ========  =====  =====
+====  ======================  =======  =============  ======  =====  ======  ========  ====  =====
+Run   Record                  Commit   Stage reached  WNS     TNS    Hold    Overflow  DRC   Area
+====  ======================  =======  =============  ======  =====  ======  ========  ====  =====
+1     r01_first_synthesis     1283fc8  synthesis      n/a     n/a    n/a     n/a       n/a   0.980
+2     r02_first_placement     dfb4ece  global route   +0.047  0.000  +0.100  0         n/a   1.169
+3     r03_outline_tree_route  b6996ea  routed, GDS    +0.137  0.000  +0.021  0         0     1.210
+4     r04_rtl_freeze          FREEZE   routed, GDS    +0.175  0.000  +0.029  0         0     1.210
+====  ======================  =======  =============  ======  =====  ======  ========  ====  =====
 
-Run 2 placed at -0.096 ns (TNS -0.099) before the clock tree. Its slack after
-the tree and global route is the figure in the table.
+Run 2 placed at -0.096 ns (TNS -0.099) before the clock tree; its figures are
+after the tree and global route. Runs 3 and 4 give the flow's own timing of
+the routed database with its extraction; the whole sign-off's figures are in
+``signoff.csv`` and the README.

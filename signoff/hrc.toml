@@ -1,4 +1,4 @@
-include = "signoff/hrc.limits.toml"
+include = ["signoff/hrc.limits.toml", "signoff/hrc_power.toml"]
 design = "design.json"
 patience = 4
 
@@ -125,3 +125,9 @@ load_ff = 10
 name = ["clk", "pclk", "scan_en", "scan_mode"]
 modes = ["shift"]
 driver = "sg13g2_buf_4"
+
+# Decks
+# The extra rules of the kit's deck run on one core for over an hour on this die, as the
+# release bar leaves them out above 10,000 cells.
+[decks]
+extra_rules = false
