@@ -23,7 +23,7 @@ bench-lanes:
 
 # Sign-off's function checks on the sources
 signoff-ci:
-	$(SIGNOFF) run signoff/hrc.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
+	$(SIGNOFF) run signoff/hrc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 include tools/sim.mk
 include flow/flow.mk

@@ -563,3 +563,14 @@ stripes, which carry the block's supply pins. Each macro gets its own
 within 3% on each rail under the sustained eight-channel workload. The drop is
 computed with feed points only where the chip's ``TopMetal2`` straps cross the
 block's ``TopMetal1`` stripes, at the pitch given in ``doc/integration.rst``.
+
+Sign-off
+========
+
+The block is signed off by the sign-off command with ``signoff/hrc.toml``, at
+both modes and the slow, typical and fast corners. The project's own checks
+cover what it does not measure: utilization over the L, pin edges, macro
+orientation and the scan chains (``flow/check_floorplan.py``), the share of
+flip-flops behind stall clock gates, a scan shift through every chain, and a
+four-state simulation after reset. The block is one flat level, so flat
+timing across a hierarchy does not apply.

@@ -29,3 +29,8 @@ Decision: the outline is fixed at 2500 x 1640 um. It meets 62% within 0.3
 points; its W/H of 1.52 is the cost, because the upper arm's macros set the
 width. The placement, floorplan and scan checks pass on the routed DEF (40 of
 40).
+
+.. image:: r04_placement.png
+
+The placed design on the 2500 x 1640 um L (``make place-picture`` at commit
+498d35a): cells in blue, macros in green, ``TopMetal1`` stripes in black.

@@ -13,7 +13,8 @@ Run   Record                  Commit   Stage reached  WNS     TNS    Hold    Ove
 1     r01_first_synthesis     1283fc8  synthesis      n/a     n/a    n/a     n/a       n/a   0.980
 2     r02_first_placement     dfb4ece  global route   +0.047  0.000  +0.100  0         n/a   1.169
 3     r03_outline_tree_route  b6996ea  routed, GDS    +0.137  0.000  +0.021  0         0     1.210
-4     r04_rtl_freeze          FREEZE   routed, GDS    +0.175  0.000  +0.029  0         0     1.210
+4     r04_rtl_freeze          498d35a  routed, GDS    +0.175  0.000  +0.029  0         0     1.210
+5     r05_signoff             c037baa  sign-off       +0.139  0.000  +0.011  0         0     1.210
 ====  ======================  =======  =============  ======  =====  ======  ========  ====  =====
 
 Run 2 placed at -0.096 ns (TNS -0.099) before the clock tree; its figures are

@@ -8,29 +8,86 @@ both the block's output and the filter's error. It is one flat hard block in
 IHP SG13G2 with nine two-port 256x32 SRAMs on an L-shaped outline, clocked at
 6.221 ns (216 cycles per OFDM sample).
 
-![Routed layout](doc/layout.png)
+![Routed layout, run 4](doc/layout.png)
+
+The picture is the routed layout of run 4 (commit 498d35a): standard cells in
+blue, the nine macros in green, the vertical `TopMetal1` supply stripes in
+black, and the notch for the demodulator at the upper right.
 
 ## Targets and results
 
-STATUS_TABLE
+The whole sign-off (`signoff run signoff/hrc.toml`) gave **SIGNOFF PASS** on
+commit c037baa: 29 checks passed and 5 did not apply (frozen, rebuilt, levels,
+faults, record). The project's own checks pass on the same layout. Figures
+below come from that run unless the source column names a run in `runs/`.
+
+| Target (specification) | Required | Measured | Source |
+|---|---|---|---|
+| Function, bit-exact against the model | every bench run | 12 runs pass on the RTL, and on the synthesized and routed netlists from three random starts and all ones | sign-off bench, gatesim |
+| Stall: ready low 16 cycles in 216, bit-exact, no overflow | on RTL and routed netlist | `+test=stall` passes on both | sign-off bench, gatesim |
+| Throughput, `frame_cycles` | at most 200 | 192 | sign-off goals |
+| Lanes and cells | 2 to 4, about 103,000 | 4 lanes (the most accepted), 63,803 cells | run 1 |
+| Cell area | about 1.85 mm2 | 1.210 mm2 routed, no fill | sign-off placement |
+| Macros | nine two-port 256x32 | nine `RM_IHPSG13_2P_256x32_c2_bm_bist`, 0.096 mm2 each | sign-off macros |
+| Placed in total | about 2.5 mm2 | 2.076 mm2 (cells and macros) | sign-off placement |
+| Core clock 6.221 ns, slow corner, 5% OCV, 190 ps | setup slack 0 or more | +0.139 ns | sign-off slack |
+| Hold, 50 ps, fast corner | 0 or more | +0.011 ns (func), +0.054 ns (shift) | sign-off slack |
+| APB clock 20 ns, 600 ps, asynchronous | slack 0 or more | met in both modes, crossings by synchronizer | sign-off slack, crossings |
+| Port budgets: `in_*` 3.1 ns, `out_*` 2.5 ns, APB 9 ns | as stated | as stated, from the mean clock arrival | sign-off sdc, slack |
+| Modes | func, and shift at 25 MHz | both, at slow, typical and fast corners | sign-off corners |
+| Outline | L, about 1.4:1, notch 40% x 45% | 2500 x 1640 um (1.52:1), notch 1000 x 735 um | run 4 |
+| Utilization | 62% | 61.7% over the L | run 4 |
+| Edges | input left, output at the notch, rest bottom | as stated, in `flow/pin_order.cfg` | run 4, floorplan check |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as stated | sign-off routing, floorplan check |
+| Static IR drop per rail | within 3% | 0.11% (1.27 mV) at 113.8 mW, fed at the TopMetal2 strap crossings | sign-off ir, power |
+| Flops behind stall clock gates | at least 85% | 95.0% | `make gating-check`, run 3 netlist |
+| Scan | 12 balanced chains | 12 chains of 775 or 776 flops, shift simulated through each | `make scan-check` |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.7% lines, 99.1% branches; 26 of 30, 19 of 20 | sign-off coverage, mutants |
+| DRC, LVS | clean | 0 markers, LVS clean | sign-off drc, lvs |
 
 ## Status
 
-STATUS_TEXT
+The design is signed off at every target above. The RTL is frozen as of
+commit b7ebaeb; the outline, 2500 x 1640 um, was fixed from the routed area of
+that RTL (`doc/plan.rst`, Floorplan). The block is one flat level, so flat
+timing across a hierarchy does not apply.
+
+`signoff/pending` holds one row of the project's own: the locked planned size
+(`cells = 206000`) is twice the specification's 103,000 cells, which makes the
+size bar looser than the specification's. The design passes both.
+
+What was left out or is thin:
+
+- The kit deck's extra DRC rules were not run (`[decks] extra_rules = false`,
+  as a release does above 10,000 cells).
+- Five mutants survive, all in reset or enable logic whose effect is masked
+  by the reset's length or by the memory clearing; they are listed with the
+  reasoning in `runs/r05_signoff.rst`. That reasoning is not a proof.
+- Hold at the fast corner has 11 ps of margin, and the macros' clock lead
+  there is only 0.11 ns.
+- The unserved-tag drop can only occur below four lanes; the bench provokes
+  it in the two- and three-lane builds only.
+- Power leaves out glitches, because the workload's activity comes from a
+  simulation without cell delays.
 
 ## Using the repository
 
-`make test` is the test command; CI runs it through `.ci/run`. It runs the
+`make test` is the test command, and CI runs it through `.ci/run`. It runs the
 model's tests, the unit benches, the top bench at two and three lanes and in
-the four-state simulator, the sign-off checks of the function, and the layout
-flow at full size. `make signoff` rebuilds the layout from a clean checkout and
-runs the whole sign-off. `make handoff` writes the hand-off views into
+the four-state simulator, sign-off's function checks (lock, design, bench,
+coverage, mutants), the layout flow at full size through detailed routing with
+its own checks, sign-off's early run on the placed design, the equivalence
+proof of the routed netlist, and the project's own checks (scan shift,
+four-state reset, clock-gating share), each of which is also shown to fail on
+a bad input. `make signoff` rebuilds the layout from a clean checkout and runs
+the whole sign-off. `make handoff` writes the hand-off views (GDS, LEF,
+Liberty at the slow and fast corners, netlist, SPEF, SDC, pin order) into
 `build/flow/handoff/`.
 
 The project needs:
 
-- `signoff`, the machine's sign-off command, which is the project's sign-off
-  (only SIGNOFF PASS is signed off);
+- `signoff`, the machine's sign-off command, which is the project's sign-off;
+  only SIGNOFF PASS is signed off;
 - the synthesis, layout, equivalence and simulation tools named in
   [tools/README.rst](tools/README.rst), with their versions and the step each
   one runs;
@@ -40,11 +97,11 @@ The project needs:
 | Folder | Contents |
 |---|---|
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review |
-| `model/` | bit-exact Python model and its tests |
+| `model/` | bit-exact Python model, its tests and the vector generator |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/` | top bench, unit benches, own checks, test inputs in `tests/cases/` |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | floorplan, pins, power grid, scan, clock and report scripts, flow settings |
 | `tools/` | everything that names the flow's tools |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configuration, locked limits, feed points, open items |
 | `runs/` | table of runs and a record of each run that decided something |
