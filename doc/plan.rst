@@ -540,8 +540,17 @@ The registered ready reaches every clock-gate enable and macro enable within
 3.0 ns through a buffer tree for each region. That leaves room for the gate's
 setup (0.29 ns), its early clock and the macro enable's setup (about 0.6 ns).
 
-``pclk`` is a small tree of its own. In ``shift`` mode both clocks are one
-25 MHz tester clock.
+The script holds two trunk buffers, one at the ``clk`` pin and one toward the
+arms, and the tree builder balances everything below them. It takes the
+macros' clock pins off the tree before it is built and then hangs each on a
+tap fed from the tree net that arrives nearest its lane's mean minus 0.3 ns.
+On the routed layout the leads are 0.26 to 0.39 ns at the slow corner and
+0.12 to 0.15 ns at the fast corner, and the ready copies reach their last
+enable within 2.3 ns (``runs/r05_signoff.rst``).
+
+``pclk`` is a small tree of its own, delayed at its root so that it reaches
+its registers with ``clk``, because in ``shift`` mode both are one 25 MHz
+tester clock and the paths between the domains must meet hold.
 
 Scan
 ====
@@ -556,13 +565,27 @@ high. No chain ends on a synchronizer's first stage.
 Power grid
 ==========
 
-``Metal1`` rails, horizontal ``Metal5`` stripes and vertical ``TopMetal1``
-stripes, which carry the block's supply pins. Each macro gets its own
-``Metal5`` stripes across the full height of its ``Metal4`` supply pins.
-``TopMetal2`` is left empty for the chip's power straps. Static drop must stay
-within 3% on each rail under the sustained eight-channel workload. The drop is
-computed with feed points only where the chip's ``TopMetal2`` straps cross the
-block's ``TopMetal1`` stripes, at the pitch given in ``doc/integration.rst``.
+``Metal1`` rails, horizontal ``Metal5`` rails and vertical ``TopMetal1``
+stripes, which carry the block's supply pins. ``TopMetal2`` is left empty for
+the chip's power straps.
+
+The ``Metal5`` rails, 0.62 um wide, lie over every ``Metal1`` rail and join it
+by single via stacks every 20.16 um. Stripes of ``Metal5`` at a wider pitch
+would join only the rails under them, and a full via array along each rail
+walled off ``Metal2`` to ``Metal4``. ``Metal5`` keeps 6 of its 9 tracks in a
+row for signals. The ``TopMetal1`` stripes are 5 um wide at a pitch of 75.6 um
+for each net and join the ``Metal5`` rails; no stack runs from ``Metal1``
+straight to ``TopMetal1``. Each macro gets its own ``Metal5`` stripes, 2 um
+wide at a 12 um pitch, across the full height of its ``Metal4`` supply pins.
+
+Static drop must stay within 3% on each rail under the sustained eight-channel
+workload. It is computed with feed points only where the chip's ``TopMetal2``
+straps cross the block's ``TopMetal1`` stripes, at the pitch given in
+``doc/integration.rst`` (each net every 200 um), 245 points for ``VDD`` and
+212 for ``VSS``. ``flow/power_sources.py`` writes them from the routed DEF
+into ``signoff/hrc_power.toml``, and the flow fails if the committed file no
+longer matches the layout. At the workload's 113.8 mW the drop is 0.11% on
+each rail (``runs/r05_signoff.rst``).
 
 Sign-off
 ========

@@ -82,7 +82,8 @@ four-state reset, clock-gating share), each of which is also shown to fail on
 a bad input. `make signoff` rebuilds the layout from a clean checkout and runs
 the whole sign-off. `make handoff` writes the hand-off views (GDS, LEF,
 Liberty at the slow and fast corners, netlist, SPEF, SDC, pin order) into
-`build/flow/handoff/`.
+`build/flow/handoff/`. From a clean clone with an empty `HOME`, `.ci/run`
+took 15 minutes at commit 0d5101c.
 
 The project needs:
 
