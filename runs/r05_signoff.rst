@@ -9,7 +9,11 @@ DRC and LVS were the last to finish. The verdict::
     SIGNOFF PASS hrc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Every check passed on the first whole run, so there was nothing to diagnose.
-The figures went into ``runs/signoff.csv``.
+The figures went into ``runs/signoff.csv``. ``make signoff`` on a clean clone
+of commit 8b17a35 then rebuilt the layout from the RTL and passed again in 39
+minutes, its ``record`` check holding every figure within 2% of that file;
+its ``lock`` check did not apply there, because the clone had no locked
+limits beside it.
 
 Timing
 ======

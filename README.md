@@ -18,8 +18,11 @@ black, and the notch for the demodulator at the upper right.
 
 The whole sign-off (`signoff run signoff/hrc.toml`) gave **SIGNOFF PASS** on
 commit c037baa: 29 checks passed and 5 did not apply (frozen, rebuilt, levels,
-faults, record). The project's own checks pass on the same layout. Figures
-below come from that run unless the source column names a run in `runs/`.
+faults, record). The project's own checks pass on the same layout. `make
+signoff` from a clean clone of commit 8b17a35, with an empty `HOME`, rebuilt
+the layout and gave SIGNOFF PASS again in 39 minutes, with every recorded
+figure within 2% of `runs/signoff.csv`. Figures below come from the first run
+unless the source column names a run in `runs/`.
 
 | Target (specification) | Required | Measured | Source |
 |---|---|---|---|
