@@ -34,7 +34,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/files.f tools/synth.tcl constraints/hrc_func.sdc 
 # Layout: OpenROAD-flow-scripts on laypnr, from the synthesized netlist. The flow is told
 # with -o to take the netlist as it stands, which also keeps it from noticing a new one,
 # so any change of the netlist, scripts or settings empties the flow's folder first.
-REPORT_SCRIPTS := flow/export.tcl flow/timing_report.tcl flow/clock_report.tcl flow/handoff.tcl flow/flow_checks.tcl
+REPORT_SCRIPTS := flow/export.tcl flow/timing_report.tcl flow/clock_report.tcl flow/handoff.tcl flow/flow_checks.tcl \
+    flow/eco.tcl
 LAYOUT_INPUTS := $(filter-out $(REPORT_SCRIPTS),$(wildcard flow/*.tcl flow/*.cfg)) flow/config.mk \
     constraints/hrc_func.sdc constraints/hrc_shift.sdc
 LAYOUT_MAKE = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -62,25 +63,58 @@ $(FLOW_BUILD)/%_timing.txt: $(LAYOUT_RESULTS)/%.odb flow/timing_report.tcl flow/
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) DATABASE=$*.odb SDC=$*.sdc \
 	    REPORT=$@ > $(FLOW_BUILD)/$*_timing.log 2>&1
 
-# Files that sign-off reads, from the final database
-FINAL_DIR := $(FLOW_BUILD)/final
-$(FINAL_DIR)/hrc.def: $(LAYOUT_RESULTS)/6_final.def
-	mkdir -p $(FINAL_DIR)
-	cp $< $@
-
-$(FINAL_DIR)/hrc.gds: $(LAYOUT_RESULTS)/6_final.gds
-	mkdir -p $(FINAL_DIR)
-	cp $< $@
-
-$(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_RESULTS)/6_final.odb &: $(LAYOUT_RESULTS)/1_2_yosys.v
+$(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.sdc &: $(LAYOUT_RESULTS)/1_2_yosys.v
 	$(LAYOUT_MAKE) finish
+
+# Timing ECO on the routed database, against the parasitics of both corners, finished as the
+# flow variant eco. When the repairs change nothing, the routed database goes on as it is.
+KIT_RCX := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+CORNER_RCX_slow := $(KIT_RCX)/ihp-sg13g2.max.magic.rules
+CORNER_RCX_fast := $(KIT_RCX)/ihp-sg13g2.min.magic.rules
+ECO_RESULTS := $(LAYOUT_WORK)/results/ihp-sg13g2/hrc/eco
+ECO_MAKE = $(LAYOUT_MAKE) FLOW_VARIANT=eco
+
+$(ECO_RESULTS)/6_1_fill.odb: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.sdc flow/eco.tcl flow/shift_mode.tcl
+	rm -rf $(ECO_RESULTS) $(LAYOUT_WORK)/logs/ihp-sg13g2/hrc/eco $(LAYOUT_WORK)/reports/ihp-sg13g2/hrc/eco
+	mkdir -p $(ECO_RESULTS)
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) DATABASE=6_final.odb ECO_OUT=$(ECO_RESULTS) \
+	    > $(ECO_RESULTS)/eco.log 2>&1 \
+	    || { tail -30 $(ECO_RESULTS)/eco.log; exit 1; }
+	grep -A12 "^before" $(ECO_RESULTS)/eco_changes.txt | grep -v "^added\|^resized"
+	test -f $@ || { cp $(LAYOUT_RESULTS)/6_final.odb $@ && cp $(LAYOUT_REPORTS)/5_route_drc.rpt $(ECO_RESULTS)/6_eco_drc.rpt; }
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+
+$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v &: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_MAKE) do-6_report do-gds
+
+# Files that sign-off reads, from the database after the ECO
+FINAL_RESULTS := $(ECO_RESULTS)
+FINAL_ODB := $(FINAL_RESULTS)/6_final.odb
+FINAL_DIR := $(FLOW_BUILD)/final
+$(FINAL_DIR)/hrc.def: $(FINAL_RESULTS)/6_final.def
+	mkdir -p $(FINAL_DIR)
+	cp $< $@
+
+$(FINAL_DIR)/hrc.gds: $(FINAL_RESULTS)/6_final.gds
+	mkdir -p $(FINAL_DIR)
+	cp $< $@
+
+$(FINAL_DIR)/hrc.v: $(FINAL_RESULTS)/6_final.v
+	mkdir -p $(FINAL_DIR)
+	cp $< $@
+
+$(FINAL_DIR)/timing.txt: $(FINAL_ODB) flow/timing_report.tcl flow/shift_mode.tcl
+	$(ECO_MAKE) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) DATABASE=6_final.odb SDC=6_final.sdc \
+	    REPORT=$@ > $(FINAL_DIR)/timing.log 2>&1
+
+$(FINAL_DIR)/clock.txt: $(FINAL_ODB) flow/clock_report.tcl
+	$(ECO_MAKE) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) DATABASE=6_final.odb SDC=6_final.sdc \
+	    REPORT=$@ > $(FINAL_DIR)/clock.log 2>&1
 
 # Hand-off views, each corner in a session of its own with the kit's extraction rules of
 # that corner, and timing models from constraints without the driving cells
 HANDOFF_DIR := $(FLOW_BUILD)/handoff
-KIT_RCX := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-CORNER_RCX_slow := $(KIT_RCX)/ihp-sg13g2.max.magic.rules
-CORNER_RCX_fast := $(KIT_RCX)/ihp-sg13g2.min.magic.rules
 
 $(HANDOFF_DIR)/hrc_views.sdc: constraints/hrc_func.sdc
 	mkdir -p $(HANDOFF_DIR)
@@ -101,11 +135,11 @@ $(HANDOFF_DIR)/hrc_%.lib $(HANDOFF_DIR)/hrc_%.spef: $(LAYOUT_RESULTS)/6_final.od
 	    > $(HANDOFF_DIR)/$*.log 2>&1
 
 # The flow's own checks on the routed database
-$(FINAL_DIR)/flow_checks.txt: $(LAYOUT_RESULTS)/6_final.odb flow/flow_checks.tcl flow/shift_mode.tcl
+$(FINAL_DIR)/flow_checks.txt: $(FINAL_ODB) flow/flow_checks.tcl flow/shift_mode.tcl
 	mkdir -p $(FINAL_DIR)
-	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/flow_checks.tcl) DATABASE=6_final.odb SDC=6_final.sdc \
+	$(ECO_MAKE) run RUN_SCRIPT=$(abspath flow/flow_checks.tcl) DATABASE=6_final.odb SDC=6_final.sdc \
 	    REPORT=$@ > $(FINAL_DIR)/flow_checks.log 2>&1
-ROUTE_DRC := $(LAYOUT_REPORTS)/5_route_drc.rpt
+ROUTE_DRC := $(ECO_RESULTS)/6_eco_drc.rpt
 
 $(FLOW_BUILD)/%_clock.txt: $(LAYOUT_RESULTS)/%.odb flow/clock_report.tcl
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) DATABASE=$*.odb SDC=$*.sdc \
