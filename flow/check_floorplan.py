@@ -200,12 +200,12 @@ def main():
     same = len(corners) == len(wanted) and all(abs(a - c) < 0.01 and abs(b - d) < 0.01
                                                  for (a, b), (c, d) in zip(corners, wanted))
     checks.judge("outline", same, f"die {corners}, outline.tcl {wanted}")
-    # About 1.4:1. The upper arm must hold lane 0's two macros, which sets W of 2480 um
-    # or more, and 62% over the L then needs W/H of about 1.52.
+    # About 1.4:1, with the notch at 40% of W by 45% of H
     ratio = plan["width"] / plan["height"]
-    notch = (plan["notch_width"] / plan["width"], plan["notch_height"] / plan["height"])
-    checks.judge("shape", 1.3 <= ratio <= 1.55 and abs(notch[0] - 0.40) < 0.01 and abs(notch[1] - 0.45) < 0.01,
-                 f"W/H {ratio:.3f}, notch {notch[0]:.3f} W by {notch[1]:.3f} H")
+    notch_error = (plan["notch_width"] - 0.40 * plan["width"], plan["notch_height"] - 0.45 * plan["height"])
+    checks.judge("shape", 1.38 <= ratio <= 1.42 and all(abs(error) <= 5.0 for error in notch_error),
+                 f"W/H {ratio:.3f}, notch {plan['notch_width']:.0f} x {plan['notch_height']:.0f} um, "
+                 f"{notch_error[0]:+.1f} and {notch_error[1]:+.1f} um from 40% of W and 45% of H")
 
     # Utilization over the L
     cell_area = 0.0

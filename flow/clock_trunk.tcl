@@ -24,9 +24,12 @@ set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / [$block getDbUnitsP
 # buffer takes over the loads of the root buffer and the riser joins the two.
 set root [sta::sta_to_db_inst [insert_buffer -net clk -buffer_cell sg13g2_buf_16 \
     -location [list $pin_x 12.0] -buffer_name clk_trunk_root -net_name clk_tree]]
+# The riser climbs the middle of the corridor, since lane 2's delay line stands above the pin.
+lassign [lindex [outline::corner_boxes] 0] corridor_left - corridor_right
+set corner_x [expr {($corridor_left + $corridor_right) / 2.0}]
 set corner_y [expr {$outline::arm_height - 40.0}]
 set branch [sta::sta_to_db_inst [insert_buffer -net [[[$root findITerm X] getNet] getName] \
-    -buffer_cell sg13g2_buf_16 -location [list $pin_x $corner_y] -buffer_name clk_trunk_corner \
+    -buffer_cell sg13g2_buf_16 -location [list $corner_x $corner_y] -buffer_name clk_trunk_corner \
     -net_name clk_riser]]
 set trunk_net [[$branch findITerm X] getNet]
 

@@ -9,7 +9,7 @@ FLOW_THREADS ?= 8
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place cts grt route final handoff place-check place-picture grt-check route-check check-floorplan-case power-sources-check early-check final-equivalence flow-ci
+.PHONY: synth floorplan place cts grt route eco final handoff place-check place-picture grt-check route-check check-floorplan-case check-shape-case power-sources-check early-check final-equivalence flow-ci
 
 synth: $(SYNTH_NETLIST)
 
@@ -23,7 +23,9 @@ grt: layout-grt
 
 route: layout-route
 
-# Routed, filled and streamed with the SRAM layout, as sign-off reads it
+eco: $(FINAL_ODB)
+
+# Routed, repaired by the ECO, filled and streamed with the SRAM layout, as sign-off reads it
 final: $(FINAL_DIR)/hrc.def $(FINAL_DIR)/hrc.gds $(FINAL_DIR)/hrc.png $(FINAL_DIR)/power_sources.toml
 
 $(FINAL_DIR)/hrc.png: $(FINAL_DIR)/hrc.def flow/picture.py
@@ -79,12 +81,19 @@ check-floorplan-case: place
 	grep "^FAIL macro g_lane\[3\].u_lane.u_coef_ram.u_macro: .* R0, site .* MX$$" $(FLOW_BUILD)/floorplan_case.txt
 	test $$(grep -c "^FAIL" $(FLOW_BUILD)/floorplan_case.txt) -eq 1
 
-# Routed layout: the flow's own checks, its timing and clock reports, and the floorplan and
-# scan targets on the routed DEF
+# The floorplan check must reject the earlier 2500 x 1640 um outline, whose W/H is 1.52
+check-shape-case: place
+	$(MAKE) --no-print-directory $(FLOW_BUILD)/3_place.def
+	! OUTLINE_WIDTH=2500 OUTLINE_HEIGHT=1640 $(PYTHON) flow/check_floorplan.py $(FLOW_BUILD)/3_place.def \
+	    > $(FLOW_BUILD)/shape_case.txt
+	grep "^FAIL shape: W/H 1.524" $(FLOW_BUILD)/shape_case.txt
+
+# Routed layout after the ECO: the flow's own checks, its timing and clock reports, and the
+# floorplan and scan targets on the routed DEF
 route-check: final
-	$(MAKE) --no-print-directory $(FINAL_DIR)/flow_checks.txt $(FLOW_BUILD)/6_final_timing.txt $(FLOW_BUILD)/6_final_clock.txt
-	head -5 $(FLOW_BUILD)/6_final_timing.txt
-	grep -A4 "^Registered ready" $(FLOW_BUILD)/6_final_clock.txt
+	$(MAKE) --no-print-directory $(FINAL_DIR)/flow_checks.txt $(FINAL_DIR)/timing.txt $(FINAL_DIR)/clock.txt
+	head -5 $(FINAL_DIR)/timing.txt
+	grep -A4 "^Registered ready" $(FINAL_DIR)/clock.txt
 	$(PYTHON) flow/flow_ci.py $(FINAL_DIR)/flow_checks.txt $(FINAL_DIR)/flow_checks.log $(ROUTE_DRC)
 	$(PYTHON) flow/check_floorplan.py $(FINAL_DIR)/hrc.def > $(FINAL_DIR)/check.txt; \
 	    status=$$?; grep -v "^PASS" $(FINAL_DIR)/check.txt; exit $$status
@@ -96,6 +105,6 @@ early-check: place
 
 # The routed netlist against the RTL
 final-equivalence: final
-	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(LAYOUT_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(FINAL_RESULTS)/6_final.v
 
-flow-ci: synth place-check check-floorplan-case route-check power-sources-check early-check final-equivalence
+flow-ci: synth place-check check-floorplan-case check-shape-case route-check power-sources-check early-check final-equivalence

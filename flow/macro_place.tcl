@@ -96,4 +96,21 @@ foreach box $keep_outs {
     set y2 [expr {min($y2, $die_height)}]
     odb::dbBlockage_create $block $x1 $y1 $x2 $y2
 }
-utl::info FLW 925 "[dict size $found] macros placed, [llength $keep_outs] keep-outs"
+# Channels
+# The routing channel between two macros side by side carries the wires from the upper arm
+# down to lanes 1 and 2. A soft blockage keeps the placer's cells out of it, over the height
+# of both macros, so that its tracks stay free for those wires; repair buffers may still go
+# there.
+set channels 0
+foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    foreach other $boxes {
+        lassign $other u1 v1 u2 v2
+        if {$u1 < $x2 || $u1 - $x2 < $channel || $u1 - $x2 >= 2 * $channel} continue
+        if {$v1 >= $y2 || $y1 >= $v2} continue
+        set blockage [odb::dbBlockage_create $block $x2 [expr {min($y1, $v1)}] $u1 [expr {max($y2, $v2)}]]
+        $blockage setSoft
+        incr channels
+    }
+}
+utl::info FLW 925 "[dict size $found] macros placed, [llength $keep_outs] keep-outs, $channels channels"

@@ -1,25 +1,31 @@
 # L outline of hrc and the places derived from it, in microns
 
 namespace eval outline {
-    variable width 2500.0
-    variable height 1640.0
+    variable width 2395.0
+    variable height 1710.0
     if {[info exists ::env(OUTLINE_WIDTH)]} { set width $::env(OUTLINE_WIDTH) }
     if {[info exists ::env(OUTLINE_HEIGHT)]} { set height $::env(OUTLINE_HEIGHT) }
 
-    # Notch for the demodulator, rounded down to 5 um
-    variable notch_width [expr {floor(0.40 * $width / 5.0) * 5.0}]
-    variable notch_height [expr {floor(0.45 * $height / 5.0) * 5.0}]
+    # Notch for the demodulator, to the nearest 5 um
+    variable notch_width [expr {round(0.40 * $width / 5.0) * 5.0}]
+    variable notch_height [expr {round(0.45 * $height / 5.0) * 5.0}]
     variable arm_width [expr {$width - $notch_width}]
     variable arm_height [expr {$height - $notch_height}]
 
     # Macro size and spacing
-    # Macros side by side keep a full routing channel between them, since the hand-off
-    # from lane 0 to lane 1 runs down between the two delay-line macros of the lower arm.
-    # At 40 um that slot was the most congested place of the global route.
+    # Each pair of macros side by side gets the gap that what passes between them needs.
+    # Lane 0's pair sits on the top edge, and the sideband and lane 1 and 2 coefficient
+    # macros on the bottom edge; their facing short edges carry no pins and no wire has to
+    # pass between them, so two halos are enough. Lane 1 and 2's delay-line macros face the
+    # middle of the lower arm, and the hand-off from lane 1 to lane 2 and the broadcasts
+    # from the upper arm run down between them, so they keep a full routing channel. At
+    # 40 um that slot was the most congested place of the global route.
     variable macro_width 702.83
     variable macro_height 136.97
-    variable pair_gap 80.0
-    variable band_gap 20.0
+    variable top_pair_gap 20.0
+    variable band_pair_gap 120.0
+    variable bottom_pair_gap 20.0
+    variable sideband_gap 20.0
 
     # Keep-outs
     variable halo 10.0
@@ -84,36 +90,45 @@ namespace eval outline {
     # on the bottom edge, MX on the top edge. Lanes 1 and 2 stand in the two left columns,
     # under lane 0, and lane 3 at the right edge, so that every lane is a column between
     # its coefficient macro and its delay line.
+    # Lane 2's delay line reaches under the notch's edge, which leaves no way round its right
+    # end into the corner. It stands one channel lower than the other delay lines, so that
+    # the wires from the upper arm reach the corner's corridor above it.
     proc macro_sites {} {
         variable width
         variable height
         variable arm_height
         variable macro_width
         variable macro_height
-        variable pair_gap
-        variable band_gap
+        variable top_pair_gap
+        variable band_pair_gap
+        variable bottom_pair_gap
+        variable sideband_gap
+        variable min_channel
         variable row_height
         variable site_width
         variable core_margin_x
         variable core_margin_y
 
         set left_column $core_margin_x
-        set second_column [snap_up [expr {$left_column + $macro_width + $pair_gap}] $site_width]
+        set top_column [snap_up [expr {$left_column + $macro_width + $top_pair_gap}] $site_width]
+        set band_column [snap_up [expr {$left_column + $macro_width + $band_pair_gap}] $site_width]
+        set bottom_column [snap_up [expr {$left_column + $macro_width + $bottom_pair_gap}] $site_width]
         set right_column [snap_down [expr {$width - $core_margin_x - $macro_width}] $site_width]
         set bottom_row $core_margin_y
         set top_row [snap_down [expr {$height - $core_margin_y - $macro_height}] $row_height $core_margin_y]
         set band_row [snap_down [expr {$arm_height - $core_margin_y - $macro_height}] $row_height $core_margin_y]
-        set sideband_row [snap_up [expr {$arm_height + $band_gap}] $row_height $core_margin_y]
+        set corner_row [snap_down [expr {$band_row - $min_channel}] $row_height $core_margin_y]
+        set sideband_row [snap_up [expr {$arm_height + $sideband_gap}] $row_height $core_margin_y]
 
         return [list \
             coefficient 0 [list $left_column $top_row R0] \
-            delay 0 [list $second_column $top_row R0] \
+            delay 0 [list $top_column $top_row R0] \
             sideband 0 [list $left_column $sideband_row MX] \
             delay 1 [list $left_column $band_row R0] \
-            delay 2 [list $second_column $band_row R0] \
+            delay 2 [list $band_column $corner_row R0] \
             delay 3 [list $right_column $band_row R0] \
             coefficient 1 [list $left_column $bottom_row MX] \
-            coefficient 2 [list $second_column $bottom_row MX] \
+            coefficient 2 [list $bottom_column $bottom_row MX] \
             coefficient 3 [list $right_column $bottom_row MX]]
     }
 
@@ -148,31 +163,49 @@ namespace eval outline {
             bottom [list bottom $bottom_start $bottom_end]]
     }
 
-    # Regions as boxes: the corner around the inner corner, the upper arm left of it and
-    # the lower arm on both sides of it
+    # Regions as boxes. The corner is the lower arm's gap between lane 2's and lane 3's
+    # delay-line macros, full height, the channel above lane 2's delay line, and the part
+    # of the upper arm of the corridor's width beside the inner corner, one macro band high.
+    proc corner_boxes {} {
+        variable arm_width
+        variable arm_height
+        variable macro_width
+        variable macro_height
+        variable halo
+        lassign [site delay 2] channel_left channel_floor
+        set left [expr {$channel_left + $macro_width}]
+        set right [lindex [site delay 3] 0]
+        set channel_floor [expr {$channel_floor + $macro_height}]
+        set upper_left [expr {$arm_width - ($right - $left)}]
+        set upper_top [expr {$arm_height + $macro_height + 2 * $halo}]
+        return [list [list $left 0 $right $arm_height] \
+            [list $channel_left $channel_floor $left $arm_height] \
+            [list $upper_left $arm_height $arm_width $upper_top]]
+    }
+
     proc regions {} {
         variable width
         variable height
         variable arm_width
         variable arm_height
-        variable macro_width
-        set corner_left [expr {[lindex [site delay 2] 0] + $macro_width}]
-        set corner_right [lindex [site delay 3] 0]
+        lassign [corner_boxes] lower channel upper
+        lassign $lower left - right
+        lassign $channel channel_left channel_floor
+        lassign $upper upper_left - - upper_top
         return [list \
-            upper [list [list 0 $arm_height $corner_left $height]] \
-            bottom [list [list 0 0 $corner_left $arm_height] [list $corner_right 0 $width $arm_height]] \
-            corner [list [list $corner_left 0 $corner_right $arm_height] \
-                [list $corner_left $arm_height $arm_width $height]]]
+            upper [list [list 0 $arm_height $upper_left $height] [list $upper_left $upper_top $arm_width $height]] \
+            bottom [list [list 0 0 $left $channel_floor] [list 0 $channel_floor $channel_left $arm_height] \
+                [list $right 0 $width $arm_height]] \
+            corner [list $lower $channel $upper]]
     }
 
     # Corner above the lower arm's coefficient macros, which must stay free of macros
     proc corridor {} {
-        variable arm_height
         variable macro_height
-        lassign [dict get [regions] corner] lower upper
+        lassign [corner_boxes] lower channel upper
         lassign $lower left bottom right top
-        set floor [expr {[lindex [site coefficient 2] 1] + $macro_height}]
-        return [list [list $left $floor $right $arm_height] $upper]
+        set floor [expr {[lindex [site coefficient 3] 1] + $macro_height}]
+        return [list [list $left $floor $right $top] $channel $upper]
     }
 
     proc json_boxes {boxes} {
@@ -182,7 +215,7 @@ namespace eval outline {
     proc json {} {
         set fields {}
         foreach name {width height notch_width notch_height arm_width arm_height macro_width
-                macro_height halo min_channel} {
+                macro_height top_pair_gap band_pair_gap bottom_pair_gap halo min_channel} {
             variable $name
             lappend fields "\"$name\": [set $name]"
         }

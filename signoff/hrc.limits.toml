@@ -2,7 +2,8 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 206000
+# Planned size: twice the first synthesis's 63,800 cells at four lanes
+cells = 128000
 
 [limits]
 ir_drop_pct = 3
@@ -61,3 +62,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_frame_cycles"
 max = 200
+
+# Outline at RTL freeze: the L's bounding box at 62% utilization over the L
+
+[[goal]]
+figure = "die_area_um2"
+max = 4100000
