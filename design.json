@@ -69,10 +69,10 @@
       "+test=stall",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=registers",
-      "+test=drops",
+      "+test=reset_edges",
+      "+test=registers,drops",
       "+test=repeat",
-      "+test=phase",
+      "+test=phase,capture",
       "+test=settings",
       "+test=random"
     ],

@@ -85,8 +85,10 @@ module hrc_tb;
 
   // Run state
   string test_name = "";
+  string test_list = "";
   longint cycle = 0;
   longint active_cycle = 0;
+  longint watchdog_start = 0;
   longint watchdog_cycles = 0;
   int errors = 0;
   bit reset_seen = 1'b0;
@@ -154,19 +156,13 @@ module hrc_tb;
   endfunction
 
   task automatic finish_run();
-    if (errors == 0 && budget_broken == 1'b0) begin
-      $display("%s: %0d samples driven, %0d accepted, %0d outputs checked, %0d cycles", test_name,
-               driven_count, accepted_count, received_count, cycle);
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL: %s with %0d errors", test_name, errors);
-    end
-    $finish;
+    $display("%s: %0d samples driven, %0d accepted, %0d outputs checked, %0d cycles, %0d errors", test_name,
+             driven_count, accepted_count, received_count, cycle, errors);
   endtask
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin
+    if (watchdog_cycles > 0 && cycle - watchdog_start > watchdog_cycles) begin
       $display("ERROR: watchdog expired at cycle %0d with %0d outputs outstanding", cycle, expected.size());
       $display("BENCH FAIL: %s watchdog", test_name);
       $finish;
@@ -323,6 +319,18 @@ module hrc_tb;
   logic held_valid = 1'b0;
   logic [34:0] held_word = '0;
 
+  // A reset pulse between two clock edges discards the offered word, and
+  // neither edge sees rst_n low, so the held-word checks skip the next edges.
+  int pulse_edges = 0;
+
+  always @(negedge rst_n)
+    pulse_edges = 2;
+
+  always @(posedge clk) begin
+    if (pulse_edges > 0 && rst_n === 1'b1)
+      pulse_edges <= pulse_edges - 1;
+  end
+
   always @(posedge clk) begin
     if (out_ready === 1'b1)
       active_cycle <= active_cycle + 1;
@@ -334,7 +342,7 @@ module hrc_tb;
     end else if (reset_seen) begin
       if ($isunknown(out_valid))
         fail("out_valid is unknown after reset");
-      if (held_valid && (out_valid !== 1'b1 || {out_chan, out_i, out_q} !== held_word))
+      if (held_valid && pulse_edges == 0 && (out_valid !== 1'b1 || {out_chan, out_i, out_q} !== held_word))
         fail($sformatf("offered word %h changed before it was taken", held_word));
       if (out_valid === 1'b1 && out_ready === 1'b1)
         take_output(int'(out_chan), int'($signed(out_i)), int'($signed(out_q)));
@@ -345,7 +353,7 @@ module hrc_tb;
 
   // The output register is never overwritten while it holds an untaken word
   property output_held;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen || pulse_edges != 0)
       out_valid && !out_ready |=> out_valid && $stable({out_chan, out_i, out_q});
   endproperty
 
@@ -1013,6 +1021,314 @@ module hrc_tb;
     end_run(STATUS_IDLE);
   endtask
 
+  // Short resets. A pulse of a few ns between two clock edges is the shortest
+  // reset, because both are asserted asynchronously.
+  task automatic assert_core_reset();
+    rst_n = 1'b0;
+    restart_references();
+    #0.1;
+    if (out_valid !== 1'b0)
+      fail("out_valid did not fall with rst_n");
+  endtask
+
+  task automatic assert_apb_reset();
+    presetn = 1'b0;
+    apb_resets++;
+    #0.1;
+    if (pready !== 1'b0 || pslverr !== 1'b0)
+      fail("pready or pslverr did not fall with presetn");
+  endtask
+
+  // An access that may meet the core reset: either rejected with no effect, or served
+  task automatic apb_write_either(logic [11:0] address, logic [31:0] data, bit now, output bit served);
+    logic [31:0] unused;
+    bit error;
+    bit completed;
+    apb_access(1'b1, address, data, now, unused, error, completed);
+    if (!completed)
+      fail($sformatf("write of %h to %h did not complete", data, address));
+    served = completed && !error;
+    if (served)
+      note_ctrl_write(address, data);
+  endtask
+
+  task automatic apb_read_either(logic [11:0] address, logic [31:0] value, bit now, output bit served);
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    apb_access(1'b0, address, '0, now, data, error, completed);
+    if (!completed)
+      fail($sformatf("read of %h did not complete", address));
+    served = completed && !error;
+    if (completed && error && data !== '0)
+      fail($sformatf("rejected read of %h returned %h, not 0", address, data));
+    if (served && data !== value)
+      fail($sformatf("read of %h gave %h, expected %h", address, data, value));
+  endtask
+
+  // After a release: clearing is shown and ends, then a frame is checked bit-exact
+  task automatic check_restart(int frame, bit registers);
+    logic [31:0] data;
+    apb_read(STATUS_ADDRESS, data, 1'b0);
+    if (data[CLEARING] !== 1'b1)
+      fail($sformatf("STATUS %h does not show clearing after the release", data));
+    if (data[OVERFLOW_DROP] !== 1'b0 || data[UNSERVED_DROP] !== 1'b0 || data[18:16] !== 3'(LANES))
+      fail($sformatf("STATUS %h after the release", data));
+    wait_clearing_done();
+    apb_write(STATUS_ADDRESS, 32'h7, 1'b0);
+    check_read(STATUS_ADDRESS, STATUS_IDLE, '1);
+    if (registers) begin
+      check_ctrl_all();
+      for (int c = 0; c < SERVED; c++)
+        check_read(POWER_BASE + 12'(4 * c), 32'h0, '1);
+    end
+
+    @(posedge clk);
+    queue_frame(frame % SERVED, frame);
+    wait_drained(2000);
+    if (registers) begin
+      for (int c = 0; c < SERVED; c++)
+        check_power(c);
+    end
+  endtask
+
+  // Reset edges: release orders, short pulses in traffic and during clearing,
+  // and presetn early in a handshake, each followed by an access or a sample in
+  // the first cycle after it
+  task automatic run_reset_edges();
+    int order;
+    real gap_ns;
+    real offset_ns;
+    int ready_delay;
+    int ready_dip;
+    string outcome;
+    int channel;
+    int other;
+    int target;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [31:0] unused;
+    bit served;
+    bit read_served;
+    bit error;
+    bit completed;
+    bit write_error;
+    bit write_completed;
+    real delay_ns;
+    int frame;
+
+    watchdog_cycles = 200000;
+    use_fm_sources(18000.0, 30000.0, 1800.0);
+    start_run();
+    frame = 0;
+
+    // Both resets from mid-traffic, released together or one 0.5 ns or one
+    // pclk period after the other, at phases swept over the pclk period. Ready
+    // is low through some of the resets and returns around the release.
+    for (int k = 0; k < 24; k++) begin
+      order = k % 3;
+      gap_ns = (order == 0) ? 0.0 : (((k / 3) % 2 == 0) ? 0.5 : 20.0);
+      offset_ns = 0.1 + (k * 2.9) - 20.0 * $floor((k * 2.9) / 20.0);
+      ready_delay = (k % 4 == 3) ? (k / 4) % 4 : -1;
+      ready_dip = (k % 4 == 1) ? (k / 4) % 4 : -1;
+      channel = k % SERVED;
+      value = ctrl_word(6 + k % 9, 1'(k % 5 != 4), 1'(k % 7 == 3));
+
+      queue_frame(k % SERVED, frame++);
+      wait_cycles(40 + 7 * k % 150);
+      @(posedge pclk);
+      #(offset_ns);
+      if (ready_delay >= 0)
+        out_ready = 1'b0;
+      assert_core_reset();
+      assert_apb_reset();
+      #3.0;
+
+      fork
+        begin
+          if (order == 2)
+            presetn = 1'b1;
+          else
+            rst_n = 1'b1;
+          #(gap_ns);
+          rst_n = 1'b1;
+          presetn = 1'b1;
+        end
+        begin
+          // The write and its read-back start in the first pclk cycle after presetn ends
+          wait (presetn === 1'b1);
+          apb_write_either(12'(4 * channel), value, 1'b1, served);
+          apb_read_either(12'(4 * channel), ctrl_shadow(channel), 1'b1, read_served);
+        end
+        begin
+          // Samples in the first cycles after rst_n ends are ignored or dropped
+          wait (rst_n === 1'b1);
+          @(negedge clk);
+          for (int j = 0; j < 3; j++)
+            queue_sample(j, 1000 * j, -500, 1'b0, frame);
+          if (ready_delay >= 0) begin
+            repeat (ready_delay) @(negedge clk);
+            out_ready = 1'b1;
+          end
+
+          // Or ready high through the reset and low for one cycle soon after it
+          if (ready_dip >= 0) begin
+            repeat (ready_dip) @(negedge clk);
+            out_ready = 1'b0;
+            @(negedge clk);
+            out_ready = 1'b1;
+          end
+        end
+      join
+      if (order == 0)
+        outcome = "together";
+      else if (order == 1)
+        outcome = "rst_n first";
+      else
+        outcome = "presetn first";
+      $display("resets %s, gap %0.1f ns, %0.1f ns after a pclk edge, ready from %0d, dip at %0d: write %0d, read %0d served",
+               outcome, gap_ns, offset_ns, ready_delay, ready_dip, served, read_served);
+      check_restart(frame++, 1'(k % 4 == 0));
+    end
+
+    // rst_n alone for 2.5 ns in mid-traffic, swept cycle by cycle over two passes.
+    // Every other pulse falls at the end of a short stall, with the pipeline frozen.
+    for (int k = 0; k < 2 * PASS_CYCLES; k++) begin
+      queue_frame(k % SERVED, frame++);
+      wait_cycles(70 + k);
+      if (k % 2 == 1) begin
+        @(negedge clk);
+        out_ready = 1'b0;
+        wait_cycles(2 + k % 3);
+      end
+      @(posedge clk);
+      #(period_ns * 0.3);
+      assert_core_reset();
+      #2.4;
+      rst_n = 1'b1;
+      out_ready = 1'b1;
+      @(negedge clk);
+      queue_sample(k % SERVED, 2000, 2000, 1'b0, frame);
+      check_restart(frame++, 1'(k % 8 == 0));
+    end
+
+    // rst_n again while the memories clear, from the first cycles to just past the end
+    for (int k = 0; k < 10; k++) begin
+      queue_frame(k % SERVED, frame++);
+      wait_cycles(100);
+      @(posedge clk);
+      #(period_ns * 0.3);
+      assert_core_reset();
+      #2.4;
+      rst_n = 1'b1;
+      wait_cycles((k < 5) ? k : 250 + k);
+      @(posedge clk);
+      #(period_ns * 0.6);
+      assert_core_reset();
+      #2.4;
+      rst_n = 1'b1;
+      check_restart(frame++, 1'(k % 4 == 0));
+    end
+
+    // presetn for 4 ns early in a CTRL write's handshake. The next access, in the
+    // first pclk cycle after presetn ends, reads another channel's CTRL, which
+    // holds a value that the cut write could not have returned.
+    for (int k = 0; k < 48; k++) begin
+      target = k % SERVED;
+      other = (k + 1) % SERVED;
+      old_value = ctrl_shadow(target);
+      new_value = ctrl_word(6 + k % 9, 1'b1, 1'(k % 2));
+      if (new_value == old_value)
+        new_value = ctrl_word(14, 1'b0, 1'b0);
+      value = ctrl_word(6 + (k + 4) % 9, 1'(k % 3 != 0), 1'b1);
+      if (value == old_value || value == new_value)
+        value = ctrl_word(13, 1'b0, 1'b1);
+      apb_write(12'(4 * other), value, 1'b0);
+      delay_ns = 40.5 + 1.7 * (k % 30);
+      write_completed = 1'b0;
+      write_error = 1'b0;
+      completed = 1'b0;
+
+      fork
+        apb_access(1'b1, 12'(4 * target), new_value, 1'b0, unused, write_error, write_completed);
+        begin
+          @(posedge pclk);
+          #(1.0 + delay_ns);
+          assert_apb_reset();
+          psel = 1'b0;
+          penable = 1'b0;
+          #3.9;
+          presetn = 1'b1;
+          apb_access(1'b0, 12'(4 * other), '0, 1'b1, data, error, completed);
+        end
+      join
+      if (!completed || error)
+        fail($sformatf("read after presetn: completed %0d, pslverr %0d", completed, error));
+      else if (data != value)
+        fail($sformatf("CTRL %0d reads %h after presetn cut a write to CTRL %0d, expected %h", other, data,
+                       target, value));
+      apb_read(12'(4 * target), data, 1'b0, 1'b1);
+      if (write_completed && !write_error && data != new_value)
+        fail($sformatf("CTRL %0d reads %h after a completed write of %h", target, data, new_value));
+      else if (data != old_value && data != new_value)
+        fail($sformatf("CTRL %0d reads %h after presetn, neither old %h nor new %h", target, data, old_value,
+                       new_value));
+      else
+        note_ctrl_write(12'(4 * target), data);
+      check_read(12'(4 * other), value, '1, 1'b1);
+      check_read(STATUS_ADDRESS, STATUS_IDLE, '1, 1'b1);
+    end
+
+    // Traffic with the last settings
+    @(posedge clk);
+    for (int k = 0; k < 4; k++) begin
+      queue_frame(k % SERVED, frame++);
+      wait_cycles(FRAME_PERIOD);
+    end
+    end_run(STATUS_IDLE);
+  endtask
+
+  // Captures of the phase accumulator: one channel twice in a row, two
+  // channels alternating, and ready low for one or two cycles at each offset
+  // from the samples, over the front end's filter stage
+  task automatic run_capture();
+    int first;
+    int second;
+    int burst[$];
+
+    watchdog_cycles = 60000;
+    start_run();
+    for (int c = 0; c < SERVED; c++)
+      write_settings(c, 8, 1'b1, 1'b0);
+    use_fm_sources(22000.0, 75000.0, 2000.0);
+    budget_check = 1'b1;
+
+    for (int frame = 0; frame < 4; frame++) begin
+      queue_frame(0, frame);
+      wait_cycles(FRAME_PERIOD);
+    end
+
+    for (int k = 0; k < 3 * 40; k++) begin
+      first = (k / 3) % SERVED;
+      second = (first + 1 + k % 2) % SERVED;
+      burst.delete();
+      case (k % 3)
+        0: burst = {first, first};
+        1: burst = {first, second, first};
+        default: burst = {first, second};
+      endcase
+      foreach (burst[j])
+        queue_source(burst[j], 1'b1, 100 + k);
+      wait_cycles(10 + (k / 3));
+      stall(1 + k % 2);
+      wait_drained(2000);
+      wait_cycles(k % 4);
+    end
+    end_run(STATUS_IDLE);
+  endtask
+
   // Register map, with ready held low during the accesses
   task automatic run_registers();
     longint start;
@@ -1316,33 +1632,58 @@ module hrc_tb;
     end_run(STATUS_IDLE);
   endtask
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    $display("test %s, LANES %0d", test_name, LANES);
-    foreach (ready_history[k])
-      ready_history[k] = 1'b0;
-    use_fm_sources(16000.0, 30000.0, 1600.0);
-    restart_references();
-
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload": run_workload();
       "vectors": run_vectors();
       "saturate": run_saturate();
       "stall": run_stall();
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
+      "reset_edges": run_reset_edges();
       "registers": run_registers();
       "drops": run_drops();
       "repeat": run_repeat();
       "phase": run_phase();
+      "capture": run_capture();
       "settings": run_settings();
       "random": run_random();
       default: begin
-        $display("BENCH FAIL: unknown test %s", test_name);
+        $display("BENCH FAIL: unknown test %s", name);
         $finish;
       end
     endcase
+  endtask
+
+  // A run may name several tests, separated by commas, each from its own reset
+  initial begin
+    int first;
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
+    first = 0;
+    for (int k = 0; k <= test_list.len(); k++) begin
+      if (k == test_list.len() || test_list[k] == ",") begin
+        test_name = test_list.substr(first, k - 1);
+        first = k + 1;
+        $display("test %s, LANES %0d", test_name, LANES);
+        foreach (ready_history[j])
+          ready_history[j] = 1'b0;
+        ready_low_count = 0;
+        budget_check = 1'b0;
+        measure_frames = 1'b0;
+        watchdog_start = cycle;
+        use_fm_sources(16000.0, 30000.0, 1600.0);
+        restart_references();
+        run_test(test_name);
+      end
+    end
+
+    test_name = test_list;
+    if (errors == 0 && budget_broken == 1'b0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %s with %0d errors", test_name, errors);
+    $finish;
   end
 
 endmodule

@@ -17,7 +17,7 @@ fi
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 models="$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/models/sg13g2_slgcp_1.v"
 bench="tb/hrc_ref_pkg.sv tb/hrc_tb.sv"
-tests="workload vectors saturate stall core_reset apb_reset registers drops repeat phase settings random"
+tests="workload vectors saturate stall core_reset apb_reset reset_edges registers,drops repeat phase,capture settings random"
 
 failed=0
 for lanes in $lanes_list; do
@@ -37,9 +37,9 @@ for lanes in $lanes_list; do
         milliseconds=$((($(date +%s%N) - start) / 1000000))
         last=$(grep -v '^- ' "$log" | tail -n 1)
         if [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
-            printf 'LANES %s %-12s pass  %6d ms\n' "$lanes" "$test" "$milliseconds"
+            printf 'LANES %s %-16s pass  %6d ms\n' "$lanes" "$test" "$milliseconds"
         else
-            printf 'LANES %s %-12s FAIL  %6d ms  %s\n' "$lanes" "$test" "$milliseconds" "$log"
+            printf 'LANES %s %-16s FAIL  %6d ms  %s\n' "$lanes" "$test" "$milliseconds" "$log"
             failed=1
         fi
     done
