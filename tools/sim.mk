@@ -1,7 +1,7 @@
 # The top bench in the four-state simulator Poppy, beside Verilator (which sign-off uses)
 
 POPPY_BUILD := $(BUILD)/poppy
-POPPY_TESTS ?= workload stall core_reset apb_reset
+POPPY_TESTS ?= workload stall core_reset apb_reset reset_edges
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 .PHONY: bench-poppy
