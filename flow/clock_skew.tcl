@@ -57,14 +57,24 @@ while {[llength $queue]} {
 }
 utl::info FLW 950 "[llength $taps] nets of the ungated clk tree can feed a macro"
 
-# Taps within reach of a buffer, nearest the target first, by an estimate of the tap
-# buffer and its input wire
+# Loads on a net, against the library's fanout limit of 8, which binds clock nets too
+set ::max_fanout 8
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+
+# Taps within reach of a buffer and below the fanout limit, nearest the target first, by
+# an estimate of the tap buffer and its input wire
 proc rank_taps {taps target delay x y} {
     set ranked {}
     foreach tap $taps {
         lassign $tap net arrival tap_x tap_y
         set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-        if {$distance > 450.0} continue
+        if {$distance > 450.0 || [load_count $net] >= $::max_fanout} continue
         set estimate [expr {$arrival + $delay + 0.1e-3 * $distance}]
         lappend ranked [list $net $estimate [expr {abs($target - $estimate)}]]
     }
