@@ -58,6 +58,18 @@ set before [worst_slacks $scenes]
 set report [open $out/eco_changes.txt w]
 write_slacks $report "before the ECO, extracted at each corner" $before
 
+# A clean layout is left as it was: nothing is written, and the flow takes the routed
+# database unchanged. The repairs would otherwise still pad ends that meet hold narrowly.
+set clean 1
+dict for {scene figures} $before {
+    if {[dict get $figures setup] < 0 || [dict get $figures hold] < $hold_margin} { set clean 0 }
+}
+if {$clean} {
+    puts $report "\nclean: setup met and hold at least $hold_margin ns in every scene, the routed database stands"
+    close $report
+    exit
+}
+
 # Repairs
 # Setup first, then hold up to the clock tree stage's margin, which may not take setup
 # slack below zero. The fillers make room for new cells.
@@ -88,8 +100,6 @@ foreach name $added { puts $report "added $name [dict get $new $name]" }
 foreach name $resized { puts $report "resized $name [dict get $old $name] -> [dict get $new $name]" }
 foreach name $removed { puts $report "removed $name [dict get $old $name]" }
 
-# A clean layout is left as it was: nothing is written, and the flow takes the routed
-# database unchanged.
 if {[llength $added] + [llength $resized] + [llength $removed] == 0} {
     puts $report "\nno change: the routed database stands"
     close $report
