@@ -17,10 +17,10 @@ checks: scan-check reset-check gating-check
 check-cases: scan-check-case reset-check-case gating-check-case
 
 # Netlists
-# The scan check takes the last stitched netlist that the flow wrote, from the final one
-# back to global placement. The synthesized netlist has a rule in the flow.
+# The scan check takes the last stitched netlist that the flow wrote, from the one after
+# the ECO back to global placement. The synthesized netlist has a rule in the flow.
 FLOW_NETLISTS := $(abspath $(BUILD))/flow
-STITCHED_NETLISTS := $(addprefix $(FLOW_NETLISTS)/,final/hrc.v 6_final.v \
+STITCHED_NETLISTS := $(addprefix $(FLOW_NETLISTS)/,orfs/results/ihp-sg13g2/hrc/eco/6_final.v \
     orfs/results/ihp-sg13g2/hrc/base/6_final.v 5_2_route.v 5_1_grt.v 4_cts.v 3_place.v)
 SCAN_NETLIST ?= $(or $(firstword $(wildcard $(STITCHED_NETLISTS))),$(firstword $(STITCHED_NETLISTS)))
 RESET_NETLIST ?= $(FLOW_NETLISTS)/synth/hrc.v
