@@ -437,11 +437,21 @@ first.
 Sizes
 =====
 
-The first synthesis (``runs/r01_first_synthesis.rst``) gave 63,803 cells at
-four lanes, 9,304 of them flip-flops, and 0.98 mm2 of standard cells. A lane is
-about 12,400 cells, so four lanes are nearest the planned 103,000 and the
-design keeps ``LANES = 4``. The nine macros are 702.83 x 136.97 um each,
-0.866 mm2 together.
+The specification's 103,000 cells is an estimate. The first synthesis
+(``runs/r01_first_synthesis.rst``) gave 63,803 cells at four lanes, the most
+the specification accepts, 9,304 of them flip-flops, and 0.98 mm2 of standard
+cells. A lane is about 12,400 cells, so the design keeps ``LANES = 4`` and
+takes run 1 as its own planned size:
+
+=========================  ==============================================
+Figure                     Planned, from run 1
+=========================  ==============================================
+Synthesized cells          63,800 (sign-off's size limit is twice that)
+Standard-cell area         0.98 mm2 synthesized, about 1.2 mm2 placed
+                           with scan, clock tree and repair
+Macros                     nine, 702.83 x 136.97 um each, 0.866 mm2
+Placed in total            about 2.1 mm2
+=========================  ==============================================
 
 RTL freeze
 ==========
@@ -465,38 +475,49 @@ Floorplan
 
 The outline is an L: a rectangle of width ``W`` and height ``H`` that loses its
 upper-right corner, ``0.4 W`` wide and ``0.45 H`` tall, to the OFDM
-demodulator. The macros set the shape. Each is 703 um long with its signal
-pins on one long edge, so the upper arm must hold lane 0's two macros side by
-side with an 80 um channel between them, 1486 um, and the bottom arm holds
-lanes 1 to 3 as columns, each between its coefficient macro at the bottom edge
-(pins up) and its delay-line macro at the top of the arm (pins down).
+demodulator. The macros set the arrangement. Each is 703 um long with its
+signal pins on one long edge. The upper arm holds lane 0's two macros side by
+side on the top edge (pins down) and the sideband buffer at its bottom-left
+(pins up). The bottom arm holds lanes 1 to 3 as columns, each between its
+coefficient macro on the bottom edge (pins up) and its delay-line macro near
+the top of the arm (pins down).
 
 The size follows the placed area. The routed database at RTL freeze
-(``runs/r04_rtl_freeze.rst``) holds 1.210 mm2 of cells, fill and decap
-excluded, and 0.866 mm2 of macros, 2.076 mm2 together. At 62% utilization
-the L is then 3.348 mm2. With ``L = W H - 0.4 W x 0.45 H = 0.82 W H`` and
-``W/H = 1.4`` that would be ``W`` 2391 um and ``H`` 1708 um, but then the upper
-arm, ``0.6 W`` = 1435 um, could not hold lane 0's two macros and the 80 um
-channel between them (1486 um), nor leave the bottom arm's corridor beside the
-notch. So the width is set by the macros, ``W`` = 2500 um (upper arm 1500 um),
-and the height by the area, ``H = 3.348 / (0.82 x 2.5)`` = 1633 um, rounded to
-1640 um. The notch is rounded down to whole 5 um.
+(``runs/r04_rtl_freeze.rst``) holds 1.210 mm2 of cells, fill excluded, and
+0.866 mm2 of macros, 2.076 mm2 together. At 62% utilization the L is then
+3.348 mm2. With ``L = W H - 0.4 W x 0.45 H = 0.82 W H`` and ``W/H = 1.4`` that
+gives ``W`` = 2391 um and ``H`` = 1708 um, which we round up to 2395 x 1710 um.
+The notch is rounded to the nearest 5 um.
 
-=============================  ==========================
+=============================  =======================================
 Figure                         Value
-=============================  ==========================
-Bounding box                   2500 x 1640 um (W/H 1.52)
-L area                         3,365,000 um2
-Notch                          1000 x 735 um
-Upper arm                      1500 um wide, 735 um tall
-Bottom arm                     2500 um wide, 905 um tall
-Utilization over the L         61.7% at the routed database
-=============================  ==========================
+=============================  =======================================
+Bounding box                   2395 x 1710 um (W/H 1.401), 4,095,450 um2
+L area                         3,356,250 um2
+Notch                          960 x 770 um (40.1% of W, 45.0% of H)
+Upper arm                      1435 um wide, 770 um tall
+Bottom arm                     2395 um wide, 940 um tall
+Utilization over the L         62.3% at the routed database (run 6)
+=============================  =======================================
 
-W/H 1.52 is further from 1.4 than the first cut, because the synthesized
-cells are about two thirds of the plan's estimate while the macros are as
-planned. The first cut (2740 x 1960 um) left the logic at 46% of the L, and a
-2500 x 1720 um L (W/H 1.45) at 58.8% (``runs/r03_outline_tree_route.rst``).
+Each pair of macros side by side gets the gap that the wires between them
+need. Lane 0's pair sits on the top edge, and lane 1 and 2's coefficient
+macros on the bottom edge. Their facing short edges carry no pins and no wire
+has to pass between them, so two halos are enough: ``2 x 702.83 + 20`` =
+1426 um, which fits the 1435 um upper arm. Lane 1 and 2's delay lines are the
+other case. The hand-off from lane 1 to lane 2 and the broadcasts from the
+upper arm to lanes 1 and 2 run down between them. At 80 um that channel's
+pinch overflowed ``Metal2`` by 334 tracks in global route, and at 120 um, kept
+free of cells by a soft placement blockage, it overflowed by none
+(``runs/r06_outline_eco.rst``).
+
+The bottom arm is wider than the upper arm, so lane 2's delay line reaches
+52 um under the notch's edge and would close the inner corner. It therefore
+stands 83 um (22 rows) lower than the other delay lines. The channel above it,
+88 um tall, joins the upper arm to the corridor between lane 2's and lane 3's
+delay lines (204 um wide), which runs down to the bottom edge. Together they
+form the corner, where the lane sums are reduced and the error and replica
+are broadcast.
 
 =========  ===========================================================
 Region     Contents
@@ -506,10 +527,10 @@ Upper      front end at the left edge by the input pins, lane 0 to its
            arm's bottom-left
 Bottom     lanes 1, 2 and 3, left to right, each a column between its
            two macros
-Corner     the macro-free corridor at the inner corner and the strip
-           along the notch's inner edge: lane-sum reduction, subtractor,
-           error store, output register and ready copies, control, APB
-           bridge and registers
+Corner     the corridor, the channel above lane 2's delay line and the
+           strip of the upper arm beside the inner corner: lane-sum
+           reduction, subtractor, error store, output register and
+           ready copies, control, APB bridge and registers
 =========  ===========================================================
 
 The replica enters lane 0 from the front end and is handed on lane by lane,
@@ -517,13 +538,27 @@ down into lane 1 and along the bottom arm. The lane sums and the pass word
 meet in the corner, which is the shortest reach to every lane and sits next to
 the output pins. Every signal that crosses between regions is registered on
 both sides, except the stall, which has a whole cycle. The floorplan script
-finds the macros by query, derives every position from ``W`` and ``H``, and
-keeps 80 um channels wherever logic passes between macros.
+finds the macros by query and derives every position from ``W`` and ``H``.
 
-Pins: the sample input on the left edge, the output stream on the notch's
-inner vertical edge near the inner corner, and APB, clocks, resets and scan on
-free stretches of the bottom edge. The pin order is ``flow/pin_order.cfg``.
-Signals use Metal1 to Metal5.
+Pins are placed along three stretches, derived from the macro positions in
+``flow/outline.tcl``, in the order of ``flow/pin_order.cfg``. Signals use
+``Metal2`` to ``Metal5``.
+
+==========  ===========================  ======================  =====  =======
+Stretch     Edge                         From, to (um)           Pins   Layer
+==========  ===========================  ======================  =====  =======
+sample      left, between the sideband   y 1107.1 to 1558.7      36     Metal3
+            buffer and lane 0's macros
+stream      notch's inner edge, lowest   y 950.0 to 1094.0       37     Metal3
+            fifth
+bottom      bottom, between lane 2's     x 1436.7 to 1681.0      111    Metal2
+            and lane 3's coefficient
+            macros
+==========  ===========================  ======================  =====  =======
+
+The bottom stretch carries the clocks, resets, APB and scan, at a pitch of
+2.2 um. The clock trunk rises from the ``clk`` pin up the middle of the
+corridor to 40 um below the inner corner.
 
 Clocks
 ======
@@ -544,9 +579,10 @@ The script holds two trunk buffers, one at the ``clk`` pin and one toward the
 arms, and the tree builder balances everything below them. It takes the
 macros' clock pins off the tree before it is built and then hangs each on a
 tap fed from the tree net that arrives nearest its lane's mean minus 0.3 ns.
-On the routed layout the leads are 0.26 to 0.39 ns at the slow corner and
-0.12 to 0.15 ns at the fast corner, and the ready copies reach their last
-enable within 2.3 ns (``runs/r05_signoff.rst``).
+No tap is taken from a tree net that already drives eight loads, the
+library's fanout limit. On the routed layout the leads are 0.30 to 0.40 ns at
+the slow corner and 0.09 to 0.16 ns at the fast corner, and the ready copies
+reach their last enable within 2.3 ns (``runs/r06_outline_eco.rst``).
 
 ``pclk`` is a small tree of its own, delayed at its root so that it reaches
 its registers with ``clk``, because in ``shift`` mode both are one 25 MHz
@@ -581,11 +617,27 @@ wide at a 12 um pitch, across the full height of its ``Metal4`` supply pins.
 Static drop must stay within 3% on each rail under the sustained eight-channel
 workload. It is computed with feed points only where the chip's ``TopMetal2``
 straps cross the block's ``TopMetal1`` stripes, at the pitch given in
-``doc/integration.rst`` (each net every 200 um), 245 points for ``VDD`` and
-212 for ``VSS``. ``flow/power_sources.py`` writes them from the routed DEF
+``doc/integration.rst`` (each net every 200 um), 231 points for ``VDD`` and
+204 for ``VSS``. ``flow/power_sources.py`` writes them from the routed DEF
 into ``signoff/hrc_power.toml``, and the flow fails if the committed file no
-longer matches the layout. At the workload's 113.8 mW the drop is 0.11% on
-each rail (``runs/r05_signoff.rst``).
+longer matches the layout. At the workload's 111.9 mW the drop is 0.093% on
+``VDD`` and 0.107% on ``VSS`` (``runs/r06_outline_eco.rst``).
+
+Timing ECO
+==========
+
+After detailed routing the flow extracts the layout and times it in both
+modes at both corners. The kit has one set of extraction rules, so the slow
+scenes take the extracted capacitance 12% higher and the fast ones 12% lower,
+as sign-off's corners do. The stage then repairs setup to zero slack and hold
+to 0.1 ns, the margin that the clock-tree stage already aims at, and the hold
+repair may not take setup below zero. Only the new and resized cells are
+placed, every other cell is locked, and only the nets of those cells are
+routed again, followed by antenna repair, fill and the supply connections. A
+layout that already meets setup and has 0.1 ns of hold in every scene is left
+untouched. The stage writes each added and resized cell and the slacks before
+and after into ``eco_changes.txt`` beside its database. ``flow/eco.tcl`` is the
+script; sign-off, the flow's checks and the hand-off views read its database.
 
 Sign-off
 ========

@@ -15,9 +15,17 @@ Run   Record                  Commit   Stage reached  WNS     TNS    Hold    Ove
 3     r03_outline_tree_route  b6996ea  routed, GDS    +0.137  0.000  +0.021  0         0     1.210
 4     r04_rtl_freeze          498d35a  routed, GDS    +0.175  0.000  +0.029  0         0     1.210
 5     r05_signoff             c037baa  sign-off       +0.139  0.000  +0.011  0         0     1.210
+6a    r06_outline_eco         8e4f2c8  global route   +0.240  0.000  +0.098  961       n/a   n/a
+6b    r06_outline_eco         8e4f2c8  global route   +0.239  0.000  +0.097  412       n/a   n/a
+6c    r06_outline_eco         8e4f2c8  global route   +0.192  0.000  +0.099  222       n/a   n/a
+6d    r06_outline_eco         8e4f2c8  sign-off fail  +0.220  0.000  +0.099  1         0     1.224
+6     r06_outline_eco         fd0da0c  sign-off       +0.084  0.000  +0.104  1         0     1.225
 ====  ======================  =======  =============  ======  =====  ======  ========  ====  =====
 
 Run 2 placed at -0.096 ns (TNS -0.099) before the clock tree; its figures are
 after the tree and global route. Runs 3 and 4 give the flow's own timing of
 the routed database with its extraction; the whole sign-off's figures are in
-``signoff.csv`` and the README.
+``signoff.csv`` and the README. Runs 6a to 6c are tries of the 2395 x 1710 um
+outline that were not committed; each differs from commit 8e4f2c8 only in the
+macro arrangement that its record names. Runs 5, 6d and 6 give the whole
+sign-off's figures, 6 after the ECO stage.

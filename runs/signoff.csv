@@ -1,15 +1,15 @@
 name,figure,value
 hrc,bench_frame_cycles,192
-hrc,cell_area_um2,1.21025e+06
-hrc,core_area_um2,4.06956e+06
-hrc,die_area_um2,4.1e+06
+hrc,cell_area_um2,1.22523e+06
+hrc,core_area_um2,3.7355e+06
+hrc,die_area_um2,4.09545e+06
 hrc,excepted_endpoints,276
 hrc,exceptions,12
-hrc,hold_slack_ns,0.011303
+hrc,hold_slack_ns,0.10428
 hrc,max_delays_ns,26.221
 hrc,period_ns,6.221
-hrc,power_mw,113.815
-hrc,setup_slack_ns,0.13895
+hrc,power_mw,111.925
+hrc,setup_slack_ns,0.084455
 hrc,synth_cells,63794
 hrc,timed_endpoints,44275
-hrc,wire_length_um,3.40199e+06
+hrc,wire_length_um,3.3679e+06

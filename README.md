@@ -8,42 +8,41 @@ both the block's output and the filter's error. It is one flat hard block in
 IHP SG13G2 with nine two-port 256x32 SRAMs on an L-shaped outline, clocked at
 6.221 ns (216 cycles per OFDM sample).
 
-![Routed layout, run 4](doc/layout.png)
+![Routed layout, run 6](doc/layout.png)
 
-The picture is the routed layout of run 4 (commit 498d35a): standard cells in
-blue, the nine macros in green, the vertical `TopMetal1` supply stripes in
-black, and the notch for the demodulator at the upper right.
+The picture is the routed layout of run 6 (commit fd0da0c): standard cells in
+blue, the nine macros in green, the soft blockage over the channel between
+lane 1's and lane 2's delay lines hatched, the vertical `TopMetal1` supply
+stripes in black, and the notch for the demodulator at the upper right.
 
 ## Targets and results
 
-The whole sign-off (`signoff run signoff/hrc.toml`) gave **SIGNOFF PASS** on
-commit c037baa: 29 checks passed and 5 did not apply (frozen, rebuilt, levels,
-faults, record). The project's own checks pass on the same layout. `make
-signoff` from a clean clone of commit 8b17a35, with an empty `HOME`, rebuilt
-the layout and gave SIGNOFF PASS again in 39 minutes, with every recorded
-figure within 2% of `runs/signoff.csv`. Figures below come from the first run
-unless the source column names a run in `runs/`.
+The whole sign-off (`signoff run signoff/hrc.toml --record`) gave **SIGNOFF
+PASS** on commit fd0da0c: 29 checks passed and 5 did not apply (frozen,
+rebuilt, levels, faults, record). The project's own checks pass on the same
+layout. The figures below come from that run (run 6 in `runs/`) unless the
+source column names another.
 
 | Target (specification) | Required | Measured | Source |
 |---|---|---|---|
-| Function, bit-exact against the model | every bench run | 12 runs pass on the RTL, and on the synthesized and routed netlists from three random starts and all ones | sign-off bench, gatesim |
+| Function, bit-exact against the model | every bench run | 12 runs (14 tests) pass on the RTL, and on the synthesized and routed netlists from three random starts and all ones | sign-off bench, gatesim |
 | Stall: ready low 16 cycles in 216, bit-exact, no overflow | on RTL and routed netlist | `+test=stall` passes on both | sign-off bench, gatesim |
 | Throughput, `frame_cycles` | at most 200 | 192 | sign-off goals |
-| Lanes and cells | 2 to 4, about 103,000 | 4 lanes (the most accepted), 63,803 cells | run 1 |
-| Cell area | about 1.85 mm2 | 1.210 mm2 routed, no fill | sign-off placement |
+| Lanes and cells | 2 to 4, about 103,000 | 4 lanes (the most accepted); 63,803 cells at the first synthesis, which is the design's planned size | run 1 |
+| Cell area | about 1.85 mm2 | 1.225 mm2 routed, no fill (planned 0.98 mm2 synthesized, about 1.2 mm2 placed) | sign-off placement, run 1 |
 | Macros | nine two-port 256x32 | nine `RM_IHPSG13_2P_256x32_c2_bm_bist`, 0.096 mm2 each | sign-off macros |
-| Placed in total | about 2.5 mm2 | 2.076 mm2 (cells and macros) | sign-off placement |
-| Core clock 6.221 ns, slow corner, 5% OCV, 190 ps | setup slack 0 or more | +0.139 ns | sign-off slack |
-| Hold, 50 ps, fast corner | 0 or more | +0.011 ns (func), +0.054 ns (shift) | sign-off slack |
+| Placed in total | about 2.5 mm2 | 2.091 mm2 (cells and macros; planned about 2.1 mm2) | sign-off placement |
+| Core clock 6.221 ns, slow corner, 5% OCV, 190 ps | setup slack 0 or more | +0.084 ns | sign-off slack |
+| Hold, 50 ps, fast corner | 0 or more | +0.104 ns (func), +0.104 ns (shift) | sign-off slack |
 | APB clock 20 ns, 600 ps, asynchronous | slack 0 or more | met in both modes, crossings by synchronizer | sign-off slack, crossings |
 | Port budgets: `in_*` 3.1 ns, `out_*` 2.5 ns, APB 9 ns | as stated | as stated, from the mean clock arrival | sign-off sdc, slack |
 | Modes | func, and shift at 25 MHz | both, at slow, typical and fast corners | sign-off corners |
-| Outline | L, about 1.4:1, notch 40% x 45% | 2500 x 1640 um (1.52:1), notch 1000 x 735 um | run 4 |
-| Utilization | 62% | 61.7% over the L | run 4 |
-| Edges | input left, output at the notch, rest bottom | as stated, in `flow/pin_order.cfg` | run 4, floorplan check |
+| Outline | L, about 1.4:1, notch 40% x 45% | 2395 x 1710 um (W/H 1.401), notch 960 x 770 um | floorplan check, run 6 |
+| Utilization | 62% | 62.3% over the L | floorplan check, run 6 |
+| Edges | input left, output at the notch, rest bottom | as stated, in `flow/pin_order.cfg` | floorplan check |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as stated | sign-off routing, floorplan check |
-| Static IR drop per rail | within 3% | 0.11% (1.27 mV) at 113.8 mW, fed at the TopMetal2 strap crossings | sign-off ir, power |
-| Flops behind stall clock gates | at least 85% | 95.0% | `make gating-check`, run 3 netlist |
+| Static IR drop per rail | within 3% | 0.093% on VDD, 0.107% (1.29 mV) on VSS at 111.9 mW, fed at the TopMetal2 strap crossings | sign-off ir, power |
+| Flops behind stall clock gates | at least 85% | 95.0% | `make gating-check` |
 | Scan | 12 balanced chains | 12 chains of 775 or 776 flops, shift simulated through each | `make scan-check` |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.7% lines, 99.1% branches; 26 of 30, 19 of 20 | sign-off coverage, mutants |
 | DRC, LVS | clean | 0 markers, LVS clean | sign-off drc, lvs |
@@ -51,23 +50,28 @@ unless the source column names a run in `runs/`.
 ## Status
 
 The design is signed off at every target above. The RTL is frozen as of
-commit b7ebaeb; the outline, 2500 x 1640 um, was fixed from the routed area of
-that RTL (`doc/plan.rst`, Floorplan). The block is one flat level, so flat
-timing across a hierarchy does not apply.
+commit b7ebaeb. The outline, 2395 x 1710 um, was derived from the routed area
+of that RTL and the specification's W/H (`doc/plan.rst`, Floorplan). After
+detailed routing a scripted ECO stage repairs setup and hold against the
+extracted parasitics of both corners (`flow/eco.tcl`). On run 6 it took the
+fast corner's hold from -0.032 ns to +0.116 ns with 1,728 buffers. The block
+is one flat level, so flat timing across a hierarchy does not apply.
+`signoff/pending` is empty.
 
-`signoff/pending` holds one row of the project's own: the locked planned size
-(`cells = 206000`) is twice the specification's 103,000 cells, which makes the
-size bar looser than the specification's. The design passes both.
+The design's own planned size is that of the first synthesis: 63,800 cells,
+0.98 mm2 of synthesized cells, about 1.2 mm2 placed and about 2.1 mm2 in total
+with the macros. The specification's 103,000 cells is an estimate, and four
+lanes are the most it accepts.
 
 What was left out or is thin:
 
-- The kit deck's extra DRC rules were not run (`[decks] extra_rules = false`,
-  as a release does above 10,000 cells).
-- Five mutants survive, all in reset or enable logic whose effect is masked
-  by the reset's length or by the memory clearing; they are listed with the
-  reasoning in `runs/r05_signoff.rst`. That reasoning is not a proof.
-- Hold at the fast corner has 11 ps of margin, and the macros' clock lead
-  there is only 0.11 ns.
+- The kit deck's extra DRC rules and sign-off's density check were not run
+  (`[decks] extra_rules = false`, as a release does above 10,000 cells).
+- Five mutants survive, in reset and enable logic. Each has a directed bench
+  run aimed at it, and the reason it still survives is in
+  `runs/r06_outline_eco.rst`; that reason comes from probe runs, not a proof.
+- Setup at the slow corner has 84 ps of margin, on a multiply-accumulate
+  path.
 - The unserved-tag drop can only occur below four lanes; the bench provokes
   it in the two- and three-lane builds only.
 - Power leaves out glitches, because the workload's activity comes from a
