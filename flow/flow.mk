@@ -9,7 +9,7 @@ FLOW_THREADS ?= 8
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place cts grt route eco final handoff place-check place-picture grt-check route-check check-floorplan-case check-shape-case power-sources-check early-check final-equivalence flow-ci
+.PHONY: synth floorplan place cts grt route eco final place-check place-picture grt-check route-check check-floorplan-case check-shape-case power-sources-check early-check final-equivalence flow-ci
 
 synth: $(SYNTH_NETLIST)
 
@@ -37,25 +37,6 @@ $(FINAL_DIR)/power_sources.toml: $(FINAL_DIR)/hrc.def flow/power_sources.py
 # Sign-off's drop check reads the committed feed points, which must be those of this layout
 power-sources-check: $(FINAL_DIR)/power_sources.toml
 	diff -q $< signoff/hrc_power.toml || { echo "signoff/hrc_power.toml differs from $<"; exit 1; }
-
-# Views for chip integration: layout, abstract, timing models and parasitics at the slow and
-# fast corners, the routed netlist, the constraints and the pin order
-HANDOFF_FILES := hrc.gds hrc.lef hrc.v hrc_slow.lib hrc_fast.lib hrc_slow.spef hrc_fast.spef \
-    hrc_func.sdc hrc_shift.sdc pin_order.cfg
-handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
-	ls -l $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
-
-$(HANDOFF_DIR)/hrc.gds: $(FINAL_DIR)/hrc.gds
-	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
-
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
-	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
-
-$(HANDOFF_DIR)/pin_order.cfg: flow/pin_order.cfg
-	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
 
 # Floorplan and scan targets held against the placed layout, its timing and a picture
 place-check: place

@@ -131,3 +131,33 @@ driver = "sg13g2_buf_4"
 # release bar leaves them out above 10,000 cells.
 [decks]
 extra_rules = false
+
+# Hand-off views, committed in handoff/ and rebuilt by make handoff-views
+
+[[rebuilt]]
+committed = "handoff/hrc.lef"
+built = "build/flow/handoff/hrc.lef"
+
+[[rebuilt]]
+committed = "handoff/hrc_slow.lib"
+built = "build/flow/handoff/hrc_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/hrc_fast.lib"
+built = "build/flow/handoff/hrc_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/hrc_func_slow.sdc"
+built = "build/flow/handoff/hrc_func_slow.sdc"
+
+[[rebuilt]]
+committed = "handoff/hrc_func_fast.sdc"
+built = "build/flow/handoff/hrc_func_fast.sdc"
+
+[[rebuilt]]
+committed = "handoff/hrc_shift_slow.sdc"
+built = "build/flow/handoff/hrc_shift_slow.sdc"
+
+[[rebuilt]]
+committed = "handoff/hrc_shift_fast.sdc"
+built = "build/flow/handoff/hrc_shift_fast.sdc"
