@@ -27,14 +27,19 @@ signoff-ci:
 
 include tools/sim.mk
 include flow/flow.mk
+include flow/handoff.mk
+include tools/handoff.mk
 include tests/checks.mk
 
 # Everything CI runs
-test: model-test unit-test bench-lanes bench-poppy signoff-ci flow-ci checks check-cases
+test: model-test unit-test bench-lanes bench-four-state signoff-ci flow-ci checks check-cases
 
-# The whole sign-off on a layout rebuilt from this checkout
+# The whole sign-off on a layout rebuilt from this checkout, with the hand-off views that it
+# holds to the committed ones, and then the checks of those views against its report
 signoff: flow-ci checks
+	$(MAKE) -j4 handoff-views
 	$(SIGNOFF) run signoff/hrc.toml
+	$(MAKE) -j4 handoff-checks
 
 clean:
 	rm -rf $(BUILD)/*

@@ -68,9 +68,6 @@ $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_RESULTS)/6_
 
 # Timing ECO on the routed database, against the parasitics of both corners, finished as the
 # flow variant eco. When the repairs change nothing, the routed database goes on as it is.
-KIT_RCX := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-CORNER_RCX_slow := $(KIT_RCX)/ihp-sg13g2.max.magic.rules
-CORNER_RCX_fast := $(KIT_RCX)/ihp-sg13g2.min.magic.rules
 ECO_RESULTS := $(LAYOUT_WORK)/results/ihp-sg13g2/hrc/eco
 ECO_MAKE = $(LAYOUT_MAKE) FLOW_VARIANT=eco
 
@@ -111,28 +108,6 @@ $(FINAL_DIR)/timing.txt: $(FINAL_ODB) flow/timing_report.tcl flow/shift_mode.tcl
 $(FINAL_DIR)/clock.txt: $(FINAL_ODB) flow/clock_report.tcl
 	$(ECO_MAKE) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) DATABASE=6_final.odb SDC=6_final.sdc \
 	    REPORT=$@ > $(FINAL_DIR)/clock.log 2>&1
-
-# Hand-off views, each corner in a session of its own with the kit's extraction rules of
-# that corner, and timing models from constraints without the driving cells
-HANDOFF_DIR := $(FLOW_BUILD)/handoff
-
-$(HANDOFF_DIR)/hrc_views.sdc: constraints/hrc_func.sdc
-	mkdir -p $(HANDOFF_DIR)
-	grep -v '^set_driving_cell' $< > $@
-
-$(HANDOFF_DIR)/hrc.lef: $(LAYOUT_RESULTS)/6_final.odb flow/handoff.tcl flow/lef_outline.py
-	mkdir -p $(HANDOFF_DIR)
-	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/handoff.tcl) VIEW=lef OUT=$(HANDOFF_DIR) > $(HANDOFF_DIR)/lef.log 2>&1
-	$(PYTHON) flow/lef_outline.py $(HANDOFF_DIR)/hrc_abstract.lef $@
-
-$(HANDOFF_DIR)/hrc.v: $(LAYOUT_RESULTS)/6_final.odb flow/handoff.tcl
-	mkdir -p $(HANDOFF_DIR)
-	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/handoff.tcl) VIEW=netlist OUT=$(HANDOFF_DIR) > $(HANDOFF_DIR)/netlist.log 2>&1
-
-$(HANDOFF_DIR)/hrc_%.lib $(HANDOFF_DIR)/hrc_%.spef: $(LAYOUT_RESULTS)/6_final.odb flow/handoff.tcl $(HANDOFF_DIR)/hrc_views.sdc
-	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/handoff.tcl) VIEW=corner OUT=$(HANDOFF_DIR) CORNERS=$* \
-	    SCAN_FREE=0 VIEW_SDC=$(HANDOFF_DIR)/hrc_views.sdc VIEW_RCX_RULES=$(CORNER_RCX_$*) \
-	    > $(HANDOFF_DIR)/$*.log 2>&1
 
 # The flow's own checks on the routed database
 $(FINAL_DIR)/flow_checks.txt: $(FINAL_ODB) flow/flow_checks.tcl flow/shift_mode.tcl

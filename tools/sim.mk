@@ -4,7 +4,7 @@ POPPY_BUILD := $(BUILD)/poppy
 POPPY_TESTS ?= workload stall core_reset apb_reset reset_edges
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-.PHONY: bench-poppy
+.PHONY: bench-four-state
 
 $(POPPY_BUILD)/files.f: design.json
 	mkdir -p $(POPPY_BUILD)
@@ -13,7 +13,7 @@ $(POPPY_BUILD)/files.f: design.json
 	    $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/models/sg13g2_slgcp_1.v > $@
 	cat $@.tmp >> $@ && rm $@.tmp
 
-bench-poppy: $(POPPY_BUILD)/files.f
+bench-four-state: $(POPPY_BUILD)/files.f
 	@status=0; for test in $(POPPY_TESTS); do \
 	    poppy sim -f $< --top hrc_tb --seed 1 +test=$$test +period_ns=6.221 > $(POPPY_BUILD)/$$test.log 2>&1; \
 	    result=$$?; last=$$(tail -n 1 $(POPPY_BUILD)/$$test.log); \
