@@ -77,6 +77,33 @@ What was left out or is thin:
 - Power leaves out glitches, because the workload's activity comes from a
   simulation without cell delays.
 
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its figures are those of the whole
+sign-off of run 6 (commit fd0da0c, `runs/r06_outline_eco.rst`), and the
+layout, views and verdicts were rebuilt from a clean clone as recorded below.
+The views for chip integration, described in `doc/integration.rst`, are:
+
+| View | File | Committed |
+|---|---|---|
+| Layout | `hrc.gds` | no, built by `make handoff` |
+| Abstract | `hrc.lef` | `handoff/hrc.lef` |
+| Timing models, slow and fast corner | `hrc_slow.lib`, `hrc_fast.lib` | `handoff/` |
+| Constraints of `func` and `shift` at each corner | `hrc_func_slow.sdc` and three more | `handoff/` |
+| Routed netlist | `hrc.v` | no |
+| Parasitics, slow and fast corner | `hrc_slow.spef`, `hrc_fast.spef` | no |
+| Pin order | `pin_order.cfg` | `flow/pin_order.cfg` |
+
+Sign-off's `rebuilt` check holds the committed views equal to the ones that
+`make handoff` builds, and `make handoff` checks the constraints, the abstract
+and the timing models against the layout and against sign-off's report.
+
+Open or left out in this release, each for the reason given under Status: the
+kit's extra DRC rules and the density check, the five surviving mutants,
+glitch power, and the unserved-tag drop at four lanes. The fast timing model
+pairs the cells' -40 C view with the SRAM's -55 C view, the only fast view the
+kit has for it.
+
 ## Using the repository
 
 `make test` is the test command, and CI runs it through `.ci/run`. It runs the
@@ -86,10 +113,12 @@ coverage, mutants), the layout flow at full size through detailed routing with
 its own checks, sign-off's early run on the placed design, the equivalence
 proof of the routed netlist, and the project's own checks (scan shift,
 four-state reset, clock-gating share), each of which is also shown to fail on
-a bad input. `make signoff` rebuilds the layout from a clean checkout and runs
-the whole sign-off. `make handoff` writes the hand-off views (GDS, LEF,
+a bad input. `make signoff` rebuilds the layout, the ECO and the hand-off views from a
+clean checkout, runs the whole sign-off and then checks the views against its
+report. `make handoff` writes the hand-off views (GDS, LEF,
 Liberty at the slow and fast corners, netlist, SPEF, SDC, pin order) into
-`build/flow/handoff/`. From a clean clone with an empty `HOME`, `.ci/run`
+`build/flow/handoff/` and checks them; `make handoff-commit` copies the
+committed ones into `handoff/`. From a clean clone with an empty `HOME`, `.ci/run`
 took 15 minutes at commit 0d5101c.
 
 The project needs:
