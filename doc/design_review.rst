@@ -7,9 +7,12 @@ the requirements and the plan as the only input. Concrete cases were worked
 through it step by step and its budgets were recomputed, in three readings
 (normal operation, limits and mode changes, and budgets). A fault was kept
 only when it could be shown with a failing case. Rows R1 to R11 come from that
-review. Rows S1 to S4 come from a second review of the corrected plan. The
-plan in ``doc/plan.rst`` carries the fixes below, and later changes to the
-architecture get the same treatment.
+review. Rows S1 to S4 come from a second review of the corrected plan. Rows L1 to
+L4 were found by the layout runs of the 1.4:1 outline (``runs/r06_outline_eco.rst``),
+not by a review. Rows V1 to V6 come from a review of the changed plan (the
+1.4:1 outline and the timing ECO), again with the requirements and the plan
+as the only input. The plan in ``doc/plan.rst`` carries the fixes below, and
+later changes to the architecture get the same treatment.
 
 Bench runs are named by their plusarg (``+test=stall``). ``make bench-lanes``
 runs the same bench built with ``LANES`` = 2 and 3. The model tests are
@@ -205,3 +208,100 @@ recorded in ``runs/``. The status column says what has run so far.
      - Model class ``Power``. ``+test=registers``, and ``+test=stall`` with
        ``POWER`` read against the model after stalls.
      - Both runs pass at commit b7ebaeb.
+   * - L1
+     - On the 1.4:1 outline the upper arm is 1435 um wide, but lane 1's and
+       lane 2's delay lines with their channel take 1486 um of the bottom
+       arm, so lane 2's delay line reaches 52 um under the notch and closes
+       the inner corner. Global route overflowed by 961 tracks, the
+       tightest gcell over that macro's right end.
+     - serious
+     - Lane 2's delay line stands one channel (83 um) lower; the channel
+       above it joins the upper arm to the corridor.
+     - Global route of run 6, try b.
+     - Fixed at commit 8e4f2c8.
+   * - L2
+     - With the corner open, the 80 um channel between lane 1's and lane 2's
+       delay lines carried the rest of the traffic from the upper arm and
+       overflowed by 334 tracks of ``Metal2`` at its pinch.
+     - serious
+     - The channel is 120 um wide and a soft placement blockage keeps the
+       placer's cells out of it.
+     - Global route of run 6, try d: 1 track of overflow, no router
+       violation.
+     - Fixed at commit 8e4f2c8.
+   * - L3
+     - A macro clock tap was hung on a clock leaf that already drove eight
+       registers, which gave it a fanout of 9 against the library's limit
+       of 8.
+     - moderate
+     - Tree nets at the fanout limit are no longer offered as taps.
+     - Sign-off's electrical check.
+     - Passes at commit fd0da0c.
+   * - L4
+     - The routed layout missed hold by 32 ps in the shift mode at the fast
+       corner with sign-off's corner capacitance, which the flow's own
+       timing at nominal capacitance did not show.
+     - serious
+     - A timing ECO stage after detailed routing repairs setup and hold
+       against the parasitics of both corners.
+     - Run 6's ECO table; sign-off hold +0.104 ns at the fast corner.
+     - Fixed at commit fd0da0c.
+   * - V1
+     - The plan gave the corridor as 204 um and lane 2's delay line as
+       reaching 52 um under the notch, figures of the 80 um channel. With
+       the 120 um channel the three delay lines, channel and corridor need
+       2432 um of a 2395 um arm, so the corridor is 164 um and the reach
+       92 um, and the corner is 20% narrower than stated.
+     - moderate
+     - The plan gives 164 um (144 um between halos) and 92 um, and that the
+       channel and corridor share 287 um.
+     - Run 6: corner density 52.7% after routing, no overflow in the
+       corridor, no router violation.
+     - Plan corrected; layout unchanged.
+   * - V2
+     - The plan said the macro clock advance gives the macro inputs their
+       fast-corner hold of 0.34 to 0.37 ns, but the routed advance there is
+       0.09 to 0.16 ns.
+     - moderate
+     - The plan states that the registers' clock-to-output, the wire and
+       the hold buffers of the clock-tree stage and the ECO cover the rest.
+     - Sign-off hold at the fast corner, +0.104 ns over all ends, macro
+       inputs included.
+     - Plan corrected; passes at commit fd0da0c.
+   * - V3
+     - The read-path budget was given as 0.08 ns, where its own terms give
+       6.221 - 5.59 - 0.31 - 0.19 = 0.13 ns.
+     - minor
+     - Corrected to 0.13 ns, and 0.43 ns with the advance.
+     - Sign-off setup at the slow corner.
+     - Plan corrected.
+   * - V4
+     - The ECO repairs setup to zero slack and then routes, repairs antennas
+       and fills. It extracts and reports the slacks after that, but does
+       not stop on a negative one, so a path slowed by its own routing would
+       reach sign-off failing.
+     - moderate
+     - None in release 1.0. The stage's report gives the slacks after its
+       routing (+0.044 ns setup, +0.116 ns hold on run 6), and sign-off's
+       slack check fails on any negative slack.
+     - Run 6's ECO table; sign-off slack.
+     - Open.
+   * - V5
+     - The plan's list of the floorplan check left out keep-outs and routing
+       layers, so a lost halo or a signal on ``TopMetal1`` would have looked
+       unchecked.
+     - moderate
+     - The plan lists what ``flow/check_floorplan.py`` checks: halos, the
+       free notch and corridor, routing layers in the settings and the
+       layout. The soft blockage over the channel is not checked there.
+     - ``make place-check`` and ``route-check``.
+     - Plan corrected; the blockage is checked only by global route's
+       overflow.
+   * - V6
+     - The bottom pin pitch of 2.2 um is 4.58 ``Metal2`` tracks; a whole
+       5-track pitch would need 264 um of a 244 um stretch.
+     - minor
+     - Pins are snapped to the track grid, four or five tracks apart; the
+       plan says so.
+     - Router violations 0 in run 6.
+     - Plan corrected.

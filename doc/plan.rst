@@ -512,10 +512,13 @@ free of cells by a soft placement blockage, it overflowed by none
 (``runs/r06_outline_eco.rst``).
 
 The bottom arm is wider than the upper arm, so lane 2's delay line reaches
-52 um under the notch's edge and would close the inner corner. It therefore
-stands 83 um (22 rows) lower than the other delay lines. The channel above it,
-88 um tall, joins the upper arm to the corridor between lane 2's and lane 3's
-delay lines (204 um wide), which runs down to the bottom edge. Together they
+92 um under the notch's edge (52 um with the 80 um channel) and would close
+the inner corner. It therefore stands 83 um (22 rows) lower than the other
+delay lines. The channel above it, 88 um tall, joins the upper arm to the
+corridor between lane 2's and lane 3's delay lines, which runs down to the
+bottom edge. The corridor is 164 um wide, 144 um between the halos; the
+channel and the corridor share the 287 um that the three delay lines leave in
+the bottom arm. Together they
 form the corner, where the lane sums are reduced and the error and replica
 are broadcast.
 
@@ -556,8 +559,10 @@ bottom      bottom, between lane 2's     x 1436.7 to 1681.0      111    Metal2
             macros
 ==========  ===========================  ======================  =====  =======
 
-The bottom stretch carries the clocks, resets, APB and scan, at a pitch of
-2.2 um. The clock trunk rises from the ``clk`` pin up the middle of the
+The bottom stretch carries the clocks, resets, APB and scan, at an average
+pitch of 2.2 um, each pin snapped to the ``Metal2`` track grid (0.48 um), so
+neighbours stand four or five tracks apart. The left and notch pins are
+snapped to the ``Metal3`` grid (0.42 um). The clock trunk rises from the ``clk`` pin up the middle of the
 corridor to 40 um below the inner corner.
 
 Clocks
@@ -565,11 +570,13 @@ Clocks
 
 ``clk`` enters at the bottom edge. Its tree is built by the flow's own script,
 with the trunk toward the lane regions. Each macro's clock pin is tapped about
-0.3 ns ahead of its lane's registers. The macro read path has only 0.08 ns with
+0.3 ns ahead of its lane's registers. The macro read path has only about 0.13 ns with
 balanced clocks (5.59 ns of derated clock-to-output, 0.31 ns of scan-flop
 setup and 0.19 ns of uncertainty against 6.221 ns), and the advance gives it
-about 0.38 ns. The same advance gives the macro's address and data inputs
-their hold margin at the fast corner, where they need 0.34 to 0.37 ns.
+about 0.43 ns. The macros' address and data inputs need a hold time of 0.34
+to 0.37 ns at the fast corner. The advance, which is 0.09 to 0.16 ns there,
+covers part of it; the registers' clock-to-output, the wire and the hold
+buffers of the clock-tree stage and of the timing ECO cover the rest.
 
 The registered ready reaches every clock-gate enable and macro enable within
 3.0 ns through a buffer tree for each region. That leaves room for the gate's
@@ -644,8 +651,10 @@ Sign-off
 
 The block is signed off by the sign-off command with ``signoff/hrc.toml``, at
 both modes and the slow, typical and fast corners. The project's own checks
-cover what it does not measure: utilization over the L, pin edges, macro
-orientation and the scan chains (``flow/check_floorplan.py``), the share of
+cover what it does not measure: utilization over the L, the outline's shape,
+macro sites and orientation, the macro halos, the free notch and corridor,
+pin edges and order, routing layers in the settings and the layout, and the
+scan chains (``flow/check_floorplan.py``), the share of
 flip-flops behind stall clock gates, a scan shift through every chain, and a
 four-state simulation after reset. The block is one flat level, so flat
 timing across a hierarchy does not apply.

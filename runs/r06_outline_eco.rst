@@ -35,10 +35,10 @@ channel (try b) opened the corner, and the overflow moved into the channel
 between lane 1's and lane 2's delay lines, 334 tracks on ``Metal2`` at its
 pinch. The nets there were lane 0's filter products and hand-off, the front
 end's outputs, the control's clear address and clock nets, the traffic that
-the plan sends down that channel.
-Cells placed in the channel used its tracks for their own pins, so try c kept
-them out with a soft blockage, and try d widened the channel to 120 um, which
-the bottom arm had to spare beside the 204 um corridor. One track of overflow
+the plan sends down that channel. Cells placed in the channel used its
+tracks for their own pins, so try c kept them out with a soft blockage, and
+try d widened the channel to 120 um, taking 40 um from the corridor beside
+it, which is now 164 um wide. One track of overflow
 remained, in lane 3's column, and detailed routing ended with no violation.
 
 The placed slacks are with ideal clocks and before any repair after the tree.
