@@ -20,6 +20,7 @@ Run   Record                  Commit   Stage reached  WNS     TNS    Hold    Ove
 6c    r06_outline_eco         8e4f2c8  global route   +0.192  0.000  +0.099  222       n/a   n/a
 6d    r06_outline_eco         8e4f2c8  sign-off fail  +0.220  0.000  +0.099  1         0     1.224
 6     r06_outline_eco         fd0da0c  sign-off       +0.084  0.000  +0.104  1         0     1.225
+7     r07_release             1a03158  sign-off       +0.084  0.000  +0.104  1         0     1.225
 ====  ======================  =======  =============  ======  =====  ======  ========  ====  =====
 
 Run 2 placed at -0.096 ns (TNS -0.099) before the clock tree; its figures are
@@ -27,5 +28,6 @@ after the tree and global route. Runs 3 and 4 give the flow's own timing of
 the routed database with its extraction; the whole sign-off's figures are in
 ``signoff.csv`` and the README. Runs 6a to 6c are tries of the 2395 x 1710 um
 outline that were not committed; each differs from commit 8e4f2c8 only in the
-macro arrangement that its record names. Runs 5, 6d and 6 give the whole
-sign-off's figures, 6 after the ECO stage.
+macro arrangement that its record names. Runs 5, 6d, 6 and 7 give the whole
+sign-off's figures, 6 and 7 after the ECO stage; run 7 rebuilt run 6's layout
+from a clean clone.

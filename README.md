@@ -80,8 +80,12 @@ What was left out or is thin:
 ## Release 1.0
 
 Release 1.0 is the commit tagged `v1.0`. Its figures are those of the whole
-sign-off of run 6 (commit fd0da0c, `runs/r06_outline_eco.rst`), and the
-layout, views and verdicts were rebuilt from a clean clone as recorded below.
+sign-off of run 6 (commit fd0da0c, `runs/r06_outline_eco.rst`). From a clean
+clone of commit 1a03158 with an empty `HOME`, `make signoff` rebuilt a
+byte-identical layout, the ECO and every hand-off view, and gave SIGNOFF PASS
+with the `rebuilt` and `record` checks passing; the view checks passed after
+it, `signoff run signoff/hrc.toml --release` gave SIGNOFF PASS, and `.ci/run` passed (`runs/r07_release.rst`). The commits
+after 1a03158 change only documents and run records.
 The views for chip integration, described in `doc/integration.rst`, are:
 
 | View | File | Committed |
@@ -119,7 +123,7 @@ report. `make handoff` writes the hand-off views (GDS, LEF,
 Liberty at the slow and fast corners, netlist, SPEF, SDC, pin order) into
 `build/flow/handoff/` and checks them; `make handoff-commit` copies the
 committed ones into `handoff/`. From a clean clone with an empty `HOME`, `.ci/run`
-took 15 minutes at commit 0d5101c.
+took 20 minutes at commit 1a03158.
 
 The project needs:
 
