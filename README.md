@@ -76,6 +76,12 @@ What was left out or is thin:
   it in the two- and three-lane builds only.
 - Power leaves out glitches, because the workload's activity comes from a
   simulation without cell delays.
+- The ECO stage reports the slacks after its own routing but does not stop
+  on a negative one; sign-off's slack check is what fails then (review row
+  V4 in `doc/design_review.rst`).
+- The floorplan check does not look for the soft blockage over the channel
+  between lane 1's and lane 2's delay lines; only global route's overflow
+  would show it missing.
 
 ## Release 1.0
 
@@ -84,8 +90,10 @@ sign-off of run 6 (commit fd0da0c, `runs/r06_outline_eco.rst`). From a clean
 clone of commit 1a03158 with an empty `HOME`, `make signoff` rebuilt a
 byte-identical layout, the ECO and every hand-off view, and gave SIGNOFF PASS
 with the `rebuilt` and `record` checks passing; the view checks passed after
-it, `signoff run signoff/hrc.toml --release` gave SIGNOFF PASS, and `.ci/run` passed (`runs/r07_release.rst`). The commits
-after 1a03158 change only documents and run records.
+it, `signoff run signoff/hrc.toml --release` gave SIGNOFF PASS, and
+`.ci/run` passed (`runs/r07_release.rst`). The commits after 1a03158 change
+only documents and run records.
+
 The views for chip integration, described in `doc/integration.rst`, are:
 
 | View | File | Committed |
@@ -104,7 +112,8 @@ and the timing models against the layout and against sign-off's report.
 
 Open or left out in this release, each for the reason given under Status: the
 kit's extra DRC rules and the density check, the five surviving mutants,
-glitch power, and the unserved-tag drop at four lanes. The fast timing model
+glitch power, the unserved-tag drop at four lanes, the ECO's missing stop on a
+negative slack, and the unchecked soft blockage. The fast timing model
 pairs the cells' -40 C view with the SRAM's -55 C view, the only fast view the
 kit has for it.
 
