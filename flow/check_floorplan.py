@@ -107,13 +107,17 @@ def read_def(path):
                 supply_layers.add(words[position + 1])
 
     blockages = []
+    soft_blockages = []
     for words in parts["BLOCKAGES"]:
         if words[1] == "PLACEMENT" and "RECT" in words:
             numbers = [float(word) / scale for word in words if re.fullmatch(r"-?\d+", word)]
             blockages.append(numbers[-4:])
+            if "SOFT" in words:
+                soft_blockages.append(numbers[-4:])
 
     return {"die": die, "components": components, "pins": pins, "nets": nets,
-            "signal_layers": layers, "supply_layers": supply_layers, "blockages": blockages}
+            "signal_layers": layers, "supply_layers": supply_layers, "blockages": blockages,
+            "soft_blockages": soft_blockages, "has_blockages": bool(parts["BLOCKAGES"])}
 
 
 def box(component, masters):
@@ -268,6 +272,27 @@ def main():
                 if any(overlap(box(component, masters), (x1 + 0.01, y1 + 0.01, x2 - 0.01, y2 - 0.01))
                        for x1, y1, x2, y2 in plan["corridor"])]
     checks.judge("corner corridor", not corridor, f"{len(corridor)} macros in the corridor {corridor}")
+
+    # A soft placement blockage over each routing channel between macros side by side
+    # The DEF writer leaves soft blockages out once nets have wires, so a routed DEF is
+    # judged on its placed predecessor.
+    channel = plan["min_channel"]
+    macro_boxes = [box(component, masters) for component in macros.values()]
+    channels = []
+    for x1, y1, x2, y2 in macro_boxes:
+        for u1, v1, u2, v2 in macro_boxes:
+            if channel <= u1 - x2 < 2 * channel and v1 < y2 and y1 < v2:
+                channels.append((x2, min(y1, v1), u1, max(y2, v2)))
+    if layout["signal_layers"]:
+        print(f"SKIP channel blockages: {len(channels)} channels, not judged on a routed DEF, "
+              "which holds no soft blockages; judged on the placed DEF")
+    else:
+        covered = [wanted for wanted in channels
+                   if any(all(abs(a - b) < 0.01 for a, b in zip(wanted, soft)) for soft in layout["soft_blockages"])]
+        expected_count = 1 if channel <= plan["band_pair_gap"] < 2 * channel else 0
+        checks.judge("channel blockages", len(channels) == expected_count and len(covered) == len(channels),
+                     f"{len(covered)} of {len(channels)} channels between macros under a soft blockage, "
+                     f"{expected_count} planned")
 
     # Pin sides and order
     order = {}

@@ -9,7 +9,7 @@ FLOW_THREADS ?= 8
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place cts grt route eco final place-check place-picture grt-check route-check check-floorplan-case check-shape-case power-sources-check early-check final-equivalence flow-ci
+.PHONY: synth floorplan place cts grt route eco final place-check place-picture grt-check route-check check-floorplan-case check-shape-case check-channel-case check-eco-case power-sources-check early-check final-equivalence flow-ci
 
 synth: $(SYNTH_NETLIST)
 
@@ -69,6 +69,22 @@ check-shape-case: place
 	    > $(FLOW_BUILD)/shape_case.txt
 	grep "^FAIL shape: W/H 1.524" $(FLOW_BUILD)/shape_case.txt
 
+# The floorplan check must reject a placement without the soft blockage over the channel
+# between lane 1's and lane 2's delay lines
+check-channel-case: place
+	$(MAKE) --no-print-directory $(FLOW_BUILD)/3_place.def
+	$(PYTHON) tests/cases/channel_blockage_case.py $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/channel_case.def
+	! $(PYTHON) flow/check_floorplan.py $(FLOW_BUILD)/channel_case.def > $(FLOW_BUILD)/channel_case.txt
+	grep "^FAIL channel blockages: 0 of 1 channels" $(FLOW_BUILD)/channel_case.txt
+	test $$(grep -c "^FAIL" $(FLOW_BUILD)/channel_case.txt) -eq 1
+
+# The ECO check must reject a report with a negative hold slack after the ECO
+check-eco-case: $(ECO_RESULTS)/6_1_fill.odb
+	$(PYTHON) tests/cases/eco_negative_case.py $(ECO_RESULTS)/eco_changes.txt $(FLOW_BUILD)/eco_case.txt
+	! $(PYTHON) flow/eco_check.py $(FLOW_BUILD)/eco_case.txt > $(FLOW_BUILD)/eco_case.log
+	grep "^FAIL slow: setup .* hold -0.010 ns" $(FLOW_BUILD)/eco_case.log
+	test $$(grep -c "^FAIL" $(FLOW_BUILD)/eco_case.log) -eq 1
+
 # Routed layout after the ECO: the flow's own checks, its timing and clock reports, and the
 # floorplan and scan targets on the routed DEF
 route-check: final
@@ -88,4 +104,4 @@ early-check: place
 final-equivalence: final
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(FINAL_RESULTS)/6_final.v
 
-flow-ci: synth place-check check-floorplan-case check-shape-case route-check power-sources-check early-check final-equivalence
+flow-ci: synth place-check check-floorplan-case check-shape-case check-channel-case route-check check-eco-case power-sources-check early-check final-equivalence
