@@ -71,13 +71,15 @@ $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_RESULTS)/6_
 ECO_RESULTS := $(LAYOUT_WORK)/results/ihp-sg13g2/hrc/eco
 ECO_MAKE = $(LAYOUT_MAKE) FLOW_VARIANT=eco
 
-$(ECO_RESULTS)/6_1_fill.odb: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.sdc flow/eco.tcl flow/shift_mode.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.sdc flow/eco.tcl flow/shift_mode.tcl \
+    flow/eco_check.py
 	rm -rf $(ECO_RESULTS) $(LAYOUT_WORK)/logs/ihp-sg13g2/hrc/eco $(LAYOUT_WORK)/reports/ihp-sg13g2/hrc/eco
 	mkdir -p $(ECO_RESULTS)
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) DATABASE=6_final.odb ECO_OUT=$(ECO_RESULTS) \
 	    > $(ECO_RESULTS)/eco.log 2>&1 \
 	    || { tail -30 $(ECO_RESULTS)/eco.log; exit 1; }
 	grep -A12 "^before" $(ECO_RESULTS)/eco_changes.txt | grep -v "^added\|^resized"
+	$(PYTHON) flow/eco_check.py $(ECO_RESULTS)/eco_changes.txt || { rm -f $@; exit 1; }
 	test -f $@ || { cp $(LAYOUT_RESULTS)/6_final.odb $@ && cp $(LAYOUT_REPORTS)/5_route_drc.rpt $(ECO_RESULTS)/6_eco_drc.rpt; }
 	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
