@@ -11,7 +11,11 @@ review. Rows S1 to S4 come from a second review of the corrected plan. Rows L1 t
 L4 were found by the layout runs of the 1.4:1 outline (``runs/r06_outline_eco.rst``),
 not by a review. Rows V1 to V6 come from a review of the changed plan (the
 1.4:1 outline and the timing ECO), again with the requirements and the plan
-as the only input. The plan in ``doc/plan.rst`` carries the fixes below, and
+as the only input. Rows E1 to E4 come from a review of the plan of release
+1.1, the saturation flags, before its RTL was written, with the requirements,
+the plan and the 1.0 sources as input; it worked thirteen further cases
+through the plan and found them correct. The plan in ``doc/plan.rst`` carries
+the fixes below, and
 later changes to the architecture get the same treatment.
 
 Bench runs are named by their plusarg (``+test=stall``). ``make bench-lanes``
@@ -281,11 +285,13 @@ recorded in ``runs/``. The status column says what has run so far.
        not stop on a negative one, so a path slowed by its own routing would
        reach sign-off failing.
      - moderate
-     - None in release 1.0. The stage's report gives the slacks after its
-       routing (+0.044 ns setup, +0.116 ns hold on run 6), and sign-off's
-       slack check fails on any negative slack.
-     - Run 6's ECO table; sign-off slack.
-     - Open.
+     - ``flow/eco_check.py`` reads the stage's report and fails the stage
+       on a negative setup or hold slack in any scene after its routing, or
+       before it where the layout was left as it was. No database changes,
+       so release 1.0 rebuilds byte-identical.
+     - ``make check-eco-case``: a copy of the report with the slow scene's
+       hold at -0.010 ns fails the check.
+     - Fixed after release 1.0; the case fails as it should.
    * - V5
      - The plan's list of the floorplan check left out keep-outs and routing
        layers, so a lost halo or a signal on ``TopMetal1`` would have looked
@@ -293,10 +299,13 @@ recorded in ``runs/``. The status column says what has run so far.
      - moderate
      - The plan lists what ``flow/check_floorplan.py`` checks: halos, the
        free notch and corridor, routing layers in the settings and the
-       layout. The soft blockage over the channel is not checked there.
-     - ``make place-check`` and ``route-check``.
-     - Plan corrected; the blockage is checked only by global route's
-       overflow.
+       layout. After release 1.0 the check also finds every channel of 80 to
+       160 um between macros side by side and wants a soft placement
+       blockage over it, one planned. The routed DEF holds no soft
+       blockages, so that item is judged on the placed DEF.
+     - ``make place-check`` and ``route-check``; ``make check-channel-case``
+       (the placed DEF without the blockage fails).
+     - Plan corrected; the blockage is checked since release 1.0.
    * - V6
      - The bottom pin pitch of 2.2 um is 4.58 ``Metal2`` tracks; a whole
        5-track pitch would need 264 um of a 244 um stretch.
@@ -304,4 +313,54 @@ recorded in ``runs/``. The status column says what has run so far.
      - Pins are snapped to the track grid, four or five tracks apart; the
        plan says so.
      - Router violations 0 in run 6.
+     - Plan corrected.
+   * - E1
+     - The plan of release 1.1 changed no model, reference or bench. On the
+       1.1 RTL the 1.0 bench's ``+test=saturate`` reads ``STATUS`` as
+       0x0304_0000 where it expects 0x0004_0000, and the model cannot tell a
+       residual clipped to 0x8000 from an exact -32768.
+     - serious
+     - The patch ``eco/sat_flags.patch`` holds the model's clip result and
+       flags, the bench reference's clip result, ``STATUS`` expected from
+       the reference in every run, the directed run ``satflags`` and the
+       register file's unit bench, besides the RTL.
+     - ``+test=saturate,satflags`` and every run that reads ``STATUS``, on
+       the 1.1 RTL and netlists; the model's clip tests.
+     - Plan corrected.
+   * - E2
+     - The flag's edge was named by an internal event, and the row for a
+       W1C during a stall said that the residual sets the flag again. A
+       clipped word loaded before a stall and cleared while it waits at the
+       output does not set it again.
+     - minor
+     - The edge is the one on which the output register loads the residual,
+       seen at the ports. The row is split into a word offered at the output
+       (the flag stays clear) and a residual held in the subtractor (it sets
+       the flag when loaded).
+     - ``+test=satflags``, W1C during a stall in both positions.
+     - Interface corrected.
+   * - E3
+     - The ECO as planned placed new cells into a filled database, and a
+       clean timing ECO would have handed on the 1.0 database, so the 1.1
+       GDS could silently be the 1.0 layout. The plan also spoke of cells
+       that the timing repair removes, which its stage does not allow.
+     - serious
+     - The functional ECO removes the fillers, fills again after routing
+       and always writes its own database, which the timing ECO takes or
+       passes on. The plan says "resizes", and names the removed cells of
+       the old read-data cones.
+     - Sign-off's ``equiv`` and ``frozen`` checks of ``signoff/hrc_sat.toml``
+       on the ECO layout.
+     - Plan corrected.
+   * - E4
+     - The plan did not say where a new scan flop joins a chain. Next to a
+       flag flop lies the request synchronizer, and a flop inserted behind a
+       first stage would give that stage a second load; one at the head of
+       chain 0 would shift from ``clk`` into ``pclk`` flops without the
+       lockup latch.
+     - minor
+     - Each new flop is appended at the scan-out end of one of the shortest
+       chains, past every latch and synchronizer.
+     - ``make scan-check`` and the floorplan check's scan balance on the ECO
+       netlist and DEF.
      - Plan corrected.

@@ -436,6 +436,12 @@ channel, 0 to ``2*LANES - 1``.
      - ``LANES``
      - ``LANES`` (4)
      - RO
+   * -
+     -
+     - 31:24
+     - Residual saturated, channel c at bit 24 + c (release 1.1)
+     - 0
+     - W1C
 
 Bits that the table doesn't list read as 0, and writes to them are ignored.
 
@@ -454,6 +460,28 @@ stall is counted once.
 
 The three drop flags are sticky. Writing 1 to a flag clears it, and writing 0
 leaves it as it is. A write to ``STATUS`` gives no error.
+
+From release 1.1 ``STATUS`` also holds one saturation flag for each channel.
+Bit 24 + c is set when a residual of channel c is clipped at the subtractor,
+in I, in Q or in both. A residual is clipped when its rounded value lies above
+32767 or below -32768 and leaves as 0x7fff or 0x8000. A residual that comes
+out as exactly 32767 or -32768 without clipping sets nothing. The flag is set
+on the edge on which the residual is loaded into the output register, after
+which ``out_valid`` and ``out_i``, ``out_q`` show it. That is also the edge on
+which ``POWER`` takes the residual, and ``POWER`` shows it one edge later. A
+residual held in the subtractor by a stall therefore sets the flag once, when
+it is loaded, and a word that waits at the output has already set it. A read
+sees the flag from the next cycle on. Clipping in both I and Q sets the one
+bit.
+
+The saturation flags are sticky like the drop flags. They reset to 0 with
+``rst_n`` and keep their value through ``presetn`` alone. Writing 1 to a bit
+clears it, writing 0 leaves it, and a saturation in the cycle of the clearing
+write leaves the flag set. Bits of tags that the build does not serve read 0
+and ignore writes. With adapt at 0 the residual is ``d[n-32]``, which always
+fits, so a bypassed channel sets its flag at most for the first sample after
+the change, whose pass may still use the old coefficients. Release 1.0 reads
+these bits as 0.
 
 The accesses below end with ``pslverr`` and change nothing. Reads among them
 return 0.
@@ -577,6 +605,25 @@ testbench must accept both.
      - The flag stays set.
    * - ``STATUS`` read in the cycle a drop sets a flag
      - Order free. The read returns the flag as it was before or after.
+   * - A saturation and a W1C write of its flag in one cycle
+     - The flag stays set.
+   * - A W1C write of a saturation flag while its clipped word is offered
+       and waits through a stall
+     - The write clears the flag, which stays clear, because the word set it
+       when it was loaded.
+   * - A W1C write of a saturation flag while a clipped residual is held in
+       the subtractor by a stall
+     - The write clears the flag, and the residual sets it when it is loaded
+       into the output register.
+   * - ``STATUS`` read in the cycle a saturation sets a flag
+     - Order free. The read returns the flag as it was before or after.
+   * - Saturation of two channels in one read
+     - Each flag is set by its own residuals. Residuals leave the subtractor
+       at least two cycles apart, so no two flags set on one edge.
+   * - ``rst_n`` while a clipped residual waits through a stall
+     - The residual is discarded and its flag stays 0 after the reset.
+   * - ``presetn`` alone
+     - The saturation flags keep their values.
    * - ``POWER`` read in the cycle its channel updates
      - Order free. The read returns the old or the new value, not a mix of
        the two.

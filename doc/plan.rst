@@ -344,7 +344,8 @@ Address         Name        Fields                                     Reset    
 0x040 + 4c      POWER c     [31:0] residual power ``P``                0               RO
 0x080           STATUS      [0] overflow drop, [1] clearing drop,      0               W1C, RO
                             [2] unserved-tag drop, [8] clearing,
-                            [18:16] ``LANES``
+                            [18:16] ``LANES``, [31:24] saturation
+                            flags (release 1.1)
 ==============  ==========  =========================================  ==============  =========
 
 A write of CTRL with ``s`` outside 6 to 14 is rejected with ``pslverr`` and
@@ -645,6 +646,70 @@ layout that already meets setup and has 0.1 ns of hold in every scene is left
 untouched. The stage writes each added and resized cell and the slacks before
 and after into ``eco_changes.txt`` beside its database. ``flow/eco.tcl`` is the
 script; sign-off, the flow's checks and the hand-off views read its database.
+
+Saturation flags (release 1.1)
+==============================
+
+Release 1.1 adds one sticky flag for each channel in ``STATUS`` bits 31:24,
+set when a residual of the channel is clipped at the subtractor. The firmware
+reads it to lower the channel's step or to clear its adapt bit. The bits are
+specified in ``doc/interface.rst``. Release 1.0 stays as it is and is still
+built by the flow, and 1.1 is a functional ECO on its routed database.
+
+The subtractor registers one more bit beside the residual, behind the same
+clock gate: the OR of the I and Q clipping, taken from the rounded value that
+is also saturated (``rounded > 32767`` or ``rounded < -32768``). The register
+file sets flag c on the edge on which it takes the residual for ``POWER``
+(``residual_valid`` and not stalled), which is the edge on which the output
+register loads it when the residual's tag is c and the bit
+is 1. A W1C write clears the flag unless it is set in the same cycle, as for
+the drop flags. The flags are plain flip-flops on ``clk`` with ``rst_n``,
+like the drop flags, because the register file is never stalled. The read
+path ORs them into bits 31:24 of ``STATUS``, which the core half of the bridge
+already holds for ``POWER``. The pipeline, its latency and its clock gating do
+not change.
+
+==========================================  ========================================
+Registers                                   Change
+==========================================  ========================================
+``u_subtractor.residual_saturated``         new, one flop behind the residual's gate
+``u_registers`` saturation flags            new, one flop for each served channel
+``u_apb_bridge.u_core_half``                read data bits 31:24 take the flags
+``answer_read_data_q[31:24]``
+==========================================  ========================================
+
+The ECO works on the routed database of release 1.0 after its timing ECO.
+The patched RTL is synthesized with the same script, and the fan-in cones of
+the new and changed registers are copied from that netlist into the database,
+up to the registers and ports that both share (register names match, gate and
+net names do not). The old cones that then drive nothing are removed. A new
+load on an existing net is taken from a leaf of that net's buffer tree that
+has room under the fanout limit of 8, and a new flop's clock from a leaf of
+its clock's tree. The new flops become scan flops, and each is appended at the scan-out end of
+one of the shortest chains, the one whose last flop is nearest. The ends of
+the 1.0 chains lie past chain 0's lockup latch and on no synchronizer's first
+stage, so appending keeps both rules, and the twelve chains stay within one
+flop of each other.
+Only the new cells are placed, with every other cell locked, the changed nets
+are routed incrementally, and the timing ECO stage, fill and the GDS follow
+as in release 1.0. The fillers are removed before the new cells are placed and put back
+after routing, and the ECO always writes its own database, so the 1.1 layout
+never falls back to a 1.0 file. Pins, pin order and the outline are kept, and
+so is every cell's place except for the cells that the timing repair resizes
+and the gates of the old read-data cones, which are removed.
+
+The RTL, model and testbench changes are one patch,
+``eco/sat_flags.patch``, which make applies to a copy of the sources under
+``build/sat``: the subtractor and register file with the top's wiring, the
+model's clip result and flags, the bench's reference, its STATUS
+expectations and the directed run ``satflags``, and the register file's unit
+bench. The 1.0 sources stay as they are, so the flow still builds release 1.0.
+
+We expect 9 new flops, about 70 gates for the clipping test and the flags,
+and about 100 for the cones of the eight read-data bits, which are copied
+whole. About 80 gates of the old read-data cones are removed. The goals on the
+ECO's figures are set from the synthesized patch before its layout run
+(``signoff/hrc_sat.toml``).
 
 Sign-off
 ========
