@@ -30,16 +30,22 @@ include flow/flow.mk
 include flow/handoff.mk
 include tools/handoff.mk
 include tests/checks.mk
+include eco/sat.mk
 
 # Everything CI runs
-test: model-test unit-test bench-lanes bench-four-state signoff-ci flow-ci checks check-cases
+test: model-test unit-test bench-lanes bench-four-state signoff-ci flow-ci checks check-cases sat-test
 
 # The whole sign-off on a layout rebuilt from this checkout, with the hand-off views that it
-# holds to the committed ones, and then the checks of those views against its report
+# holds to the committed ones, and then the checks of those views against its report; then
+# the same for release 1.1, the ECO on that layout
 signoff: flow-ci checks
 	$(MAKE) -j4 handoff-views
 	$(SIGNOFF) run signoff/hrc.toml
 	$(MAKE) -j4 handoff-checks
+	$(MAKE) sat-final sat-checks
+	$(MAKE) -j4 sat-handoff-views
+	$(SIGNOFF) run signoff/hrc_sat.toml
+	$(MAKE) -j4 sat-handoff-checks
 
 clean:
 	rm -rf $(BUILD)/*

@@ -676,6 +676,8 @@ Registers                                   Change
 ``u_registers`` saturation flags            new, one flop for each served channel
 ``u_apb_bridge.u_core_half``                read data bits 31:24 take the flags
 ``answer_read_data_q[31:24]``
+``u_apb_bridge.u_pclk_half``                new, the held write data bits 31:24, which
+``held_write_data[31:24]``                  the 1.0 synthesis removed as never read
 ==========================================  ========================================
 
 The ECO works on the routed database of release 1.0 after its timing ECO.
@@ -705,11 +707,22 @@ model's clip result and flags, the bench's reference, its STATUS
 expectations and the directed run ``satflags``, and the register file's unit
 bench. The 1.0 sources stay as they are, so the flow still builds release 1.0.
 
-We expect 9 new flops, about 70 gates for the clipping test and the flags,
-and about 100 for the cones of the eight read-data bits, which are copied
-whole. About 80 gates of the old read-data cones are removed. The goals on the
-ECO's figures are set from the synthesized patch before its layout run
-(``signoff/hrc_sat.toml``).
+The W1C needs ``pwdata[31:24]``, which the 1.0 bridge held in flops that
+synthesis removed, so the patch brings 8 ``pclk`` flops back. They go on the
+ends of ``clk`` chains, which needs no lockup latch: in ``shift`` both clocks
+come from one source and the ``pclk`` registers are balanced to the ``clk``
+arrival, so the path is timed and repaired like any other.
+
+The synthesized patch has 17 new flops (9 on ``clk``, 8 on ``pclk``) and 8
+changed ones. Copying their cones takes 275 gates, about 130 for the clipping
+test and the flags and the rest for the read-data bits, whose multiplexers
+are copied whole; 24 further gates are found in the routed netlist with the
+same function on the same signals and are used as they are. The old
+read-data cones that then drive nothing are removed. With buffers for the
+nets that are already at the fanout limit and for the long wires to the chain
+ends, and the hold buffers of the timing ECO, we set the goals of
+``signoff/hrc_sat.toml`` before the layout run at 600 cells added, 60 moved
+and 1,500 nets routed again.
 
 Sign-off
 ========

@@ -1,6 +1,6 @@
 # Picture of a placed or routed hrc DEF
 #
-# klayout -zz -r flow/picture.py -rd def=LAYOUT.def -rd png=OUT.png [-rd width=1600]
+# klayout -zz -r flow/picture.py -rd def=LAYOUT.def -rd png=OUT.png [-rd width=1600] [-rd marked=NAMES.txt]
 
 import os
 
@@ -20,6 +20,7 @@ options.lefdef_config.produce_cell_outlines = True
 options.lefdef_config.cell_outline_layer = "OUTLINE"
 options.lefdef_config.produce_placement_blockages = True
 options.lefdef_config.placement_blockage_layer = "PLACEMENT_BLK"
+options.lefdef_config.instance_property_name = "name"
 source = pya.Layout()
 source.read(globals()["def"], options)
 top = source.top_cell()
@@ -29,7 +30,13 @@ picture = pya.Layout()
 picture.dbu = source.dbu
 canvas = picture.create_cell("hrc")
 layers = {name: picture.layer(number, 0, name) for number, name in
-          enumerate(["outline", "cells", "macros", "blockages", "TopMetal1", "pins"], 1)}
+          enumerate(["outline", "cells", "macros", "blockages", "TopMetal1", "pins", "marked"], 1)}
+
+# Cells named in the marked list, such as an ECO's, stand out 4 um larger
+marked = set()
+if globals().get("marked"):
+    marked = {line.split()[0].replace("\\", "") for line in open(globals()["marked"]) if line.strip()}
+grow = int(4.0 / source.dbu)
 
 for instance in top.each_inst():
     name = instance.cell.name
@@ -37,6 +44,8 @@ for instance in top.each_inst():
         canvas.shapes(layers["macros"]).insert(instance.bbox())
     elif name.startswith("sg13g2_") and not name.startswith("sg13g2_fill"):
         canvas.shapes(layers["cells"]).insert(instance.bbox())
+        if marked and str(instance.property("name")).replace("\\", "") in marked:
+            canvas.shapes(layers["marked"]).insert(instance.bbox().enlarged(grow, grow))
 for info in source.layer_infos():
     index = source.layer(info)
     if info.name == "OUTLINE":
@@ -59,6 +68,7 @@ styles = {
     "blockages": (0xff8000, 5),
     "TopMetal1": (0xe08080, 1),
     "pins": (0x000000, 0),
+    "marked": (0xe00000, 0),
 }
 for number, name in enumerate(layers, 1):
     colour, pattern = styles[name]

@@ -1,0 +1,98 @@
+# Release 1.1: saturation flags as a functional ECO on the routed layout of release 1.0.
+# The patched sources live in a copy under build/sat, so that the 1.0 sources and their
+# layout stay as they are. The tool rules are in tools/sat.mk.
+
+SAT_BUILD := $(abspath $(BUILD))/sat
+SAT_SOURCES := $(SAT_BUILD)/src
+SAT_PATCH := eco/sat_flags.patch
+SAT_COPIED := rtl model tb tests/unit tests/cases design.json
+
+include tools/sat.mk
+
+.PHONY: sat-sources sat-synth sat-layout sat-final sat-checks sat-signoff-ci sat-test
+
+# Sources: a copy of the 1.0 sources with the patch applied, and a design.json that names
+# the copy
+$(SAT_BUILD)/design.json: $(SAT_PATCH) eco/design_copy.py $(shell find $(SAT_COPIED) -type f)
+	rm -rf $(SAT_SOURCES) && mkdir -p $(SAT_SOURCES)
+	cp -r --parents $(SAT_COPIED) $(SAT_SOURCES)
+	patch -d $(SAT_SOURCES) -p1 --quiet --no-backup-if-mismatch < $(SAT_PATCH)
+	$(PYTHON) eco/design_copy.py $(SAT_SOURCES)/design.json $(patsubst $(CURDIR)/%,%,$(SAT_SOURCES)) > $@
+
+sat-sources: $(SAT_BUILD)/design.json
+
+# Netlists: the patched synthesis, the routed 1.0 netlist's chains and the cones to copy
+SAT_CHANGED := $(foreach bit,24 25 26 27 28 29 30 31,u_apb_bridge.u_core_half.answer_read_data_q[$(bit)]*)
+
+$(SAT_BUILD)/members.txt: $(FINAL_RESULTS)/6_final.v tests/scan/scan_chains.py
+	mkdir -p $(SAT_BUILD)
+	$(PYTHON) tests/scan/scan_chains.py --netlist $< $(CHECK_LIBERTY) --package $(SAT_BUILD)/chains_pkg.sv \
+	    --members $@ > $(SAT_BUILD)/members.log
+
+$(SAT_BUILD)/edits.tcl: $(SAT_SYNTH)/hrc.v $(FINAL_RESULTS)/6_final.v $(SAT_BUILD)/members.txt flow/eco_cones.py
+	$(PYTHON) flow/eco_cones.py --new $(SAT_SYNTH)/hrc.v --old $(FINAL_RESULTS)/6_final.v $(CHECK_LIBERTY) \
+	    $(foreach pattern,$(SAT_CHANGED),--changed '$(pattern)') --members $(SAT_BUILD)/members.txt --out $@
+
+
+sat-synth: $(SAT_SYNTH)/hrc.v
+
+sat-layout: $(SAT_FINAL_DIR)/hrc.def $(SAT_FINAL_DIR)/hrc.gds $(SAT_FINAL_DIR)/hrc.v
+
+sat-final: sat-layout $(SAT_FINAL_DIR)/hrc.png
+
+# The project's own checks on the ECO: scan shift, four-state reset on the patched RTL and
+# the ECO netlist, the clock-gating share, and the floorplan check of the routed DEF
+SAT_NETLIST := $(SAT_RESULTS)/6_final.v
+SAT_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(SAT_BUILD)/design.json"))["files"]))')
+
+sat-checks: sat-layout
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(SAT_NETLIST) SCAN_BUILD=$(CHECKS_BUILD)/sat_scan
+	$(MAKE) --no-print-directory reset-check-rtl CHECK_RTL_FILES="$(SAT_RTL_FILES)" RESET_BUILD=$(CHECKS_BUILD)/sat_reset
+	$(MAKE) --no-print-directory reset-check-netlist RESET_NETLIST=$(SAT_NETLIST) RESET_BUILD=$(CHECKS_BUILD)/sat_reset
+	$(MAKE) --no-print-directory gating-check GATING_NETLIST=$(SAT_NETLIST) GATING_BUILD=$(CHECKS_BUILD)/sat_gating
+	$(PYTHON) flow/check_floorplan.py $(SAT_FINAL_DIR)/hrc.def > $(SAT_FINAL_DIR)/check.txt; \
+	    status=$$?; grep -v "^PASS" $(SAT_FINAL_DIR)/check.txt; exit $$status
+
+# Sign-off's function checks of the ECO's configuration on the patched sources
+sat-signoff-ci: $(SAT_BUILD)/design.json
+	$(SIGNOFF) run signoff/hrc_sat.toml --only lock,design,bench --out $(BUILD)/signoff-sat-ci
+
+# Hand-off views of release 1.1 from the ECO's database, built and checked by the same rules
+# as those of release 1.0, in a folder of their own
+SAT_HANDOFF := FINAL_ODB=$(SAT_RESULTS)/6_final.odb FINAL_DEF=$(SAT_RESULTS)/6_final.def FINAL_GDS=$(SAT_FINAL_DIR)/hrc.gds \
+    FINAL_DIR=$(SAT_FINAL_DIR) HANDOFF_DIR=$(SAT_BUILD)/handoff SIGNOFF_REPORT=$(BUILD)/signoff/hrc-sat/report.json \
+    SIGNOFF_DEF=$(SAT_FINAL_DIR)/hrc.def
+
+.PHONY: sat-handoff sat-handoff-views sat-handoff-checks sat-handoff-commit check-lef-frozen check-lef-frozen-case
+
+sat-handoff: sat-handoff-views sat-handoff-checks
+
+sat-handoff-views: sat-layout
+	$(MAKE) --no-print-directory handoff-views $(SAT_HANDOFF)
+
+sat-handoff-checks: sat-handoff-views
+	$(MAKE) --no-print-directory handoff-checks $(SAT_HANDOFF)
+	$(MAKE) --no-print-directory check-lef-frozen check-lef-frozen-case
+
+sat-handoff-commit: sat-handoff-views
+	mkdir -p handoff/1.1
+	cp $(addprefix $(SAT_BUILD)/handoff/,$(HANDOFF_COMMITTED)) handoff/1.1/
+
+# Pins and outline are frozen, so the abstract of release 1.1 must equal that of 1.0. The
+# comparison must reject the 1.0 abstract with one obstruction moved into the notch.
+check-lef-frozen:
+	cmp handoff/hrc.lef $(SAT_BUILD)/handoff/hrc.lef
+	@echo "check-lef-frozen: PASS (the 1.1 abstract equals the 1.0 one byte for byte)"
+
+check-lef-frozen-case:
+	mkdir -p $(SAT_BUILD)/cases
+	$(PYTHON) tests/cases/lef_notch_case.py handoff/hrc.lef $(SAT_BUILD)/cases/lef_notch_case.lef
+	! cmp -s handoff/hrc.lef $(SAT_BUILD)/cases/lef_notch_case.lef
+	@echo "check-lef-frozen-case: PASS (the changed abstract differs from the 1.0 one)"
+
+# The patched model, the register file's unit bench and sign-off's function checks, on the
+# patched copy of the sources
+sat-test: $(SAT_BUILD)/design.json
+	cd $(SAT_SOURCES)/model && $(PYTHON) -m unittest test_hrc_model
+	cd $(SAT_SOURCES) && tests/unit/run.sh tb_hrc_registers
+	$(MAKE) --no-print-directory sat-signoff-ci

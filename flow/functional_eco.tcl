@@ -1,0 +1,458 @@
+# Functional ECO of hrc on the routed database
+
+# DATABASE names the routed database in the flow's results, EDITS the cones that
+# flow/eco_cones.py wrote, ECO_OUT the folder for the new database and its report.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design [file tail $::env(DATABASE)] 6_final.sdc
+source $::env(EDITS)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set out $::env(ECO_OUT)
+set max_fanout 8
+set report [open $out/eco_functional.txt w]
+
+# Names as the edits give them; the database escapes the brackets of some
+proc plain {name} {
+    return [string map {"\\" ""} $name]
+}
+
+proc location {inst} {
+    lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    return [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
+}
+
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { incr count }
+    }
+    return $count
+}
+
+# Nets that carry the same signal: the net and every net behind its buffers and behind
+# pairs of inverters, as the repairs build the trees of widely shared nets
+proc buffer_tree {net} {
+    set found [list $net]
+    set pending [list $net 0]
+    set seen [dict create $net 0]
+    while {[llength $pending]} {
+        set pending [lassign $pending member parity]
+        foreach iterm [$member getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match "sg13g2_buf_*" $master]} {
+                set output [[$inst findITerm X] getNet]
+                set next $parity
+            } elseif {[string match "sg13g2_inv_*" $master]} {
+                set output [[$inst findITerm Y] getNet]
+                set next [expr {1 - $parity}]
+            } else {
+                continue
+            }
+            if {$output eq "NULL" || [dict exists $seen $output]} continue
+            dict set seen $output $next
+            lappend pending $output $next
+            if {$next == 0} { lappend found $output }
+        }
+    }
+    return $found
+}
+
+proc net_anchor {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [location [$iterm getInst]] }
+    }
+    set points {}
+    foreach iterm [$net getITerms] { lappend points [location [$iterm getInst]] }
+    if {![llength $points]} { return {0 0} }
+    set x 0
+    set y 0
+    foreach point $points {
+        incr x [lindex $point 0]
+        incr y [lindex $point 1]
+    }
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+proc nearest_with_room {nets point {limit ""}} {
+    if {$limit eq ""} { set limit $::max_fanout }
+    set best ""
+    set best_distance 0
+    foreach net $nets {
+        if {[load_count $net] >= $limit} continue
+        lassign [net_anchor $net] x y
+        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Nets of the patched netlist that the copied cells drive
+set new_nets {}
+set driver_of {}
+foreach entry $eco_cells {
+    lassign $entry name master register pins
+    foreach pin_ref $pins {
+        lassign $pin_ref pin kind value
+        if {$kind ne "new"} continue
+        set mterm [[$db findMaster $master] findMTerm $pin]
+        if {$mterm ne "NULL" && [$mterm getIoType] eq "OUTPUT"} {
+            dict set driver_of $value $name
+        }
+    }
+}
+
+# The router follows every change from here on, and the fillers make room
+remove_fillers
+global_route -start_incremental
+
+# New cells
+set added {}
+foreach entry $eco_cells {
+    lassign $entry name master register pins
+    set cell_master [$db findMaster $master]
+    if {$cell_master eq "NULL"} { utl::error FLW 970 "no master $master for $name" }
+    set inst [odb::dbInst_create $block $cell_master $name]
+    dict set added $name $inst
+}
+dict for {value name} $driver_of {
+    dict set new_nets $value [odb::dbNet_create $block "eco_sat_net_[dict size $new_nets]"]
+}
+
+# Places from the old cells each new cell reads or feeds
+# References to widely shared nets (clock, reset, scan enable, ties) are left out.
+set anchors {}
+foreach entry $eco_cells {
+    lassign $entry name master register pins
+    foreach pin_ref $pins {
+        lassign $pin_ref pin kind value
+        if {$kind eq "old" && [llength $value] <= 4} {
+            foreach witness $value {
+                dict lappend anchors $name [location [$block findInst [lindex $witness 0]]]
+            }
+        }
+    }
+}
+foreach entry $eco_rewired {
+    lassign $entry name pin ref
+    lassign $ref kind value
+    if {$kind eq "new" && [dict exists $driver_of $value]} {
+        dict lappend anchors [dict get $driver_of $value] [location [$block findInst $name]]
+    }
+}
+set neighbours {}
+foreach entry $eco_cells {
+    lassign $entry name master register pins
+    foreach pin_ref $pins {
+        lassign $pin_ref pin kind value
+        if {$kind eq "new" && [dict exists $driver_of $value] && [dict get $driver_of $value] ne $name} {
+            set other [dict get $driver_of $value]
+            dict lappend neighbours $name $other
+            dict lappend neighbours $other $name
+        }
+    }
+}
+set places {}
+for {set pass 0} {$pass < 30} {incr pass} {
+    set next {}
+    dict for {name inst} $added {
+        set points [expr {[dict exists $anchors $name] ? [dict get $anchors $name] : {}}]
+        if {[dict exists $neighbours $name]} {
+            foreach other [dict get $neighbours $name] {
+                if {[dict exists $places $other]} { lappend points [dict get $places $other] }
+            }
+        }
+        if {![llength $points]} continue
+        set x 0.0
+        set y 0.0
+        foreach point $points {
+            set x [expr {$x + [lindex $point 0]}]
+            set y [expr {$y + [lindex $point 1]}]
+        }
+        dict set next $name [list [expr {round($x / [llength $points])}] [expr {round($y / [llength $points])}]]
+    }
+    set places $next
+}
+dict for {name inst} $added {
+    if {![dict exists $places $name]} { utl::error FLW 971 "no place found for $name" }
+}
+
+# Connections
+# A new load goes on the nearest net of its signal that has room under the fanout limit.
+# Where every such net is full, it goes on the nearest, and the repair below buffers it.
+set overloaded {}
+set touched {}
+set ties 0
+proc connect_ref {inst pin ref} {
+    global block db new_nets touched ties places
+    lassign $ref kind value
+    set point [dict get $places [plain [$inst getName]]]
+    switch $kind {
+        new {
+            set net [dict get $new_nets $value]
+        }
+        port {
+            set root [[$block findBTerm $value] getNet]
+            set net [nearest_with_room [buffer_tree $root] $point]
+            if {$net eq ""} {
+                set net [nearest_with_room [buffer_tree $root] $point 1000000]
+                lappend ::overloaded [$net getName]
+            }
+        }
+        old {
+            set found {}
+            foreach witness $value {
+                lassign $witness name witness_pin
+                set net [[[$block findInst $name] findITerm $witness_pin] getNet]
+                if {$net eq "NULL"} { utl::error FLW 973 "$name/$witness_pin is open" }
+                dict set found $net 1
+            }
+            set nets [dict keys $found]
+            set net [nearest_with_room $nets $point]
+            if {$net eq ""} {
+                set wider {}
+                foreach root $nets {
+                    foreach member [buffer_tree $root] {
+                        if {$member ni $wider} { lappend wider $member }
+                    }
+                }
+                set net [nearest_with_room $wider $point]
+            }
+            if {$net eq ""} {
+                set net [nearest_with_room $nets $point 1000000]
+                lappend ::overloaded [$net getName]
+            }
+        }
+        tie {
+            set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+            set tie [odb::dbInst_create $block [$db findMaster $master] "eco_sat_tie_$ties"]
+            incr ties
+            set net [odb::dbNet_create $block "eco_sat_tie_net_$ties"]
+            [$tie findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $net
+            dict set places [$tie getName] $point
+        }
+    }
+    [$inst findITerm $pin] connect $net
+    dict set touched [$net getName] $net
+}
+
+foreach entry $eco_cells {
+    lassign $entry name master register pins
+    set inst [dict get $added $name]
+    foreach pin_ref $pins {
+        lassign $pin_ref pin kind value
+        if {$kind eq "new" && [dict exists $driver_of $value] && [dict get $driver_of $value] eq $name} {
+            [$inst findITerm $pin] connect [dict get $new_nets $value]
+        } else {
+            connect_ref $inst $pin [lrange $pin_ref 1 end]
+        }
+    }
+}
+
+# Changed registers take their new next state; what then drives nothing is removed
+set orphans {}
+foreach entry $eco_rewired {
+    lassign $entry name pin ref
+    set inst [$block findInst $name]
+    dict set places $name [location $inst]
+    set iterm [$inst findITerm $pin]
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    lappend orphans $old_net
+    dict set touched [$old_net getName] $old_net
+    connect_ref $inst $pin $ref
+}
+set removed {}
+while {[llength $orphans]} {
+    set net [lindex $orphans 0]
+    set orphans [lrange $orphans 1 end]
+    if {[load_count $net] > 0 || [llength [$net getBTerms]]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    dict unset touched [$net getName]
+    if {$driver eq ""} {
+        odb::dbNet_destroy $net
+        continue
+    }
+    set master [$driver getMaster]
+    if {[$master isSequential] || [$master getType] eq "BLOCK" || [string match "*lgcp*" [$master getName]]} continue
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+        set input [$iterm getNet]
+        if {[$iterm isInputSignal] && $input ne "NULL" && [$input getSigType] eq "SIGNAL"} { lappend inputs $input }
+    }
+    lappend removed "[$driver getName] [$master getName]"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        dict set touched [$input getName] $input
+        lappend orphans $input
+    }
+}
+
+# Scan chains
+# Each new flop is appended at the scan-out end of one of the shortest chains, the one
+# whose last flop is nearest, so that the chains stay within one flop of each other. The
+# ends lie past the lockup latch and on no synchronizer's first stage.
+proc chain_end {chain} {
+    global block
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set follower $bterm
+    set kind port
+    set net [$bterm getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential]} { return [list $net $follower $inst $kind] }
+        set inputs [lmap iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }]
+        if {[llength $inputs] != 1} break
+        set follower [lindex $inputs 0]
+        set kind pin
+        set net [$follower getNet]
+    }
+    utl::error FLW 975 "no flop found ahead of scan_out\[$chain\]"
+}
+
+set stitched {}
+foreach entry [lsort -index 0 $eco_cells] {
+    lassign $entry name master register pins
+    if {!$register} continue
+    set inst [dict get $added $name]
+    set point [dict get $places $name]
+    set shortest [lindex [lsort -integer [dict values $eco_chains]] 0]
+    set best ""
+    set best_distance 0
+    dict for {chain length} $eco_chains {
+        if {$length != $shortest} continue
+        lassign [location [lindex [chain_end $chain] 2]] x y
+        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $chain
+            set best_distance $distance
+        }
+    }
+    lassign [chain_end $best] scan_net follower last kind
+    set output [[$inst findITerm Q] getNet]
+    if {$output eq "NULL"} {
+        set output [odb::dbNet_create $block "eco_sat_scan_net_[llength $stitched]"]
+        [$inst findITerm Q] connect $output
+    }
+    # The scan-out port buffer is dont_touch, which holds against the disconnect as well
+    set guarded ""
+    if {$kind eq "pin" && [[$follower getInst] isDoNotTouch]} {
+        set guarded [$follower getInst]
+        $guarded setDoNotTouch 0
+    }
+    $follower disconnect
+    $follower connect $output
+    if {$guarded ne ""} { $guarded setDoNotTouch 1 }
+    [$inst findITerm SCD] connect $scan_net
+    dict set touched [$scan_net getName] $scan_net
+    dict set touched [$output getName] $output
+    connect_ref $inst SCE {port scan_en}
+    dict incr eco_chains $best
+    lappend stitched "$name appended to chain $best after [$last getName]"
+}
+
+# Placement of the new cells alone
+dict for {name point} $places {
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] ne "NONE"} continue
+    $inst setLocation {*}$point
+    $inst setPlacementStatus PLACED
+}
+
+# Fanout of the nets that took a load beyond the limit
+set masters {}
+foreach inst [$block getInsts] { dict set masters [plain [$inst getName]] [[$inst getMaster] getName] }
+set repaired {}
+set resized {}
+if {[llength $overloaded]} {
+    estimate_parasitics -placement
+    repair_design -verbose
+    foreach inst [$block getInsts] {
+        set name [plain [$inst getName]]
+        if {![dict exists $masters $name]} {
+            lappend repaired "$name [[$inst getMaster] getName]"
+        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend resized "$name [dict get $masters $name] -> [[$inst getMaster] getName]"
+            dict set places $name [location $inst]
+        }
+    }
+}
+
+# Every cell of the start database but the resized ones keeps its place
+set locked {}
+foreach inst [$block getInsts] {
+    set name [plain [$inst getName]]
+    if {![dict exists $masters $name] || [dict exists $added $name] || [string match "eco_sat_tie_*" $name]} continue
+    if {[lsearch -glob $resized "$name *"] >= 0 || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Touched nets lose their wires and are routed again
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+set changed [concat [dict keys $added] [lmap line $repaired {lindex $line 0}] [lmap line $resized {lindex $line 0}]]
+for {set tie 0} {$tie < $ties} {incr tie} { lappend changed "eco_sat_tie_$tie" }
+foreach name $changed {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $out/6_functional_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
+    detailed_route -output_drc $out/6_functional_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+}
+check_antennas -report_file $out/6_functional_antennas.log
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Report
+set registers [llength [lsearch -all -index 2 $eco_cells 1]]
+puts $report "[expr {[dict size $added] + $ties}] cells added: $registers registers,\
+    [expr {[dict size $added] - $registers}] gates, $ties ties"
+puts $report "[llength $eco_rewired] registers take a new next state"
+puts $report "[llength $removed] cells removed"
+puts $report "[llength $repaired] buffers added and [llength $resized] cells resized by the fanout repair\
+    of [llength [lsort -unique $overloaded]] nets"
+puts $report "[dict size $touched] nets routed again"
+foreach line $stitched { puts $report "scan $line" }
+foreach net [lsort -unique $overloaded] { puts $report "full net $net" }
+dict for {name inst} $added { puts $report "added $name [[$inst getMaster] getName]" }
+foreach line $removed { puts $report "removed $line" }
+foreach line $repaired { puts $report "added $line" }
+foreach line $resized { puts $report "resized $line" }
+close $report
+write_db $out/6_functional.odb
