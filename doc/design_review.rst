@@ -359,8 +359,13 @@ recorded in ``runs/``. The status column says what has run so far.
        chain 0 would shift from ``clk`` into ``pclk`` flops without the
        lockup latch.
      - minor
-     - Each new flop is appended at the scan-out end of one of the shortest
-       chains, past every latch and synchronizer.
+     - Each new ``clk`` flop is appended at the scan-out end of one of the
+       shortest chains, past every latch and synchronizer. The 8 new
+       ``pclk`` flops, which the review did not foresee, go to the head of
+       chain 0 ahead of its lockup latch, and chain 0's last 8 ``clk`` flops
+       move to the ends of other chains. A first layout with the ``pclk``
+       flops at chain ends failed ``make scan-check`` for the clock changes
+       without a latch.
      - ``make scan-check`` and the floorplan check's scan balance on the ECO
        netlist and DEF.
      - Plan corrected.

@@ -166,7 +166,7 @@ Views
 database after the timing ECO, and checks them against the layout. The LEF,
 both timing models and the four constraint files are also committed in
 ``handoff/``, and sign-off holds them equal to the rebuilt ones. The views of
-release 1.0 come from the commit tagged ``v1.0``.
+release 1.0 come from commit 1a03158.
 
 =====================  ======================================================
 View                   Contents

@@ -687,11 +687,11 @@ up to the registers and ports that both share (register names match, gate and
 net names do not). The old cones that then drive nothing are removed. A new
 load on an existing net is taken from a leaf of that net's buffer tree that
 has room under the fanout limit of 8, and a new flop's clock from a leaf of
-its clock's tree. The new flops become scan flops, and each is appended at the scan-out end of
-one of the shortest chains, the one whose last flop is nearest. The ends of
-the 1.0 chains lie past chain 0's lockup latch and on no synchronizer's first
-stage, so appending keeps both rules, and the twelve chains stay within one
-flop of each other.
+its clock's tree. The new flops become scan flops. Each new ``clk`` flop is appended at the
+scan-out end of one of the shortest chains, the one whose last flop is
+nearest. The ends of the 1.0 chains lie past chain 0's lockup latch and on no
+synchronizer's first stage, so appending keeps both rules, and the twelve
+chains stay within one flop of each other.
 Only the new cells are placed, with every other cell locked, the changed nets
 are routed incrementally, and the timing ECO stage, fill and the GDS follow
 as in release 1.0. The fillers are removed before the new cells are placed and put back
@@ -708,10 +708,11 @@ expectations and the directed run ``satflags``, and the register file's unit
 bench. The 1.0 sources stay as they are, so the flow still builds release 1.0.
 
 The W1C needs ``pwdata[31:24]``, which the 1.0 bridge held in flops that
-synthesis removed, so the patch brings 8 ``pclk`` flops back. They go on the
-ends of ``clk`` chains, which needs no lockup latch: in ``shift`` both clocks
-come from one source and the ``pclk`` registers are balanced to the ``clk``
-arrival, so the path is timed and repaired like any other.
+synthesis removed, so the patch brings 8 ``pclk`` flops back. A chain may
+change clock only through a lockup latch, so they go to the head of chain 0,
+ahead of its latch with the other ``pclk`` flops. To keep chain 0's length,
+its last 8 ``clk`` flops leave its tail and are appended to other chains like
+the new ``clk`` flops.
 
 The synthesized patch has 17 new flops (9 on ``clk``, 8 on ``pclk``) and 8
 changed ones. Copying their cones takes 275 gates, about 130 for the clipping

@@ -9,7 +9,7 @@ SAT_COPIED := rtl model tb tests/unit tests/cases design.json
 
 include tools/sat.mk
 
-.PHONY: sat-sources sat-synth sat-layout sat-final sat-checks sat-signoff-ci sat-test
+.PHONY: sat-sources sat-synth sat-layout sat-final sat-checks sat-signoff-ci sat-test sat-frozen-check
 
 # Sources: a copy of the 1.0 sources with the patch applied, and a design.json that names
 # the copy
@@ -18,6 +18,11 @@ $(SAT_BUILD)/design.json: $(SAT_PATCH) eco/design_copy.py $(shell find $(SAT_COP
 	cp -r --parents $(SAT_COPIED) $(SAT_SOURCES)
 	patch -d $(SAT_SOURCES) -p1 --quiet --no-backup-if-mismatch < $(SAT_PATCH)
 	$(PYTHON) eco/design_copy.py $(SAT_SOURCES)/design.json $(patsubst $(CURDIR)/%,%,$(SAT_SOURCES)) > $@
+
+# Synthesis follows the content of the patched RTL, not the dates of the fresh copy
+$(SAT_BUILD)/rtl.sha: $(SAT_BUILD)/design.json
+	$(PYTHON) flow/design_files.py $< | grep -v '^+incdir' | xargs sha256sum > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 sat-sources: $(SAT_BUILD)/design.json
 
@@ -52,6 +57,14 @@ sat-checks: sat-layout
 	$(MAKE) --no-print-directory gating-check GATING_NETLIST=$(SAT_NETLIST) GATING_BUILD=$(CHECKS_BUILD)/sat_gating
 	$(PYTHON) flow/check_floorplan.py $(SAT_FINAL_DIR)/hrc.def > $(SAT_FINAL_DIR)/check.txt; \
 	    status=$$?; grep -v "^PASS" $(SAT_FINAL_DIR)/check.txt; exit $$status
+	$(MAKE) --no-print-directory sat-frozen-check
+
+# Sign-off's frozen exceptions name the cells that this layout's ECO removed or resized
+$(SAT_BUILD)/hrc_sat_frozen.toml: $(SAT_RESULTS)/6_1_fill.odb eco/frozen_except.py
+	$(PYTHON) eco/frozen_except.py $(SAT_RESULTS)/eco_functional.txt $(SAT_RESULTS)/eco_changes.txt > $@
+
+sat-frozen-check: $(SAT_BUILD)/hrc_sat_frozen.toml
+	diff -q $< signoff/hrc_sat_frozen.toml || { echo "signoff/hrc_sat_frozen.toml differs from $<"; exit 1; }
 
 # Sign-off's function checks of the ECO's configuration on the patched sources
 sat-signoff-ci: $(SAT_BUILD)/design.json

@@ -63,7 +63,8 @@ class Cones:
     def shared(self, instance):
         """An instance of both netlists, whose pins mean the same in each."""
         return (instance != "port" and instance.name in self.old_names
-                and instance.name not in self.target_names and not GENERATED.match(instance.name))
+                and instance.name not in self.target_names and not GENERATED.match(instance.name)
+                and (self.new.cells[instance.cell].sequential is not None or self.new.cells[instance.cell].clock_gate))
 
     def witnesses(self, net):
         loads = self.new.loads.get(net, [])
@@ -81,14 +82,16 @@ class Cones:
         if driver is None:
             raise netlist.NetlistError(f"net {net} has no driver in {self.new.netlist.path}")
         instance, pin = driver
+        # Where registers of both netlists read the net, their pins name it, so that a
+        # clock or reset is taken from a leaf of its tree and not from its root
+        found = self.witnesses(net)
         if instance == "port":
-            ref = ["port", pin]
+            ref = ["old", found] if found else ["port", pin]
         elif instance.name in self.target_names and instance.name not in self.old_names:
             ref = ["new", net]
         elif instance.name in self.old_names and not GENERATED.match(instance.name):
-            ref = ["old", [[instance.name, pin]] + self.witnesses(net)]
+            ref = ["old", found or [[instance.name, pin]]]
         else:
-            found = self.witnesses(net)
             if found:
                 ref = ["old", found]
             else:
@@ -187,7 +190,8 @@ class Cones:
                 net = self.new.net(instance, pin)
                 if net is not None:
                     pins[pin] = ["new", net]
-            entry = {"name": instance.name, "master": master, "register": True, "pins": pins}
+            clock, _ = self.new.clock_root(self.new.net(instance, cell.clock_pin or "CLK"))
+            entry = {"name": instance.name, "master": master, "register": True, "pins": pins, "clock": clock or "-"}
             self.cells.append(entry)
             for pin in cell.inputs():
                 pins[pin] = self.resolve(self.new.net(instance, pin))
@@ -233,7 +237,8 @@ def main():
         out.write("set eco_cells {\n")
         for entry in cones.cells:
             pins = " ".join("{" + pin + " " + tcl_ref(ref) + "}" for pin, ref in sorted(entry["pins"].items()))
-            out.write(f"    {{{tcl_word(entry['name'])} {entry['master']} {int(entry['register'])} {{{pins}}}}}\n")
+            out.write(f"    {{{tcl_word(entry['name'])} {entry['master']} {int(entry['register'])} {{{pins}}} "
+                      f"{entry.get('clock', '-')}}}\n")
         out.write("}\n")
         out.write("set eco_rewired {\n")
         for entry in rewired:

@@ -118,7 +118,7 @@ global_route -start_incremental
 # New cells
 set added {}
 foreach entry $eco_cells {
-    lassign $entry name master register pins
+    lassign $entry name master register pins clock
     set cell_master [$db findMaster $master]
     if {$cell_master eq "NULL"} { utl::error FLW 970 "no master $master for $name" }
     set inst [odb::dbInst_create $block $cell_master $name]
@@ -302,15 +302,21 @@ while {[llength $orphans]} {
 }
 
 # Scan chains
-# Each new flop is appended at the scan-out end of one of the shortest chains, the one
-# whose last flop is nearest, so that the chains stay within one flop of each other. The
-# ends lie past the lockup latch and on no synchronizer's first stage.
+# New clk flops are appended at the scan-out end of the shortest chains, the one whose last
+# flop is nearest first, so that the chains stay within one flop of each other. The ends lie
+# past chain 0's lockup latch and on no synchronizer's first stage. New pclk flops go to the
+# head of chain 0, ahead of its lockup latch, and as many clk flops leave the tail of chain 0
+# for the ends of the other chains.
+# The end of a chain: the last net on the way to scan_out that carries the last flop's
+# value and feeds nothing else of the path, with its load toward the port. A buffer whose
+# output also has functional loads stops the walk, so that those loads keep their signal.
 proc chain_end {chain} {
     global block
     set bterm [$block findBTerm "scan_out\[$chain\]"]
     set follower $bterm
     set kind port
     set net [$bterm getNet]
+    set end ""
     for {set depth 0} {$depth < 64} {incr depth} {
         set driver ""
         foreach iterm [$net getITerms] {
@@ -318,24 +324,117 @@ proc chain_end {chain} {
         }
         if {$driver eq ""} break
         set inst [$driver getInst]
-        if {[[$inst getMaster] isSequential]} { return [list $net $follower $inst $kind] }
+        if {$end eq "" && ([load_count $net] > 1 || [[$inst getMaster] isSequential])} {
+            set end [list $net $follower $kind]
+        }
+        if {[[$inst getMaster] isSequential]} { return [concat [lrange $end 0 1] [list $inst] [lindex $end 2]] }
         set inputs [lmap iterm [$inst getITerms] {
             if {![$iterm isInputSignal]} continue
             set iterm
         }]
         if {[llength $inputs] != 1} break
-        set follower [lindex $inputs 0]
-        set kind pin
-        set net [$follower getNet]
+        if {$end eq ""} {
+            set follower [lindex $inputs 0]
+            set kind pin
+        }
+        set net [[lindex $inputs 0] getNet]
     }
     utl::error FLW 975 "no flop found ahead of scan_out\[$chain\]"
 }
 
+proc chain_head {chain} {
+    global block
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential]} {
+                if {[[$iterm getMTerm] getName] ne "SCD"} { utl::error FLW 976 "scan_in\[$chain\] reaches [$inst getName] off its SCD" }
+                return $iterm
+            }
+            set outputs [lmap pin [$inst getITerms] {
+                if {![$pin isOutputSignal]} continue
+                set pin
+            }]
+            if {[llength $outputs] == 1} { set next [[lindex $outputs 0] getNet] }
+        }
+        if {$next eq ""} break
+        set net $next
+    }
+    utl::error FLW 977 "no flop found behind scan_in\[$chain\]"
+}
+
+# The scan-out port buffers are dont_touch, which holds against a disconnect as well
+proc move_follower {follower kind net} {
+    set guarded ""
+    if {$kind eq "pin" && [[$follower getInst] isDoNotTouch]} {
+        set guarded [$follower getInst]
+        $guarded setDoNotTouch 0
+    }
+    $follower disconnect
+    $follower connect $net
+    if {$guarded ne ""} { $guarded setDoNotTouch 1 }
+}
+
+proc scan_output {inst} {
+    global block stitched
+    set output [[$inst findITerm Q] getNet]
+    if {$output eq "NULL"} {
+        set output [odb::dbNet_create $block "eco_sat_scan_net_[llength $stitched]"]
+        [$inst findITerm Q] connect $output
+    }
+    return $output
+}
+
 set stitched {}
+set appended {}
+set heads {}
 foreach entry [lsort -index 0 $eco_cells] {
-    lassign $entry name master register pins
+    lassign $entry name master register pins clock
     if {!$register} continue
     set inst [dict get $added $name]
+    connect_ref $inst SCE {port scan_en}
+    if {$clock eq "pclk"} {
+        lappend heads $inst
+    } elseif {$clock eq "clk"} {
+        lappend appended $inst
+    } else {
+        utl::error FLW 978 "new flop $name is clocked from '$clock'"
+    }
+}
+
+foreach inst $heads {
+    set head [chain_head 0]
+    set scan_net [$head getNet]
+    set output [scan_output $inst]
+    $head disconnect
+    $head connect $output
+    [$inst findITerm SCD] connect $scan_net
+    dict set touched [$scan_net getName] $scan_net
+    dict set touched [$output getName] $output
+    lappend stitched "[plain [$inst getName]] at the head of chain 0"
+}
+
+foreach inst $heads {
+    lassign [chain_end 0] last_net follower last kind
+    if {[regexp {first_stage|second_stage} [$last getName]]} {
+        utl::error FLW 979 "chain 0 ends on the synchronizer stage [$last getName]"
+    }
+    set scan_in [$last findITerm SCD]
+    set previous [$scan_in getNet]
+    $scan_in disconnect
+    move_follower $follower $kind $previous
+    dict set touched [$previous getName] $previous
+    dict set touched [$last_net getName] $last_net
+    dict set places [plain [$last getName]] [location $last]
+    lappend appended $last
+    lappend stitched "[plain [$last getName]] leaves the tail of chain 0"
+}
+
+foreach inst $appended {
+    set name [plain [$inst getName]]
     set point [dict get $places $name]
     set shortest [lindex [lsort -integer [dict values $eco_chains]] 0]
     set best ""
@@ -350,26 +449,13 @@ foreach entry [lsort -index 0 $eco_cells] {
         }
     }
     lassign [chain_end $best] scan_net follower last kind
-    set output [[$inst findITerm Q] getNet]
-    if {$output eq "NULL"} {
-        set output [odb::dbNet_create $block "eco_sat_scan_net_[llength $stitched]"]
-        [$inst findITerm Q] connect $output
-    }
-    # The scan-out port buffer is dont_touch, which holds against the disconnect as well
-    set guarded ""
-    if {$kind eq "pin" && [[$follower getInst] isDoNotTouch]} {
-        set guarded [$follower getInst]
-        $guarded setDoNotTouch 0
-    }
-    $follower disconnect
-    $follower connect $output
-    if {$guarded ne ""} { $guarded setDoNotTouch 1 }
+    set output [scan_output $inst]
+    move_follower $follower $kind $output
     [$inst findITerm SCD] connect $scan_net
     dict set touched [$scan_net getName] $scan_net
     dict set touched [$output getName] $output
-    connect_ref $inst SCE {port scan_en}
     dict incr eco_chains $best
-    lappend stitched "$name appended to chain $best after [$last getName]"
+    lappend stitched "$name appended to chain $best after [plain [$last getName]]"
 }
 
 # Placement of the new cells alone
@@ -380,23 +466,76 @@ dict for {name point} $places {
     $inst setPlacementStatus PLACED
 }
 
-# Fanout of the nets that took a load beyond the limit
+# Fanout, slew and capacitance of the ECO's nets
 set masters {}
 foreach inst [$block getInsts] { dict set masters [plain [$inst getName]] [[$inst getMaster] getName] }
 set repaired {}
 set resized {}
-if {[llength $overloaded]} {
-    estimate_parasitics -placement
-    repair_design -verbose
-    foreach inst [$block getInsts] {
-        set name [plain [$inst getName]]
-        if {![dict exists $masters $name]} {
-            lappend repaired "$name [[$inst getMaster] getName]"
-        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+set undone {}
+# The repair also acts on nets that the estimate alone finds wanting, which the routed 1.0
+# layout met, so whatever it does away from the ECO's nets is taken back.
+set related {}
+foreach net [dict values $touched] { dict set related [$net getName] 1 }
+dict for {name inst} $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { dict set related [$net getName] 1 }
+    }
+}
+estimate_parasitics -placement
+repair_design -verbose
+set buffers {}
+foreach inst [$block getInsts] {
+    set name [plain [$inst getName]]
+    if {![dict exists $masters $name]} {
+        lappend buffers $inst
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        set near 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [dict exists $related [$net getName]]} { set near 1 }
+        }
+        if {$near} {
             lappend resized "$name [dict get $masters $name] -> [[$inst getMaster] getName]"
             dict set places $name [location $inst]
+        } else {
+            $inst swapMaster [$db findMaster [dict get $masters $name]]
+            lappend undone "resize of $name"
         }
     }
+}
+set growing 1
+set kept {}
+while {$growing} {
+    set growing 0
+    foreach inst $buffers {
+        if {$inst in $kept} continue
+        if {[dict exists $related [[[$inst findITerm A] getNet] getName]]} {
+            lappend kept $inst
+            dict set related [[[$inst findITerm X] getNet] getName] 1
+            set growing 1
+        }
+    }
+}
+foreach inst $buffers {
+    if {$inst in $kept} {
+        lappend repaired "[plain [$inst getName]] [[$inst getMaster] getName]"
+        continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    foreach bterm [$output getBTerms] {
+        $bterm disconnect
+        $bterm connect $input
+    }
+    lappend undone "buffer [plain [$inst getName]]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
 }
 
 # Every cell of the start database but the resized ones keeps its place
@@ -445,8 +584,8 @@ puts $report "[expr {[dict size $added] + $ties}] cells added: $registers regist
     [expr {[dict size $added] - $registers}] gates, $ties ties"
 puts $report "[llength $eco_rewired] registers take a new next state"
 puts $report "[llength $removed] cells removed"
-puts $report "[llength $repaired] buffers added and [llength $resized] cells resized by the fanout repair\
-    of [llength [lsort -unique $overloaded]] nets"
+puts $report "[llength $repaired] buffers added and [llength $resized] cells resized by the repair of the ECO's nets,\
+    [llength $undone] changes elsewhere taken back"
 puts $report "[dict size $touched] nets routed again"
 foreach line $stitched { puts $report "scan $line" }
 foreach net [lsort -unique $overloaded] { puts $report "full net $net" }
@@ -454,5 +593,6 @@ dict for {name inst} $added { puts $report "added $name [[$inst getMaster] getNa
 foreach line $removed { puts $report "removed $line" }
 foreach line $repaired { puts $report "added $line" }
 foreach line $resized { puts $report "resized $line" }
+foreach line $undone { puts $report "taken back $line" }
 close $report
 write_db $out/6_functional.odb

@@ -1,5 +1,5 @@
 # Release 1.1: the saturation flags as a functional ECO on the routed layout of release 1.0
-include = ["signoff/hrc.limits.toml", "signoff/hrc_power.toml"]
+include = ["signoff/hrc.limits.toml", "signoff/hrc_power.toml", "signoff/hrc_sat_frozen.toml"]
 name = "hrc-sat"
 design = "build/sat/design.json"
 patience = 4
@@ -152,3 +152,33 @@ max = 60
 [[goal]]
 figure = "nets_rerouted"
 max = 1500
+
+# Hand-off views of release 1.1, committed in handoff/1.1 and rebuilt by make sat-handoff-views
+
+[[rebuilt]]
+committed = "handoff/1.1/hrc.lef"
+built = "build/sat/handoff/hrc.lef"
+
+[[rebuilt]]
+committed = "handoff/1.1/hrc_slow.lib"
+built = "build/sat/handoff/hrc_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/1.1/hrc_fast.lib"
+built = "build/sat/handoff/hrc_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/1.1/hrc_func_slow.sdc"
+built = "build/sat/handoff/hrc_func_slow.sdc"
+
+[[rebuilt]]
+committed = "handoff/1.1/hrc_func_fast.sdc"
+built = "build/sat/handoff/hrc_func_fast.sdc"
+
+[[rebuilt]]
+committed = "handoff/1.1/hrc_shift_slow.sdc"
+built = "build/sat/handoff/hrc_shift_slow.sdc"
+
+[[rebuilt]]
+committed = "handoff/1.1/hrc_shift_fast.sdc"
+built = "build/sat/handoff/hrc_shift_fast.sdc"

@@ -1,0 +1,115 @@
+# Written by eco/frozen_except.py from the reports of the functional and the timing ECO
+[frozen]
+except = [
+    "_056228_",
+    "_056235_",
+    "_056242_",
+    "_056249_",
+    "_056256_",
+    "_056263_",
+    "_056270_",
+    "_056277_",
+    "_056227_",
+    "_056234_",
+    "_056241_",
+    "_056248_",
+    "_056255_",
+    "_056262_",
+    "_056269_",
+    "_056276_",
+    "_056226_",
+    "_056233_",
+    "_056240_",
+    "_056247_",
+    "_056254_",
+    "_056261_",
+    "_056268_",
+    "_056275_",
+    "_056223_",
+    "_056224_",
+    "_056222_",
+    "_056225_",
+    "_056230_",
+    "_056231_",
+    "_056229_",
+    "_056232_",
+    "_056237_",
+    "_056238_",
+    "_056236_",
+    "_056239_",
+    "_056244_",
+    "_056245_",
+    "_056243_",
+    "_056246_",
+    "_056251_",
+    "_056252_",
+    "_056250_",
+    "_056253_",
+    "_056258_",
+    "_056259_",
+    "_056257_",
+    "_056260_",
+    "_056265_",
+    "_056266_",
+    "_056264_",
+    "_056267_",
+    "_056272_",
+    "_056273_",
+    "_056271_",
+    "_056274_",
+    "_055153_",
+    "_055155_",
+    "rebuffer13908",
+    "rebuffer14552",
+    "rebuffer14816",
+    "rebuffer9378",
+    "rebuffer9381",
+    "rebuffer9385",
+    "rebuffer9760",
+    "rebuffer11174",
+    "rebuffer15295",
+    "rebuffer16018",
+    "hold21362",
+    "hold22575",
+    "hold22907",
+    "hold22964",
+    "hold23125",
+    "hold23150",
+    "hold23153",
+    "hold23161",
+    "hold23177",
+    "hold23178",
+    "hold23179",
+    "hold23586",
+    "hold23593",
+    "hold23594",
+    "hold23595",
+    "hold23596",
+    "hold23597",
+    "hold23598",
+    "hold23600",
+    "hold23601",
+    "hold24081",
+    "hold24082",
+    "hold24083",
+    "hold24085",
+    "hold24088",
+    "hold24089",
+    "hold24090",
+    "hold24092",
+    "hold24093",
+    "hold24098",
+    "hold24099",
+    "hold24100",
+    "hold24102",
+    "hold24103",
+    "hold24106",
+    "hold24107",
+    "hold24108",
+    "hold24109",
+    "hold24110",
+    "hold24112",
+    "hold24116",
+    "eco_sat_191",
+]
+reason = "cells of the 1.0 read-data cones that the functional ECO removed, and cells that the repairs of the ECO resized, which the legalizer may then move; every other start cell was locked"

@@ -85,14 +85,15 @@ What was left out or is thin:
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its figures are those of the whole
+Release 1.0 is commit 1a03158. Its figures are those of the whole
 sign-off of run 6 (commit fd0da0c, `runs/r06_outline_eco.rst`). From a clean
 clone of commit 1a03158 with an empty `HOME`, `make signoff` rebuilt a
 byte-identical layout, the ECO and every hand-off view, and gave SIGNOFF PASS
 with the `rebuilt` and `record` checks passing; the view checks passed after
 it, `signoff run signoff/hrc.toml --release` gave SIGNOFF PASS, and
-`.ci/run` passed (`runs/r07_release.rst`). The commits after 1a03158 change
-only documents and run records.
+`.ci/run` passed (`runs/r07_release.rst`). Later commits leave its sources,
+constraints and layout scripts as they are and rebuild its layout byte for
+byte; they add checks beside it and the release 1.1 ECO.
 
 The views for chip integration, described in `doc/integration.rst`, are:
 
