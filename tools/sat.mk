@@ -6,9 +6,9 @@ SAT_RESULTS := $(LAYOUT_WORK)/results/ihp-sg13g2/hrc/sat
 SAT_MAKE = $(LAYOUT_MAKE) FLOW_VARIANT=sat
 SAT_FINAL_DIR := $(SAT_BUILD)/final
 
-$(SAT_SYNTH)/hrc.v: $(SAT_BUILD)/design.json tools/synth.tcl constraints/hrc_func.sdc flow/design_files.py
+$(SAT_SYNTH)/hrc.v: $(SAT_BUILD)/rtl.sha tools/synth.tcl constraints/hrc_func.sdc flow/design_files.py
 	mkdir -p $(SAT_SYNTH)
-	$(PYTHON) flow/design_files.py $< > $(SAT_SYNTH)/files.f
+	$(PYTHON) flow/design_files.py $(SAT_BUILD)/design.json > $(SAT_SYNTH)/files.f
 	$(PINNED) gatesyn --run-record $(SAT_SYNTH)/run.json tools/synth.tcl $(SAT_SYNTH)/files.f $(SAT_SYNTH) $(FLOW_THREADS) \
 	    > $(SAT_SYNTH)/synth.log 2>&1 || { tail -40 $(SAT_SYNTH)/synth.log; exit 1; }
 	$(PYTHON) flow/cell_report.py $@ $(SLOW_LIBS) > $(SAT_SYNTH)/cells.txt
