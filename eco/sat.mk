@@ -91,17 +91,18 @@ sat-handoff-commit: sat-handoff-views
 	mkdir -p handoff/1.1
 	cp $(addprefix $(SAT_BUILD)/handoff/,$(HANDOFF_COMMITTED)) handoff/1.1/
 
-# Pins and outline are frozen, so the abstract of release 1.1 must equal that of 1.0. The
-# comparison must reject the 1.0 abstract with one obstruction moved into the notch.
-check-lef-frozen:
-	cmp handoff/hrc.lef $(SAT_BUILD)/handoff/hrc.lef
-	@echo "check-lef-frozen: PASS (the 1.1 abstract equals the 1.0 one byte for byte)"
+# Pins and outline are frozen, so the abstract of release 1.1 must equal that of 1.0 but for
+# the antenna figures of pins whose inside wiring the ECO changed. The comparison must reject
+# the 1.0 abstract with one obstruction moved into the notch.
+check-lef-frozen: $(SAT_BUILD)/handoff/hrc.lef flow/handoff/compare_lef.py
+	$(PYTHON) flow/handoff/compare_lef.py handoff/hrc.lef $<
 
-check-lef-frozen-case:
+check-lef-frozen-case: flow/handoff/compare_lef.py tests/cases/lef_notch_case.py
 	mkdir -p $(SAT_BUILD)/cases
 	$(PYTHON) tests/cases/lef_notch_case.py handoff/hrc.lef $(SAT_BUILD)/cases/lef_notch_case.lef
-	! cmp -s handoff/hrc.lef $(SAT_BUILD)/cases/lef_notch_case.lef
-	@echo "check-lef-frozen-case: PASS (the changed abstract differs from the 1.0 one)"
+	! $(PYTHON) flow/handoff/compare_lef.py handoff/hrc.lef $(SAT_BUILD)/cases/lef_notch_case.lef \
+	    > $(SAT_BUILD)/cases/lef_frozen_case.txt
+	grep "^FAIL line .* of the geometry differs" $(SAT_BUILD)/cases/lef_frozen_case.txt
 
 # The patched model, the register file's unit bench and sign-off's function checks, on the
 # patched copy of the sources

@@ -58,58 +58,36 @@ except = [
     "_056271_",
     "_056274_",
     "_055153_",
-    "_055155_",
     "rebuffer13908",
     "rebuffer14552",
-    "rebuffer14816",
+    "rebuffer14783",
+    "rebuffer14831",
+    "load_slew17535",
+    "rebuffer9374",
     "rebuffer9378",
+    "rebuffer9380",
     "rebuffer9381",
     "rebuffer9385",
     "rebuffer9760",
-    "rebuffer11174",
+    "rebuffer10420",
+    "rebuffer10421",
+    "rebuffer10422",
+    "rebuffer10590",
     "rebuffer15295",
     "rebuffer16018",
-    "hold21362",
+    "hold21185",
+    "hold21364",
+    "hold21888",
     "hold22575",
+    "hold22592",
     "hold22907",
-    "hold22964",
-    "hold23125",
     "hold23150",
     "hold23153",
+    "hold23158",
     "hold23161",
+    "hold23175",
     "hold23177",
     "hold23178",
     "hold23179",
-    "hold23586",
-    "hold23593",
-    "hold23594",
-    "hold23595",
-    "hold23596",
-    "hold23597",
-    "hold23598",
-    "hold23600",
-    "hold23601",
-    "hold24081",
-    "hold24082",
-    "hold24083",
-    "hold24085",
-    "hold24088",
-    "hold24089",
-    "hold24090",
-    "hold24092",
-    "hold24093",
-    "hold24098",
-    "hold24099",
-    "hold24100",
-    "hold24102",
-    "hold24103",
-    "hold24106",
-    "hold24107",
-    "hold24108",
-    "hold24109",
-    "hold24110",
-    "hold24112",
-    "hold24116",
-    "eco_sat_191",
 ]
 reason = "cells of the 1.0 read-data cones that the functional ECO removed, and cells that the repairs of the ECO resized, which the legalizer may then move; every other start cell was locked"
