@@ -43,7 +43,7 @@ sat-synth: $(SAT_SYNTH)/hrc.v
 
 sat-layout: $(SAT_FINAL_DIR)/hrc.def $(SAT_FINAL_DIR)/hrc.gds $(SAT_FINAL_DIR)/hrc.v
 
-sat-final: sat-layout $(SAT_FINAL_DIR)/hrc.png
+sat-final: sat-layout $(SAT_FINAL_DIR)/hrc.png $(SAT_FINAL_DIR)/hrc_added.png
 
 # The project's own checks on the ECO: scan shift, four-state reset on the patched RTL and
 # the ECO netlist, the clock-gating share, and the floorplan check of the routed DEF

@@ -20,7 +20,7 @@ options.lefdef_config.produce_cell_outlines = True
 options.lefdef_config.cell_outline_layer = "OUTLINE"
 options.lefdef_config.produce_placement_blockages = True
 options.lefdef_config.placement_blockage_layer = "PLACEMENT_BLK"
-options.lefdef_config.instance_property_name = "name"
+options.lefdef_config.instance_property_name = 1
 source = pya.Layout()
 source.read(globals()["def"], options)
 top = source.top_cell()
@@ -33,9 +33,10 @@ layers = {name: picture.layer(number, 0, name) for number, name in
           enumerate(["outline", "cells", "macros", "blockages", "TopMetal1", "pins", "marked"], 1)}
 
 # Cells named in the marked list, such as an ECO's, stand out 4 um larger
+marked_list = globals().get("marked")
 marked = set()
-if globals().get("marked"):
-    marked = {line.split()[0].replace("\\", "") for line in open(globals()["marked"]) if line.strip()}
+if marked_list:
+    marked = {line.split()[0].replace("\\", "") for line in open(marked_list) if line.strip()}
 grow = int(4.0 / source.dbu)
 
 for instance in top.each_inst():
@@ -44,7 +45,7 @@ for instance in top.each_inst():
         canvas.shapes(layers["macros"]).insert(instance.bbox())
     elif name.startswith("sg13g2_") and not name.startswith("sg13g2_fill"):
         canvas.shapes(layers["cells"]).insert(instance.bbox())
-        if marked and str(instance.property("name")).replace("\\", "") in marked:
+        if marked and str(instance.property(1)).replace("\\", "") in marked:
             canvas.shapes(layers["marked"]).insert(instance.bbox().enlarged(grow, grow))
 for info in source.layer_infos():
     index = source.layer(info)
