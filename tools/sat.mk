@@ -44,3 +44,11 @@ $(SAT_FINAL_DIR)/hrc.%: $(SAT_RESULTS)/6_final.%
 
 $(SAT_FINAL_DIR)/hrc.png: $(SAT_FINAL_DIR)/hrc.def flow/picture.py
 	klayout -zz -r flow/picture.py -rd def=$< -rd png=$@ -rd width=1000
+
+# The layout with every cell that the two ECO stages added marked
+$(SAT_FINAL_DIR)/added.txt: $(SAT_RESULTS)/6_1_fill.odb
+	mkdir -p $(SAT_FINAL_DIR)
+	grep -h "^added " $(SAT_RESULTS)/eco_functional.txt $(SAT_RESULTS)/eco_changes.txt | cut -d' ' -f2 > $@
+
+$(SAT_FINAL_DIR)/hrc_added.png: $(SAT_FINAL_DIR)/hrc.def $(SAT_FINAL_DIR)/added.txt flow/picture.py
+	klayout -zz -r flow/picture.py -rd def=$< -rd png=$@ -rd width=1000 -rd marked=$(SAT_FINAL_DIR)/added.txt
