@@ -17,6 +17,11 @@ proc plain {name} {
     return [string map {"\\" ""} $name]
 }
 
+# New instances take the database's escaped form, as the netlist reader gave the old ones
+proc escaped {name} {
+    return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+}
+
 proc location {inst} {
     lassign [$inst getLocation] x y
     set master [$inst getMaster]
@@ -121,7 +126,7 @@ foreach entry $eco_cells {
     lassign $entry name master register pins clock
     set cell_master [$db findMaster $master]
     if {$cell_master eq "NULL"} { utl::error FLW 970 "no master $master for $name" }
-    set inst [odb::dbInst_create $block $cell_master $name]
+    set inst [odb::dbInst_create $block $cell_master [escaped $name]]
     dict set added $name $inst
 }
 dict for {value name} $driver_of {
@@ -190,10 +195,11 @@ dict for {name inst} $added {
 # A new load goes on the nearest net of its signal that has room under the fanout limit.
 # Where every such net is full, it goes on the nearest, and the repair below buffers it.
 set overloaded {}
+set port_buffers {}
 set touched {}
 set ties 0
 proc connect_ref {inst pin ref} {
-    global block db new_nets touched ties places
+    global block db new_nets touched ties places port_buffers
     lassign $ref kind value
     set point [dict get $places [plain [$inst getName]]]
     switch $kind {
@@ -201,10 +207,24 @@ proc connect_ref {inst pin ref} {
             set net [dict get $new_nets $value]
         }
         port {
+            # Logic reads a port only behind its input buffer; a port that 1.0 left unread
+            # gets one at its pin
             set root [[$block findBTerm $value] getNet]
-            set net [nearest_with_room [buffer_tree $root] $point]
+            set tree [lrange [buffer_tree $root] 1 end]
+            if {![llength $tree]} {
+                set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "eco_sat_input_[llength [dict keys $::port_buffers]]"]
+                set net [odb::dbNet_create $block "eco_sat_input_net_[llength [dict keys $::port_buffers]]"]
+                [$buffer findITerm A] connect $root
+                [$buffer findITerm X] connect $net
+                dict set ::port_buffers [$buffer getName] $value
+                set box [[lindex [[$block findBTerm $value] getBPins] 0] getBBox]
+                dict set places [$buffer getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+                dict set touched [$root getName] $root
+                set tree [list $net]
+            }
+            set net [nearest_with_room $tree $point]
             if {$net eq ""} {
-                set net [nearest_with_room [buffer_tree $root] $point 1000000]
+                set net [nearest_with_room $tree $point 1000000]
                 lappend ::overloaded [$net getName]
             }
         }
@@ -542,7 +562,7 @@ foreach inst $buffers {
 set locked {}
 foreach inst [$block getInsts] {
     set name [plain [$inst getName]]
-    if {![dict exists $masters $name] || [dict exists $added $name] || [string match "eco_sat_tie_*" $name]} continue
+    if {![dict exists $masters $name] || [dict exists $added $name] || [string match "eco_sat_*" $name]} continue
     if {[lsearch -glob $resized "$name *"] >= 0 || [$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -558,6 +578,7 @@ foreach net [dict values $touched] {
 }
 set changed [concat [dict keys $added] [lmap line $repaired {lindex $line 0}] [lmap line $resized {lindex $line 0}]]
 for {set tie 0} {$tie < $ties} {incr tie} { lappend changed "eco_sat_tie_$tie" }
+lappend changed {*}[dict keys $port_buffers]
 foreach name $changed {
     foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
@@ -580,8 +601,8 @@ check_placement -verbose
 
 # Report
 set registers [llength [lsearch -all -index 2 $eco_cells 1]]
-puts $report "[expr {[dict size $added] + $ties}] cells added: $registers registers,\
-    [expr {[dict size $added] - $registers}] gates, $ties ties"
+puts $report "[expr {[dict size $added] + $ties + [dict size $port_buffers]}] cells added: $registers registers,\
+    [expr {[dict size $added] - $registers}] gates, $ties ties, [dict size $port_buffers] input buffers"
 puts $report "[llength $eco_rewired] registers take a new next state"
 puts $report "[llength $removed] cells removed"
 puts $report "[llength $repaired] buffers added and [llength $resized] cells resized by the repair of the ECO's nets,\
@@ -590,6 +611,7 @@ puts $report "[dict size $touched] nets routed again"
 foreach line $stitched { puts $report "scan $line" }
 foreach net [lsort -unique $overloaded] { puts $report "full net $net" }
 dict for {name inst} $added { puts $report "added $name [[$inst getMaster] getName]" }
+dict for {name port} $port_buffers { puts $report "added $name sg13g2_buf_2 input buffer of $port" }
 foreach line $removed { puts $report "removed $line" }
 foreach line $repaired { puts $report "added $line" }
 foreach line $resized { puts $report "resized $line" }

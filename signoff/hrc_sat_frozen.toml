@@ -63,31 +63,5 @@ except = [
     "rebuffer14783",
     "rebuffer14831",
     "load_slew17535",
-    "rebuffer9374",
-    "rebuffer9378",
-    "rebuffer9380",
-    "rebuffer9381",
-    "rebuffer9385",
-    "rebuffer9760",
-    "rebuffer10420",
-    "rebuffer10421",
-    "rebuffer10422",
-    "rebuffer10590",
-    "rebuffer15295",
-    "rebuffer16018",
-    "hold21185",
-    "hold21364",
-    "hold21888",
-    "hold22575",
-    "hold22592",
-    "hold22907",
-    "hold23150",
-    "hold23153",
-    "hold23158",
-    "hold23161",
-    "hold23175",
-    "hold23177",
-    "hold23178",
-    "hold23179",
 ]
 reason = "cells of the 1.0 read-data cones that the functional ECO removed, and cells that the repairs of the ECO resized, which the legalizer may then move; every other start cell was locked"
