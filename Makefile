@@ -33,7 +33,7 @@ include tests/checks.mk
 include eco/sat.mk
 
 # Everything CI runs
-test: model-test unit-test bench-lanes bench-four-state signoff-ci flow-ci checks check-cases sat-test
+test: model-test unit-test bench-lanes bench-four-state signoff-ci flow-ci checks check-cases sat-test sat-checks
 
 # The whole sign-off on a layout rebuilt from this checkout, with the hand-off views that it
 # holds to the committed ones, and then the checks of those views against its report; then

@@ -159,14 +159,30 @@ input, and both macro enables are held low while ``scan_en`` is high.
 Capture is with ``scan_en`` at 0 and ``scan_mode`` at 1. In functional
 operation both are held at 0.
 
-Views
-=====
+Release 1.1
+===========
+
+Release 1.1 adds the saturation flags of ``STATUS`` bits 31:24. The firmware
+reads them to find a channel whose residual clips, lowers that channel's step
+or clears its adapt bit, and clears the flag by writing 1 to it. Nothing else
+changes for the chip: the outline, the pins and their order and the supply
+stripes are those of release 1.0, and so are the clocks and resets. The 1.1
+abstract equals the 1.0 one but for the antenna figures of ``pwdata[31:24]``,
+which are now read inside the block (``make check-lef-frozen``).
+
+The flags are held in eight new ``clk`` flip-flops, and ``pwdata[31:24]`` in
+eight new ``pclk`` flip-flops of the bridge, so the scan chains hold 776 or 777
+flip-flops in release 1.1. The new ``pclk`` flip-flops open chain 0, ahead of
+its lockup latch.
+
 
 ``make handoff`` builds every view into ``build/flow/handoff/`` from the
 database after the timing ECO, and checks them against the layout. The LEF,
 both timing models and the four constraint files are also committed in
 ``handoff/``, and sign-off holds them equal to the rebuilt ones. The views of
-release 1.0 come from commit 1a03158.
+release 1.0 come from commit 1a03158. ``make sat-handoff`` builds and checks
+the views of release 1.1 in ``build/sat/handoff/`` from the ECO's database,
+by the same rules; they are committed in ``handoff/1.1/``.
 
 =====================  ======================================================
 View                   Contents

@@ -60,8 +60,9 @@ sat-checks: sat-layout
 	$(MAKE) --no-print-directory sat-frozen-check
 
 # Sign-off's frozen exceptions name the cells that this layout's ECO removed or resized
-$(SAT_BUILD)/hrc_sat_frozen.toml: $(SAT_RESULTS)/6_1_fill.odb eco/frozen_except.py
-	$(PYTHON) eco/frozen_except.py $(SAT_RESULTS)/eco_functional.txt $(SAT_RESULTS)/eco_changes.txt > $@
+$(SAT_BUILD)/hrc_sat_frozen.toml: $(SAT_FINAL_DIR)/hrc.def $(FINAL_DIR)/hrc.def eco/frozen_except.py
+	$(PYTHON) eco/frozen_except.py $(FINAL_DIR)/hrc.def $(SAT_FINAL_DIR)/hrc.def \
+	    $(SAT_RESULTS)/eco_functional.txt $(SAT_RESULTS)/eco_changes.txt > $@
 
 sat-frozen-check: $(SAT_BUILD)/hrc_sat_frozen.toml
 	diff -q $< signoff/hrc_sat_frozen.toml || { echo "signoff/hrc_sat_frozen.toml differs from $<"; exit 1; }

@@ -322,11 +322,11 @@ while {[llength $orphans]} {
 }
 
 # Scan chains
-# New clk flops are appended at the scan-out end of the shortest chains, the one whose last
-# flop is nearest first, so that the chains stay within one flop of each other. The ends lie
-# past chain 0's lockup latch and on no synchronizer's first stage. New pclk flops go to the
-# head of chain 0, ahead of its lockup latch, and as many clk flops leave the tail of chain 0
-# for the ends of the other chains.
+# New clk flops join the shortest chains at their scan-out end, the chain whose last flop is
+# nearest first, so that the chains stay within one flop of each other. The ends lie past
+# chain 0's lockup latch and on no synchronizer's first stage. New pclk flops go to the head
+# of chain 0, ahead of its lockup latch, and as many clk flops leave the tail of chain 0 for
+# the ends of the other chains.
 # The end of a chain: the last net on the way to scan_out that carries the last flop's
 # value and feeds nothing else of the path, with its load toward the port. A buffer whose
 # output also has functional loads stops the walk, so that those loads keep their signal.
@@ -468,14 +468,26 @@ foreach inst $appended {
             set best_distance $distance
         }
     }
+    # The flop goes in just ahead of the chain's last flop, which keeps its place at scan_out
+    # and with it the clock arrival that the port budgets count from. Behind a synchronizer's
+    # second stage it goes at the end instead.
     lassign [chain_end $best] scan_net follower last kind
     set output [scan_output $inst]
-    move_follower $follower $kind $output
-    [$inst findITerm SCD] connect $scan_net
+    if {[string match "*second_stage*" [$last getName]]} {
+        move_follower $follower $kind $output
+        [$inst findITerm SCD] connect $scan_net
+        lappend stitched "$name appended to chain $best after [plain [$last getName]]"
+    } else {
+        set scan_in [$last findITerm SCD]
+        set scan_net [$scan_in getNet]
+        $scan_in disconnect
+        $scan_in connect $output
+        [$inst findITerm SCD] connect $scan_net
+        lappend stitched "$name goes into chain $best ahead of its last flop [plain [$last getName]]"
+    }
     dict set touched [$scan_net getName] $scan_net
     dict set touched [$output getName] $output
     dict incr eco_chains $best
-    lappend stitched "$name appended to chain $best after [plain [$last getName]]"
 }
 
 # Placement of the new cells alone

@@ -58,10 +58,7 @@ except = [
     "_056271_",
     "_056274_",
     "_055153_",
-    "rebuffer13908",
-    "rebuffer14552",
     "rebuffer14783",
     "rebuffer14831",
-    "load_slew17535",
 ]
-reason = "cells of the 1.0 read-data cones that the functional ECO removed, and cells that the repairs of the ECO resized, which the legalizer may then move; every other start cell was locked"
+reason = "cells of the 1.0 read-data cones that the functional ECO removed, and cells that the repairs of the ECO resized and the legalizer then moved; every other start cell was locked"

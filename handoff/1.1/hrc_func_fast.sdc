@@ -31,32 +31,32 @@ set_timing_derate -late 1.05 -net_delay
 # Port budgets count from the mean clock arrival at the registers
 
 # Sample input
-# clk reaches u_front_end.u_lowpass.g_channel[1].history[6][5]$_DFF_PP0_/CLK, the register
-# nearest its mean arrival, at 0.6614 ns early and 0.7311 ns late.
+# clk reaches g_lane[3].u_lane.replica_b_write_data[1]$_DFFE_PP_/CLK, the register nearest
+# its mean arrival, at 0.6617 ns early and 0.7314 ns late.
 # Input delays add the late arrival to the -max budget and the early one to the -min
 # budget, and output delays take them off.
-set_input_delay -clock clk -max 3.8311 [get_ports {in_valid in_chan[*] in_i[*] in_q[*]}]
-set_input_delay -clock clk -min 0.6614 [get_ports {in_valid in_chan[*] in_i[*] in_q[*]}]
+set_input_delay -clock clk -max 3.8314 [get_ports {in_valid in_chan[*] in_i[*] in_q[*]}]
+set_input_delay -clock clk -min 0.6617 [get_ports {in_valid in_chan[*] in_i[*] in_q[*]}]
 
 # Output stream
-set_input_delay -clock clk -max 3.2311 [get_ports out_ready]
-set_input_delay -clock clk -min 0.6614 [get_ports out_ready]
-set_output_delay -clock clk -max 1.7689 [get_ports {out_valid out_chan[*] out_i[*] out_q[*]}]
-set_output_delay -clock clk -min -0.6614 [get_ports {out_valid out_chan[*] out_i[*] out_q[*]}]
+set_input_delay -clock clk -max 3.2314 [get_ports out_ready]
+set_input_delay -clock clk -min 0.6617 [get_ports out_ready]
+set_output_delay -clock clk -max 1.7686 [get_ports {out_valid out_chan[*] out_i[*] out_q[*]}]
+set_output_delay -clock clk -min -0.6617 [get_ports {out_valid out_chan[*] out_i[*] out_q[*]}]
 
 # Scan ports, a fifth of the period outside
-set_input_delay -clock clk -max 1.9753 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -min 0.6614 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -max 0.5131 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -0.6614 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max 1.9756 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -min 0.6617 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -max 0.5128 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -0.6617 [get_ports {scan_out[*]}]
 
 # APB
 # pclk reaches u_apb_bridge.u_pclk_half.prdata_q[31]$_DFF_PP0_/CLK, the register nearest
-# its mean arrival, at 0.7313 ns early and 0.8083 ns late.
-set_input_delay -clock pclk -max 9.8083 [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
-set_input_delay -clock pclk -min 0.7313 [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
-set_output_delay -clock pclk -max 8.1917 [get_ports {prdata[*] pready pslverr}]
-set_output_delay -clock pclk -min -0.7313 [get_ports {prdata[*] pready pslverr}]
+# its mean arrival, at 0.7312 ns early and 0.8081 ns late.
+set_input_delay -clock pclk -max 9.8081 [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
+set_input_delay -clock pclk -min 0.7312 [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
+set_output_delay -clock pclk -max 8.1919 [get_ports {prdata[*] pready pslverr}]
+set_output_delay -clock pclk -min -0.7312 [get_ports {prdata[*] pready pslverr}]
 
 # Asynchronous resets
 # rst_n and presetn are asserted at any time and released through a two-flop synchronizer

@@ -31,32 +31,32 @@ set_timing_derate -late 1.05 -net_delay
 # Port budgets count from the mean clock arrival at the registers
 
 # Sample input
-# clk reaches u_front_end.u_accumulator.accumulator[0][13]$_DFF_PP0_/CLK, the register
-# nearest its mean arrival, at 1.5835 ns early and 1.7501 ns late.
+# clk reaches g_lane[0].u_lane.clear_address_q[3]$_DFF_P_/CLK, the register nearest its
+# mean arrival, at 1.5841 ns early and 1.7508 ns late.
 # Input delays add the late arrival to the -max budget and the early one to the -min
 # budget, and output delays take them off.
-set_input_delay -clock clk -max 4.8501 [get_ports {in_valid in_chan[*] in_i[*] in_q[*]}]
-set_input_delay -clock clk -min 1.5835 [get_ports {in_valid in_chan[*] in_i[*] in_q[*]}]
+set_input_delay -clock clk -max 4.8508 [get_ports {in_valid in_chan[*] in_i[*] in_q[*]}]
+set_input_delay -clock clk -min 1.5841 [get_ports {in_valid in_chan[*] in_i[*] in_q[*]}]
 
 # Output stream
-set_input_delay -clock clk -max 4.2501 [get_ports out_ready]
-set_input_delay -clock clk -min 1.5835 [get_ports out_ready]
-set_output_delay -clock clk -max 0.7499 [get_ports {out_valid out_chan[*] out_i[*] out_q[*]}]
-set_output_delay -clock clk -min -1.5835 [get_ports {out_valid out_chan[*] out_i[*] out_q[*]}]
+set_input_delay -clock clk -max 4.2508 [get_ports out_ready]
+set_input_delay -clock clk -min 1.5841 [get_ports out_ready]
+set_output_delay -clock clk -max 0.7492 [get_ports {out_valid out_chan[*] out_i[*] out_q[*]}]
+set_output_delay -clock clk -min -1.5841 [get_ports {out_valid out_chan[*] out_i[*] out_q[*]}]
 
 # Scan ports, a fifth of the period outside
-set_input_delay -clock clk -max 2.9943 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -min 1.5835 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -max -0.5059 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -1.5835 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max 2.9950 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -min 1.5841 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -max -0.5066 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -1.5841 [get_ports {scan_out[*]}]
 
 # APB
-# pclk reaches u_apb_bridge.u_pclk_half.held_write_data[24]$_DFFE_PP_/CLK, the register
-# nearest its mean arrival, at 1.6981 ns early and 1.8768 ns late.
-set_input_delay -clock pclk -max 10.8768 [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
-set_input_delay -clock pclk -min 1.6981 [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
-set_output_delay -clock pclk -max 7.1232 [get_ports {prdata[*] pready pslverr}]
-set_output_delay -clock pclk -min -1.6981 [get_ports {prdata[*] pready pslverr}]
+# pclk reaches u_apb_bridge.u_pclk_half.prdata_q[21]$_DFF_PP0_/CLK, the register nearest
+# its mean arrival, at 1.6976 ns early and 1.8763 ns late.
+set_input_delay -clock pclk -max 10.8763 [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
+set_input_delay -clock pclk -min 1.6976 [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
+set_output_delay -clock pclk -max 7.1237 [get_ports {prdata[*] pready pslverr}]
+set_output_delay -clock pclk -min -1.6976 [get_ports {prdata[*] pready pslverr}]
 
 # Asynchronous resets
 # rst_n and presetn are asserted at any time and released through a two-flop synchronizer
