@@ -111,3 +111,6 @@ sat-test: $(SAT_BUILD)/design.json
 	cd $(SAT_SOURCES)/model && $(PYTHON) -m unittest test_hrc_model
 	cd $(SAT_SOURCES) && tests/unit/run.sh tb_hrc_registers
 	$(MAKE) --no-print-directory sat-signoff-ci
+
+# make handoff builds and checks the views of both releases
+handoff: sat-handoff

@@ -76,12 +76,12 @@ What was left out or is thin:
   it in the two- and three-lane builds only.
 - Power leaves out glitches, because the workload's activity comes from a
   simulation without cell delays.
-- The ECO stage reports the slacks after its own routing but does not stop
-  on a negative one; sign-off's slack check is what fails then (review row
-  V4 in `doc/design_review.rst`).
-- The floorplan check does not look for the soft blockage over the channel
-  between lane 1's and lane 2's delay lines; only global route's overflow
-  would show it missing.
+
+Since release 1.0 the timing ECO stage fails on a negative slack after its own
+routing (`flow/eco_check.py`, review row V4) and the floorplan check wants the
+soft blockage over the channel between lane 1's and lane 2's delay lines on
+the placed DEF (row V5); `make check-eco-case` and `make check-channel-case`
+show each failing on a bad input.
 
 ## Release 1.0
 
@@ -127,9 +127,13 @@ coverage, mutants), the layout flow at full size through detailed routing with
 its own checks, sign-off's early run on the placed design, the equivalence
 proof of the routed netlist, and the project's own checks (scan shift,
 four-state reset, clock-gating share), each of which is also shown to fail on
-a bad input. `make signoff` rebuilds the layout, the ECO and the hand-off views from a
-clean checkout, runs the whole sign-off and then checks the views against its
-report. `make handoff` writes the hand-off views (GDS, LEF,
+a bad input. For release 1.1 it applies the patch to a copy of the sources,
+runs the patched model's tests, the register file's unit bench and sign-off's
+lock, design and bench checks of `signoff/hrc_sat.toml`, builds the ECO on the
+routed 1.0 database and runs the own checks on it. `make signoff` rebuilds
+the layout, the ECO and the hand-off views from a clean checkout, runs the
+whole sign-off and then checks the views against its report, first for
+release 1.0 and then for release 1.1. `make handoff` writes the hand-off views (GDS, LEF,
 Liberty at the slow and fast corners, netlist, SPEF, SDC, pin order) into
 `build/flow/handoff/` and checks them; `make handoff-commit` copies the
 committed ones into `handoff/`. From a clean clone with an empty `HOME`, `.ci/run`
