@@ -13,3 +13,17 @@ hrc,setup_slack_ns,0.084455
 hrc,synth_cells,63794
 hrc,timed_endpoints,44275
 hrc,wire_length_um,3.3679e+06
+hrc-sat,bench_frame_cycles,192
+hrc-sat,cell_area_um2,1.22973e+06
+hrc-sat,core_area_um2,3.7355e+06
+hrc-sat,die_area_um2,4.09545e+06
+hrc-sat,excepted_endpoints,292
+hrc-sat,exceptions,12
+hrc-sat,hold_slack_ns,0.104888
+hrc-sat,max_delays_ns,26.221
+hrc-sat,period_ns,6.221
+hrc-sat,power_mw,112.096
+hrc-sat,setup_slack_ns,0.082705
+hrc-sat,synth_cells,64087
+hrc-sat,timed_endpoints,44359
+hrc-sat,wire_length_um,3.42734e+06
