@@ -7,6 +7,11 @@ SAT_SOURCES := $(SAT_BUILD)/src
 SAT_PATCH := eco/sat_flags.patch
 SAT_COPIED := rtl model tb tests/unit tests/cases design.json
 
+# The start of the ECO is the 1.0 layout after its timing ECO. These names stay fixed where the
+# hand-off rules run again with FINAL_ODB and FINAL_DIR pointing at the ECO's layout.
+SAT_START := $(ECO_RESULTS)
+SAT_START_DEF := $(FLOW_BUILD)/final/hrc.def
+
 include tools/sat.mk
 
 .PHONY: sat-sources sat-synth sat-layout sat-final sat-checks sat-signoff-ci sat-test sat-frozen-check
@@ -29,13 +34,13 @@ sat-sources: $(SAT_BUILD)/design.json
 # Netlists: the patched synthesis, the routed 1.0 netlist's chains and the cones to copy
 SAT_CHANGED := $(foreach bit,24 25 26 27 28 29 30 31,u_apb_bridge.u_core_half.answer_read_data_q[$(bit)]*)
 
-$(SAT_BUILD)/members.txt: $(FINAL_RESULTS)/6_final.v tests/scan/scan_chains.py
+$(SAT_BUILD)/members.txt: $(SAT_START)/6_final.v tests/scan/scan_chains.py
 	mkdir -p $(SAT_BUILD)
 	$(PYTHON) tests/scan/scan_chains.py --netlist $< $(CHECK_LIBERTY) --package $(SAT_BUILD)/chains_pkg.sv \
 	    --members $@ > $(SAT_BUILD)/members.log
 
-$(SAT_BUILD)/edits.tcl: $(SAT_SYNTH)/hrc.v $(FINAL_RESULTS)/6_final.v $(SAT_BUILD)/members.txt flow/eco_cones.py
-	$(PYTHON) flow/eco_cones.py --new $(SAT_SYNTH)/hrc.v --old $(FINAL_RESULTS)/6_final.v $(CHECK_LIBERTY) \
+$(SAT_BUILD)/edits.tcl: $(SAT_SYNTH)/hrc.v $(SAT_START)/6_final.v $(SAT_BUILD)/members.txt flow/eco_cones.py
+	$(PYTHON) flow/eco_cones.py --new $(SAT_SYNTH)/hrc.v --old $(SAT_START)/6_final.v $(CHECK_LIBERTY) \
 	    $(foreach pattern,$(SAT_CHANGED),--changed '$(pattern)') --members $(SAT_BUILD)/members.txt --out $@
 
 
@@ -60,8 +65,8 @@ sat-checks: sat-layout
 	$(MAKE) --no-print-directory sat-frozen-check
 
 # Sign-off's frozen exceptions name the cells that this layout's ECO removed or resized
-$(SAT_BUILD)/hrc_sat_frozen.toml: $(SAT_FINAL_DIR)/hrc.def $(FINAL_DIR)/hrc.def eco/frozen_except.py
-	$(PYTHON) eco/frozen_except.py $(FINAL_DIR)/hrc.def $(SAT_FINAL_DIR)/hrc.def \
+$(SAT_BUILD)/hrc_sat_frozen.toml: $(SAT_FINAL_DIR)/hrc.def $(SAT_START_DEF) eco/frozen_except.py
+	$(PYTHON) eco/frozen_except.py $(SAT_START_DEF) $(SAT_FINAL_DIR)/hrc.def \
 	    $(SAT_RESULTS)/eco_functional.txt $(SAT_RESULTS)/eco_changes.txt > $@
 
 sat-frozen-check: $(SAT_BUILD)/hrc_sat_frozen.toml
