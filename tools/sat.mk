@@ -15,11 +15,11 @@ $(SAT_SYNTH)/hrc.v: $(SAT_BUILD)/rtl.sha tools/synth.tcl constraints/hrc_func.sd
 	grep -E "^(cells|registers|area|worst slack)" $(SAT_SYNTH)/results.txt
 
 # Functional ECO: the cones go into the routed 1.0 database, which is copied in as the start
-$(SAT_RESULTS)/6_functional.odb: $(SAT_BUILD)/edits.tcl $(FINAL_ODB) $(FINAL_RESULTS)/6_final.sdc flow/functional_eco.tcl
+$(SAT_RESULTS)/6_functional.odb: $(SAT_BUILD)/edits.tcl $(SAT_START)/6_final.odb $(SAT_START)/6_final.sdc flow/functional_eco.tcl
 	rm -rf $(SAT_RESULTS) $(LAYOUT_WORK)/logs/ihp-sg13g2/hrc/sat $(LAYOUT_WORK)/reports/ihp-sg13g2/hrc/sat
 	mkdir -p $(SAT_RESULTS)
-	cp $(FINAL_ODB) $(SAT_RESULTS)/6_start.odb
-	cp $(FINAL_RESULTS)/6_final.sdc $(SAT_RESULTS)/6_final.sdc
+	cp $(SAT_START)/6_final.odb $(SAT_RESULTS)/6_start.odb
+	cp $(SAT_START)/6_final.sdc $(SAT_RESULTS)/6_final.sdc
 	$(SAT_MAKE) run RUN_SCRIPT=$(abspath flow/functional_eco.tcl) DATABASE=6_start.odb EDITS=$(SAT_BUILD)/edits.tcl \
 	    ECO_OUT=$(SAT_RESULTS) > $(SAT_RESULTS)/functional.log 2>&1 \
 	    || { tail -30 $(SAT_RESULTS)/functional.log; exit 1; }
