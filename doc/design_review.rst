@@ -326,7 +326,8 @@ recorded in ``runs/``. The status column says what has run so far.
        register file's unit bench, besides the RTL.
      - ``+test=saturate,satflags`` and every run that reads ``STATUS``, on
        the 1.1 RTL and netlists; the model's clip tests.
-     - Plan corrected.
+     - Fixed; the patched bench passes in sign-off's bench and gatesim
+       (run 8) and fails on the 1.0 RTL.
    * - E2
      - The flag's edge was named by an internal event, and the row for a
        W1C during a stall said that the residual sets the flag again. A
@@ -338,7 +339,7 @@ recorded in ``runs/``. The status column says what has run so far.
        (the flag stays clear) and a residual held in the subtractor (it sets
        the flag when loaded).
      - ``+test=satflags``, W1C during a stall in both positions.
-     - Interface corrected.
+     - Interface corrected; the run passes on the RTL and the ECO netlist.
    * - E3
      - The ECO as planned placed new cells into a filled database, and a
        clean timing ECO would have handed on the 1.0 database, so the 1.1
@@ -351,7 +352,7 @@ recorded in ``runs/``. The status column says what has run so far.
        the old read-data cones.
      - Sign-off's ``equiv`` and ``frozen`` checks of ``signoff/hrc_sat.toml``
        on the ECO layout.
-     - Plan corrected.
+     - Fixed; both pass in run 8.
    * - E4
      - The plan did not say where a new scan flop joins a chain. Next to a
        flag flop lies the request synchronizer, and a flop inserted behind a
@@ -368,4 +369,4 @@ recorded in ``runs/``. The status column says what has run so far.
        without a latch.
      - ``make scan-check`` and the floorplan check's scan balance on the ECO
        netlist and DEF.
-     - Plan corrected.
+     - Fixed; chains of 776 or 777 flops shift in run 8.

@@ -21,6 +21,7 @@ Run   Record                  Commit   Stage reached  WNS     TNS    Hold    Ove
 6d    r06_outline_eco         8e4f2c8  sign-off fail  +0.220  0.000  +0.099  1         0     1.224
 6     r06_outline_eco         fd0da0c  sign-off       +0.084  0.000  +0.104  1         0     1.225
 7     r07_release             1a03158  sign-off       +0.084  0.000  +0.104  1         0     1.225
+8     r08_saturation_eco      41c899e  sign-off       +0.083  0.000  +0.105  n/a       0     1.230
 ====  ======================  =======  =============  ======  =====  ======  ========  ====  =====
 
 Run 2 placed at -0.096 ns (TNS -0.099) before the clock tree; its figures are
@@ -31,3 +32,5 @@ outline that were not committed; each differs from commit 8e4f2c8 only in the
 macro arrangement that its record names. Runs 5, 6d, 6 and 7 give the whole
 sign-off's figures, 6 and 7 after the ECO stage; run 7 rebuilt run 6's layout
 from a clean clone.
+Run 8 is release 1.1, a functional ECO on run 7's routed database; it had no
+global route of its own, only the incremental routing of its changed nets.

@@ -118,6 +118,66 @@ negative slack, and the unchecked soft blockage. The fast timing model
 pairs the cells' -40 C view with the SRAM's -55 C view, the only fast view the
 kit has for it.
 
+## Release 1.1
+
+Release 1.1 adds the per-channel saturation flags of `STATUS` bits 31:24
+(`doc/interface.rst`) as a functional ECO on the routed database of release
+1.0, after its timing ECO. The RTL, model and bench change is
+`eco/sat_flags.patch`, which make applies to a copy of the sources under
+`build/sat`; the 1.0 sources, constraints, layout scripts and
+`signoff/hrc.toml` are those of release 1.0, which still rebuilds byte for
+byte. `flow/functional_eco.tcl` copies the cones of the new and changed
+registers from the patched synthesis into the database with every start cell
+locked, and `signoff/hrc_sat.toml` signs the result off with its own
+`[frozen]` table (pins, pin order, outline and placement kept, with the
+removed and moved cells listed) and goals on the ECO's figures. Release 1.1 is
+commit fa53b25; the figures are those of its whole sign-off
+(`runs/r08_saturation_eco.rst`).
+
+![Release 1.1, the ECO's added cells in red](doc/layout_1_1.png)
+
+The picture is the routed layout of release 1.1 with the 461 cells that
+the functional and the timing ECO added marked in red, drawn 4 um larger:
+the clipping test and flags beside the subtractor, the read-data cones and
+held write data beside the bridge, and repair and hold buffers along the
+scan and clock wiring.
+
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Sign-off verdict | SIGNOFF PASS (run 6) | SIGNOFF PASS, with `--record` |
+| Synthesized cells | 63,794 | 64,087 |
+| Cell area, routed, no fill | 1.225 mm2 | 1.230 mm2 |
+| Setup, `func`, slow corner | +0.084 ns | +0.083 ns |
+| Setup, `shift`, slow corner | +17.290 ns | +17.289 ns |
+| Hold, `func` and `shift`, fast corner | +0.104 ns, +0.104 ns | +0.105 ns, +0.105 ns |
+| Power at the workload | 111.9 mW | 112.1 mW |
+| Static drop, `VDD` and `VSS` | 0.093%, 0.107% | 0.094%, 0.107% |
+| DRC, LVS | 0 markers, clean | 0 markers, clean |
+| ECO: cells added, removed, resized, moved | | 461 (goal at most 600), 56, 31, 3 (goal at most 60) |
+| ECO: nets routed again | | 1,079 (goal at most 1,500) |
+| Frozen against 1.0 | | pins, pin order, outline and placement kept, 59 listed changes (56 removed, 3 moved) |
+| Netlist against the patched RTL | | sign-off `equiv` and `rtl` pass |
+| Scan chains | 12 of 775 or 776 flops | 12 of 776 or 777 flops, shift simulated through each |
+| Flops behind stall clock gates | 95.0% | 94.9% |
+
+Sign-off ran on commit 41c899e with `--record` (`signoff run signoff/hrc_sat.toml
+--record`): 31 checks passed and `levels`, `faults` and `record` did not apply.
+The project's own checks pass on the ECO layout (`make sat-checks`: scan shift,
+four-state reset on the patched RTL and the ECO netlist, clock-gating share,
+the floorplan check and the frozen exceptions), and the 1.1 abstract equals
+the 1.0 one but for the antenna figures of `pwdata[31:24]`
+(`make check-lef-frozen`). `make handoff` builds and checks the views of both
+releases; those of 1.1 are committed in `handoff/1.1/`.
+
+Open in release 1.1, besides what stays open from release 1.0 (Status):
+
+- The same-cycle priority of a saturation over its W1C is checked exactly
+  by the register file's unit bench; the top bench cannot see that cycle
+  from the ports and accepts either order there.
+- `+test=satflags` runs in the two- and three-lane builds only by hand
+  (`tb/run_lanes.sh` of the patched copy), not in CI.
+- The flags' flops are not behind a stall clock gate, like the drop flags.
+
 ## Using the repository
 
 `make test` is the test command, and CI runs it through `.ci/run`. It runs the
