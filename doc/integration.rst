@@ -175,6 +175,23 @@ eight new ``pclk`` flip-flops of the bridge, so the scan chains hold 776 or 777
 flip-flops in release 1.1. The new ``pclk`` flip-flops open chain 0, ahead of
 its lockup latch.
 
+The figures that the chip budgets from move little. From sign-off's run 8
+(``runs/r08_saturation_eco.rst``):
+
+============================  ==============================================
+Figure                        Release 1.1
+============================  ==============================================
+Power at the workload         112.1 mW at the typical corner
+Static drop                   1.13 mV (0.094%) on ``VDD``, 1.28 mV (0.107%)
+                              on ``VSS``
+Port registers' clock skew    0.112 ns for ``clk`` and 0.024 ns for ``pclk``
+                              from their mean arrival, slow corner
+============================  ==============================================
+
+The timing models and constraints of release 1.1 are written from its own
+layout, so their clock arrivals and port figures are those of that layout;
+they differ from those of release 1.0 by a few ps.
+
 
 ``make handoff`` builds every view into ``build/flow/handoff/`` from the
 database after the timing ECO, and checks them against the layout. The LEF,

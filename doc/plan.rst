@@ -729,7 +729,10 @@ Sign-off
 ========
 
 The block is signed off by the sign-off command with ``signoff/hrc.toml``, at
-both modes and the slow, typical and fast corners. The project's own checks
+both modes and the slow, typical and fast corners. Release 1.1 has its own
+configuration, ``signoff/hrc_sat.toml``, with the same locked limits, the
+patched sources, a ``[frozen]`` table against the 1.0 layout and goals on the
+ECO's figures. The project's own checks
 cover what it does not measure: utilization over the L, the outline's shape,
 macro sites and orientation, the macro halos, the free notch and corridor,
 pin edges and order, routing layers in the settings and the layout, and the
