@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """[frozen] exceptions of the ECO: start cells that its reports name as removed, or as
-resized and that stand elsewhere in the final DEF.
+resized and that stand elsewhere in the final DEF. Cells that the ECO added are no start cells.
 
 usage: frozen_except.py START.def FINAL.def REPORT ... > signoff/hrc_sat_frozen.toml
 """
@@ -37,7 +37,7 @@ for path in reports:
 
 before = places(start_def, set(resized))
 after = places(final_def, set(resized))
-moved = [name for name in resized if before.get(name) != after.get(name)]
+moved = [name for name in resized if name in before and before[name] != after.get(name)]
 
 print("# Written by eco/frozen_except.py from the reports of the functional and the timing ECO")
 print("[frozen]")

@@ -143,7 +143,7 @@ class Cones:
             return None
         signals = {pin: self.old_nets(ref) for pin, ref in refs.items()}
         function = cell.functions.get(output)
-        for net in signals[inputs[0]]:
+        for net in sorted(signals[inputs[0]]):
             for candidate, pin in self.old.loads.get(net, []):
                 if candidate == "port" or pin != inputs[0]:
                     continue
