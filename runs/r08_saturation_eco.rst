@@ -7,8 +7,9 @@ Release 1.1 adds the per-channel saturation flags of ``STATUS`` bits 31:24
 1.0, after its timing ECO. The 1.0 sources stay as they are and still rebuild
 the 1.0 layout byte for byte; the change is ``eco/sat_flags.patch``, applied to
 a copy under ``build/sat``. The layout that was signed off is that of commit
-af9d532, built with 8 pinned threads; the sign-off ran on commit 41c899e,
-which changes only a picture, a make alias and the README.
+af9d532, built with 8 pinned threads; the sign-off with ``--record`` ran on
+commit 41c899e, which changes only a picture, a make alias and the README.
+Commit c60753c, release 1.1, rebuilds that layout's DEF byte for byte.
 
 The patch and its synthesis
 ===========================
@@ -93,6 +94,13 @@ fix in the script, not in the design:
   now keep their 1.0 flops. The same run's frozen check found three resized
   cells listed as exceptions that had not moved, so ``eco/frozen_except.py``
   now lists a resized cell only where the final DEF places it elsewhere.
+
+A clean clone of af9d532 built an ECO layout that differed from this one in
+two gates that the cone extraction reused: among several gates of the routed
+netlist with the same function on the same signals it took the first of a
+Python set, whose order follows the hash seed. It now takes them in sorted
+order, which gives the signed-off run's choices, and the same edits under
+another hash seed.
 
 The hand-off rules of release 1.1 run again with ``FINAL_ODB`` pointing at
 the ECO's layout, and until commit cd9c5aa the functional ECO named its start

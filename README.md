@@ -131,7 +131,7 @@ registers from the patched synthesis into the database with every start cell
 locked, and `signoff/hrc_sat.toml` signs the result off with its own
 `[frozen]` table (pins, pin order, outline and placement kept, with the
 removed and moved cells listed) and goals on the ECO's figures. Release 1.1 is
-commit fa53b25; the figures are those of its whole sign-off
+commit c60753c; the figures are those of its whole sign-off
 (`runs/r08_saturation_eco.rst`).
 
 ![Release 1.1, the ECO's added cells in red](doc/layout_1_1.png)
