@@ -164,6 +164,24 @@ Figures from the whole sign-off of each release (run 6 for 1.0).
      - 775 or 776 flops, 95.0%
      - 776 or 777 flops, 94.9%
 
+The hand-off views of release 1.1 pass their checks: each timing model
+within 2.6 ps of the flat layout and 23.7 ps of sign-off (limits 5 and 30),
+the self-contained constraints within 1 ps of the project's, and the abstract
+equal to release 1.0's but for the antenna figures of ``pwdata[31:24]``.
+
+Release
+=======
+
+On commit c60753c ``signoff run signoff/hrc_sat.toml --release`` gave SIGNOFF
+PASS with nothing open (32 passed; ``rebuilt`` 7 of 7, ``record`` 16 of 16).
+A clean clone of af9d532 with an empty ``HOME`` ran ``make signoff``; release
+1.0 rebuilt its DEF byte for byte and passed as in run 7, and the ECO step
+failed the frozen exceptions' check on the seed-dependent gate choice above.
+Brought to c60753c, the clone ran the release 1.1 steps: its ECO DEF equalled
+the signed-off one, the own checks and the view checks passed, and sign-off
+gave SIGNOFF PASS. ``.ci/run`` passed on a clean clone of fa53b25 in 35
+minutes beside two sign-off runs.
+
 Lines from the sign-off report::
 
     PASS  equiv        6 of 6 items passed, 372 s

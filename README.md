@@ -167,7 +167,23 @@ four-state reset on the patched RTL and the ECO netlist, clock-gating share,
 the floorplan check and the frozen exceptions), and the 1.1 abstract equals
 the 1.0 one but for the antenna figures of `pwdata[31:24]`
 (`make check-lef-frozen`). `make handoff` builds and checks the views of both
-releases; those of 1.1 are committed in `handoff/1.1/`.
+releases; those of 1.1 are committed in `handoff/1.1/`, and their checks pass
+(each timing model within 2.6 ps of the flat layout and 23.7 ps of sign-off,
+the constraints within 1 ps).
+
+On commit c60753c, `signoff run signoff/hrc_sat.toml --release` gave SIGNOFF
+PASS (32 passed, with `rebuilt` 7 of 7 and `record` 16 of 16). A clean clone
+of commit af9d532 with an empty `HOME` ran `make signoff`: release 1.0 rebuilt
+its routed DEF byte for byte and gave SIGNOFF PASS with `rebuilt` and `record`
+passing, and the view checks passed. Its ECO step then failed the frozen
+exceptions' check, which found the seed-dependent gate choice described in
+the run record; the clone was brought to c60753c (make files, the cone
+extraction and the record only) and ran the release 1.1 steps of
+`make signoff`: the ECO's DEF equalled the signed-off one byte for byte, the
+own checks passed, sign-off gave SIGNOFF PASS (31 passed, `lock` not
+applicable in a clone) and the view checks passed. `.ci/run` passed on a
+clean clone of fa53b25 in 35 minutes, beside two sign-off runs; it builds
+the ECO as well, which takes about 5 minutes of that.
 
 Open in release 1.1, besides what stays open from release 1.0 (Status):
 
@@ -195,9 +211,11 @@ the layout, the ECO and the hand-off views from a clean checkout, runs the
 whole sign-off and then checks the views against its report, first for
 release 1.0 and then for release 1.1. `make handoff` writes the hand-off views (GDS, LEF,
 Liberty at the slow and fast corners, netlist, SPEF, SDC, pin order) into
-`build/flow/handoff/` and checks them; `make handoff-commit` copies the
-committed ones into `handoff/`. From a clean clone with an empty `HOME`, `.ci/run`
-took 20 minutes at commit 1a03158.
+`build/flow/handoff/` and checks them, and those of release 1.1 into
+`build/sat/handoff/`; `make handoff-commit` and `make sat-handoff-commit` copy
+the committed ones into `handoff/` and `handoff/1.1/`. From a clean clone with
+an empty `HOME`, `.ci/run` took 20 minutes at commit 1a03158, and 35 minutes at
+commit fa53b25 beside two sign-off runs.
 
 The project needs:
 
