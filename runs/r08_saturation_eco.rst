@@ -180,7 +180,9 @@ failed the frozen exceptions' check on the seed-dependent gate choice above.
 Brought to c60753c, the clone ran the release 1.1 steps: its ECO DEF equalled
 the signed-off one, the own checks and the view checks passed, and sign-off
 gave SIGNOFF PASS. ``.ci/run`` passed on a clean clone of fa53b25 in 35
-minutes beside two sign-off runs.
+minutes beside two sign-off runs, and on a clean clone of ad06348 in 22
+minutes on an idle machine. ``make signoff`` end to end from one clean clone
+of the final commit was not run.
 
 Lines from the sign-off report::
 

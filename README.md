@@ -182,8 +182,9 @@ extraction and the record only) and ran the release 1.1 steps of
 `make signoff`: the ECO's DEF equalled the signed-off one byte for byte, the
 own checks passed, sign-off gave SIGNOFF PASS (31 passed, `lock` not
 applicable in a clone) and the view checks passed. `.ci/run` passed on a
-clean clone of fa53b25 in 35 minutes, beside two sign-off runs; it builds
-the ECO as well, which takes about 5 minutes of that.
+clean clone of commit ad06348 with an empty `HOME` in 22 minutes, the ECO's
+build and checks included. A single `make signoff` from one clean clone of the
+final commit, end to end, has not been run.
 
 Open in release 1.1, besides what stays open from release 1.0 (Status):
 
@@ -193,6 +194,9 @@ Open in release 1.1, besides what stays open from release 1.0 (Status):
 - `+test=satflags` runs in the two- and three-lane builds only by hand
   (`tb/run_lanes.sh` of the patched copy), not in CI.
 - The flags' flops are not behind a stall clock gate, like the drop flags.
+- `make signoff` has run from a clean clone in two parts (release 1.0 at
+  af9d532, then release 1.1 after the clone was brought to c60753c), not end
+  to end from one clean clone of the final commit.
 
 ## Using the repository
 
@@ -214,8 +218,8 @@ Liberty at the slow and fast corners, netlist, SPEF, SDC, pin order) into
 `build/flow/handoff/` and checks them, and those of release 1.1 into
 `build/sat/handoff/`; `make handoff-commit` and `make sat-handoff-commit` copy
 the committed ones into `handoff/` and `handoff/1.1/`. From a clean clone with
-an empty `HOME`, `.ci/run` took 20 minutes at commit 1a03158, and 35 minutes at
-commit fa53b25 beside two sign-off runs.
+an empty `HOME`, `.ci/run` took 20 minutes at commit 1a03158 and 22 minutes at
+commit ad06348.
 
 The project needs:
 
