@@ -14,7 +14,7 @@ SAT_START_DEF := $(FLOW_BUILD)/final/hrc.def
 
 include tools/sat.mk
 
-.PHONY: sat-sources sat-synth sat-layout sat-final sat-checks sat-signoff-ci sat-test sat-frozen-check
+.PHONY: sat-sources sat-synth sat-layout sat-final sat-checks sat-signoff-ci sat-test sat-bench-lanes sat-frozen-check
 
 # Sources: a copy of the 1.0 sources with the patch applied, and a design.json that names
 # the copy
@@ -110,12 +110,17 @@ check-lef-frozen-case: flow/handoff/compare_lef.py tests/cases/lef_notch_case.py
 	    > $(SAT_BUILD)/cases/lef_frozen_case.txt
 	grep "^FAIL line .* of the geometry differs" $(SAT_BUILD)/cases/lef_frozen_case.txt
 
-# The patched model, the register file's unit bench and sign-off's function checks, on the
-# patched copy of the sources
+# The patched model, the register file's unit bench, the patched top bench at two and three
+# lanes (every run, satflags included) and sign-off's function checks, on the patched copy of
+# the sources
 sat-test: $(SAT_BUILD)/design.json
 	cd $(SAT_SOURCES)/model && $(PYTHON) -m unittest test_hrc_model
 	cd $(SAT_SOURCES) && tests/unit/run.sh tb_hrc_registers
+	$(MAKE) --no-print-directory sat-bench-lanes
 	$(MAKE) --no-print-directory sat-signoff-ci
+
+sat-bench-lanes: $(SAT_BUILD)/design.json
+	cd $(SAT_SOURCES) && tb/run_lanes.sh 2 3
 
 # make handoff builds and checks the views of both releases
 handoff: sat-handoff

@@ -191,8 +191,6 @@ Open in release 1.1, besides what stays open from release 1.0 (Status):
 - The same-cycle priority of a saturation over its W1C is checked exactly
   by the register file's unit bench; the top bench cannot see that cycle
   from the ports and accepts either order there.
-- `+test=satflags` runs in the two- and three-lane builds only by hand
-  (`tb/run_lanes.sh` of the patched copy), not in CI.
 - The flags' flops are not behind a stall clock gate, like the drop flags.
 - `make signoff` has run from a clean clone in two parts (release 1.0 at
   af9d532, then release 1.1 after the clone was brought to c60753c), not end
@@ -208,7 +206,8 @@ its own checks, sign-off's early run on the placed design, the equivalence
 proof of the routed netlist, and the project's own checks (scan shift,
 four-state reset, clock-gating share), each of which is also shown to fail on
 a bad input. For release 1.1 it applies the patch to a copy of the sources,
-runs the patched model's tests, the register file's unit bench and sign-off's
+runs the patched model's tests, the register file's unit bench, the patched
+top bench at two and three lanes (every run, `satflags` included) and sign-off's
 lock, design and bench checks of `signoff/hrc_sat.toml`, builds the ECO on the
 routed 1.0 database and runs the own checks on it. `make signoff` rebuilds
 the layout, the ECO and the hand-off views from a clean checkout, runs the
