@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 BUILD := build
 
-.PHONY: all test model-test unit-test bench-lanes signoff-ci signoff clean
+.PHONY: all test model-test unit-test bench-lanes signoff-ci signoff decks-extra clean
 
 all: test
 
@@ -46,6 +46,11 @@ signoff: flow-ci checks
 	$(MAKE) -j4 sat-handoff-views
 	$(SIGNOFF) run signoff/hrc_sat.toml
 	$(MAKE) -j4 sat-handoff-checks
+
+# The kit deck's extra rules and its density rules on release 1.0's layout, which the whole
+# sign-off leaves out at this size; run after make signoff (or make flow), about an hour
+decks-extra:
+	$(SIGNOFF) run signoff/hrc_decks.toml --only drc --out $(BUILD)/signoff-decks
 
 clean:
 	rm -rf $(BUILD)/*
