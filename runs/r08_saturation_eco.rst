@@ -181,8 +181,29 @@ Brought to c60753c, the clone ran the release 1.1 steps: its ECO DEF equalled
 the signed-off one, the own checks and the view checks passed, and sign-off
 gave SIGNOFF PASS. ``.ci/run`` passed on a clean clone of fa53b25 in 35
 minutes beside two sign-off runs, and on a clean clone of ad06348 in 22
-minutes on an idle machine. ``make signoff`` end to end from one clean clone
-of the final commit was not run.
+minutes on an idle machine.
+
+A single clean clone of f562610 (c60753c's code, with CI's two- and
+three-lane runs of the patched bench and ``make decks-extra`` added) with an
+empty ``HOME`` ran ``make signoff`` end to end on a fresh machine in 80
+minutes (00:38 to 01:58 UTC) and exited 0. Release 1.0 gave SIGNOFF PASS
+(30 passed; ``rebuilt`` 7 of 7, ``record`` 16 of 16) and its view checks
+passed; the ECO was built and ``make sat-checks`` passed; release 1.1 gave
+SIGNOFF PASS (31 passed; ``rebuilt`` 7 of 7, ``record`` 16 of 16; ``lock``
+not applicable in a clone) and its view checks passed, each failing on its
+bad input as it must. The earlier runs' DEFs were not on that machine, so no
+DEF was compared byte for byte. The SHA-256 sums of the DEFs that this clone
+built, for the next rebuild to compare against::
+
+    dc7c54b76a6aeceb5a8d8c114ed30a034adc115e4ca7e5f2b862a50713473c08  build/flow/final/hrc.def
+    7fc11c4c1178a55933840936442d4b5b045e9508833667db8b36811d3d95556e  build/sat/final/hrc.def
+
+``.ci/run`` on a second clean clone of f562610 with an empty ``HOME`` passed
+in 30 minutes 15 seconds (01:58 to 02:29 UTC), beside ``make decks-extra``
+pinned to seven other cores; the 1.0 and ECO DEFs that it built have the
+same sums, so the two clones built the same layouts byte for byte. On an idle
+machine CI took 22 minutes (ad06348, above); beside other runs it can pass
+30 minutes.
 
 Lines from the sign-off report::
 

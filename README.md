@@ -183,8 +183,21 @@ extraction and the record only) and ran the release 1.1 steps of
 own checks passed, sign-off gave SIGNOFF PASS (31 passed, `lock` not
 applicable in a clone) and the view checks passed. `.ci/run` passed on a
 clean clone of commit ad06348 with an empty `HOME` in 22 minutes, the ECO's
-build and checks included. A single `make signoff` from one clean clone of the
-final commit, end to end, has not been run.
+build and checks included.
+
+A single clean clone of commit f562610 (the code of c60753c, with CI's
+two-lane and three-lane runs of the patched bench and `make decks-extra`
+added) with an empty `HOME` then ran `make signoff` end to end in 80 minutes
+on a fresh machine, exit 0: release 1.0 gave SIGNOFF PASS (30 passed,
+`rebuilt` 7 of 7, `record` 16 of 16), its view checks passed, the ECO was
+built and its own checks passed, release 1.1 gave SIGNOFF PASS (31 passed,
+`rebuilt` 7 of 7, `record` 16 of 16; `lock` not applicable in a clone) and
+its view checks passed. The DEFs of the earlier runs were not on that
+machine, so the DEFs were not compared byte for byte; the rebuilt views and
+recorded figures equalled the committed ones. `.ci/run` on a second clean
+clone of f562610 with an empty `HOME` passed in 30 minutes 15 seconds, while
+`make decks-extra` held seven other cores; its 1.0 and ECO DEFs equal those
+of the `make signoff` clone byte for byte.
 
 Open in release 1.1, besides what stays open from release 1.0 (Status):
 
@@ -192,9 +205,6 @@ Open in release 1.1, besides what stays open from release 1.0 (Status):
   by the register file's unit bench; the top bench cannot see that cycle
   from the ports and accepts either order there.
 - The flags' flops are not behind a stall clock gate, like the drop flags.
-- `make signoff` has run from a clean clone in two parts (release 1.0 at
-  af9d532, then release 1.1 after the clone was brought to c60753c), not end
-  to end from one clean clone of the final commit.
 
 ## Using the repository
 
@@ -218,7 +228,8 @@ Liberty at the slow and fast corners, netlist, SPEF, SDC, pin order) into
 `build/sat/handoff/`; `make handoff-commit` and `make sat-handoff-commit` copy
 the committed ones into `handoff/` and `handoff/1.1/`. From a clean clone with
 an empty `HOME`, `.ci/run` took 20 minutes at commit 1a03158 and 22 minutes at
-commit ad06348.
+commit ad06348 on an idle machine, and 30 minutes at commit f562610 beside a
+DRC run on seven other cores.
 
 The project needs:
 
