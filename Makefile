@@ -48,7 +48,8 @@ signoff: flow-ci checks
 	$(MAKE) -j4 sat-handoff-checks
 
 # The kit deck's extra rules and its density rules on release 1.0's layout, which the whole
-# sign-off leaves out at this size; run after make signoff (or make flow), about an hour
+# sign-off leaves out at this size; run after make signoff. Its latch-up part took over three
+# hours on one core (run 9)
 decks-extra:
 	$(SIGNOFF) run signoff/hrc_decks.toml --only drc --out $(BUILD)/signoff-decks
 

@@ -50,6 +50,15 @@ Signals use ``Metal2`` to ``Metal5`` inside the block, the supply stripes use
 ``TopMetal1``, and ``TopMetal2`` holds nothing, so chip power straps can run
 over the whole block.
 
+The block's GDS has filler cells but no metal or active fill. Its drawn
+density over the bounding box is 27.4% on ``Activ``, 12.8% to 23.8% on
+``Metal1`` to ``Metal5``, 10.7% on ``TopMetal1`` and none on ``TopMetal2``,
+under the kit's minimum of 35% (25% on the top metals), and, counted layer
+by layer, 85 windows of 800 x 800 um fall under 25% coverage (run 9 in
+``runs/``). The chip's fill step has to fill over the block, outside the
+notch, on every layer from ``Activ`` to ``TopMetal2``; the block's timing
+views do not include the fill's coupling.
+
 Pins
 ====
 

@@ -1,8 +1,11 @@
 # The design rules that the whole sign-off leaves out on this die: the kit deck's extra
 # rules and its density rules, on release 1.0's layout. Run by make decks-extra with
-# --only drc; the rest of the sign-off is signoff/hrc.toml's.
+# --only drc; the rest of the sign-off is signoff/hrc.toml's. Run 9 (runs/) ran it at the
+# default patience, and the latch-up part had not finished after 180 minutes; patience 8
+# gives each part eight hours.
 include = ["signoff/hrc.limits.toml"]
 name = "hrc-decks"
+patience = 8
 design = "design.json"
 
 [files]

@@ -65,8 +65,14 @@ lanes are the most it accepts.
 
 What was left out or is thin:
 
-- The kit deck's extra DRC rules and sign-off's density check were not run
-  (`[decks] extra_rules = false`, as a release does above 10,000 cells).
+- The whole sign-off leaves out the kit deck's extra DRC rules, as a release
+  does above 10,000 cells, and does not ask for its density rules.
+  `make decks-extra` runs both on the 1.0 layout (`signoff/hrc_decks.toml`);
+  in run 9 it ended SIGNOFF FAIL because the latch-up part (LU.c, LU.c1) had
+  not finished after 180 minutes. The configuration now gives each part eight
+  hours, which has not been run. The other extra parts left no marker. The density rules left
+  93 markers, all minimum densities: the block has no metal or active fill,
+  which `doc/integration.rst` leaves to the chip's fill step.
 - Five mutants survive, in reset and enable logic. Each has a directed bench
   run aimed at it, and the reason it still survives is in
   `runs/r06_outline_eco.rst`; that reason comes from probe runs, not a proof.
@@ -112,7 +118,8 @@ Sign-off's `rebuilt` check holds the committed views equal to the ones that
 and the timing models against the layout and against sign-off's report.
 
 Open or left out in this release, each for the reason given under Status: the
-kit's extra DRC rules and the density check, the five surviving mutants,
+kit's extra DRC rules (latch-up unfinished in run 9) and the density rules
+(93 markers, no fill), the five surviving mutants,
 glitch power, the unserved-tag drop at four lanes, the ECO's missing stop on a
 negative slack, and the unchecked soft blockage. The fast timing model
 pairs the cells' -40 C view with the SRAM's -55 C view, the only fast view the
