@@ -14,9 +14,17 @@ not by a review. Rows V1 to V6 come from a review of the changed plan (the
 as the only input. Rows E1 to E4 come from a review of the plan of release
 1.1, the saturation flags, before its RTL was written, with the requirements,
 the plan and the 1.0 sources as input; it worked thirteen further cases
-through the plan and found them correct. The plan in ``doc/plan.rst`` carries
-the fixes below, and
-later changes to the architecture get the same treatment.
+through the plan and found them correct. Rows P1 to P5 come from a review of
+the spare cells of release 1.2 before the ECO script ran, with the
+requirements, the plan, the routed 1.1 layout and the planner's output as
+input. It worked five metal-only fixes through the plan on real signals and
+places: a missing term in a clock-gate enable, an inverted polarity of the
+``CTRL`` freeze bit, a pipeline stage on the error broadcast across the inner
+corner, a hold fix on the scan path into ``u_control.pass_index[2]`` and a
+changed reset value of the step fields. It recomputed the plan's counts and
+found the fixes other than the pipeline stage workable. The plan in
+``doc/plan.rst`` carries the fixes below, and later changes to the
+architecture get the same treatment.
 
 Bench runs are named by their plusarg (``+test=stall``). ``make bench-lanes``
 runs the same bench built with ``LANES`` = 2 and 3. The model tests are
@@ -360,13 +368,78 @@ recorded in ``runs/``. The status column says what has run so far.
        chain 0 would shift from ``clk`` into ``pclk`` flops without the
        lockup latch.
      - minor
-     - Each new ``clk`` flop is appended at the scan-out end of one of the
-       shortest chains, past every latch and synchronizer. The 8 new
+     - Each new ``clk`` flop goes into one of the shortest chains just
+       ahead of that chain's last flop, past every latch and synchronizer,
+       so the last flop keeps its place at ``scan_out`` and the clock
+       arrival that the port budgets count from. Behind a synchronizer's
+       second stage the flop would go at the end instead. The 8 new
        ``pclk`` flops, which the review did not foresee, go to the head of
        chain 0 ahead of its lockup latch, and chain 0's last 8 ``clk`` flops
-       move to the ends of other chains. A first layout with the ``pclk``
-       flops at chain ends failed ``make scan-check`` for the clock changes
-       without a latch.
+       move into other chains in the same way. A first layout with the
+       ``pclk`` flops at chain ends failed ``make scan-check`` for the clock
+       changes without a latch, and one with the flags appended at chain
+       ends made a flag flop a ``scan_out`` port register, 0.502 ns from the
+       port registers' mean clock arrival against sign-off's 0.5 ns.
      - ``make scan-check`` and the floorplan check's scan balance on the ECO
        netlist and DEF.
      - Fixed; chains of 776 or 777 flops shift in run 8.
+   * - P1
+     - A pipeline stage on the 32-bit error broadcast from ``u_control`` to
+       lane 1, 1,188 um across the inner corner, needs 32 flops near the
+       path. The set has 7 spare flops on the shortest paths and 27 within a
+       detour of 300 um, and lane 1's gated clock has 7 free leaves under the
+       fanout limit. The crossings to lane 3 and lane 3's 76-bit lane sum
+       fare worse.
+     - serious
+     - None in the set: a bank of about 40 flops at each of the four
+       crossings would add about 10,000 um2 and take the set past 2% of the
+       cell area. The plan states that spare flops serve fixes of a few bits
+       and that a bus-wide stage needs a base-layer change.
+     - The review's count on the 1.1 layout and the planned spares, given in
+       the plan.
+     - Open by design; plan states the limit.
+   * - P2
+     - The plan put a used spare flop just ahead of the last flop of the
+       nearest shortest chain. For ``spare_c50_flop_0`` that adds 718 um of
+       scan wire, a median of 676 um over the clusters and over 1 mm for 26
+       of them.
+     - moderate
+     - A spare flop joins between the two consecutive ``clk`` flops of any
+       chain that give the least added wire (a median of 26 um, at most
+       97 um), outside chain 0's ``pclk`` head and latch. A chain that ends up
+       two flops longer than the shortest gives one flop to a chain it
+       passes, so the spread stays at one flop.
+     - ``make scan-check`` on the netlist of the release that uses the
+       spares (chain spread and lockup latch).
+     - Plan corrected; no spare is used in release 1.2.
+   * - P3
+     - The plan took a used spare flop's ``RESET_B`` from the reset tree.
+       The flops around the stage of P1 have no reset (6,246 of 9,321 flops
+       do not), so the ECO netlist would reset a register that the patched
+       RTL does not.
+     - minor
+     - ``RESET_B`` takes a reset leaf only where the patched RTL resets the
+       register, and stays on the cluster's tie otherwise.
+     - Sign-off's ``equiv`` and ``rtl`` checks of the netlist of the release
+       that uses the spares.
+     - Plan corrected.
+   * - P4
+     - The 150 um rule holds at cluster centres (worst 145.0 um), but a
+       fix takes a cell: the two delay cells of cluster 50 lie 162 and
+       166 um from ``u_control.pass_index[2]``, and the nearest scan flop is
+       beyond 150 um for 59 registers.
+     - minor
+     - The plan keeps the rule at the cluster's centre, says that a cell can
+       lie about 35 um farther, and the planner reports the worst distance to
+       the nearest cell of each kind.
+     - The planner's report on the 1.2 layout (run 10).
+     - Plan corrected.
+   * - P5
+     - The plan numbered clusters by bottom row and then from left to right,
+       while the planner sorted by box centre, so 18 of 78 clusters were out
+       of the stated order.
+     - minor
+     - The planner sorts by the bottom row of the box and then by its left
+       edge, as the plan says.
+     - The names in the 1.2 DEF against the planner's report (run 10).
+     - Fixed in the planner before the layout run.

@@ -687,11 +687,13 @@ up to the registers and ports that both share (register names match, gate and
 net names do not). The old cones that then drive nothing are removed. A new
 load on an existing net is taken from a leaf of that net's buffer tree that
 has room under the fanout limit of 8, and a new flop's clock from a leaf of
-its clock's tree. The new flops become scan flops. Each new ``clk`` flop is appended at the
-scan-out end of one of the shortest chains, the one whose last flop is
-nearest. The ends of the 1.0 chains lie past chain 0's lockup latch and on no
-synchronizer's first stage, so appending keeps both rules, and the twelve
-chains stay within one flop of each other.
+its clock's tree. The new flops become scan flops. Each new ``clk`` flop
+goes into one of the shortest chains, the one whose last flop is nearest,
+just ahead of that last flop. The last flop then keeps its place at
+``scan_out`` and the clock arrival that the port budgets count from. The
+ends of the 1.0 chains lie past chain 0's lockup latch and on no
+synchronizer's first stage, so both rules hold, and the twelve chains stay
+within one flop of each other.
 Only the new cells are placed, with every other cell locked, the changed nets
 are routed incrementally, and the timing ECO stage, fill and the GDS follow
 as in release 1.0. The fillers are removed before the new cells are placed and put back
@@ -711,8 +713,8 @@ The W1C needs ``pwdata[31:24]``, which the 1.0 bridge held in flops that
 synthesis removed, so the patch brings 8 ``pclk`` flops back. A chain may
 change clock only through a lockup latch, so they go to the head of chain 0,
 ahead of its latch with the other ``pclk`` flops. To keep chain 0's length,
-its last 8 ``clk`` flops leave its tail and are appended to other chains like
-the new ``clk`` flops.
+its last 8 ``clk`` flops leave its tail and go into other chains like the
+new ``clk`` flops.
 
 The synthesized patch has 17 new flops (9 on ``clk``, 8 on ``pclk``) and 8
 changed ones. Copying their cones takes 275 gates, about 130 for the clipping
@@ -724,6 +726,197 @@ nets that are already at the fanout limit and for the long wires to the chain
 ends, and the hold buffers of the timing ECO, we set the goals of
 ``signoff/hrc_sat.toml`` before the layout run at 600 cells added, 60 moved
 and 1,500 nets routed again.
+
+Spare cells (release 1.2)
+=========================
+
+Releases 1.0 and 1.1 have no spare cells, so a fault found after the base
+layers are made would cost a full-layer respin. Release 1.2 adds a set of
+spare cells to the routed database of release 1.1 so that a later fix can be
+made by metal and via edits alone. The spares change no function: their
+inputs are tied, their outputs are open, and no start cell moves.
+
+Mix
+---
+
+The mix follows the fixes that this block can need. The 1.1 ECO is the one
+measured case: its 275 copied gates were mostly AND-OR gates for the read
+multiplexer (``a22oi``, ``a221oi``, ``and3``), two-input NAND and NOR gates,
+inverters, XOR gates for the clipping test, and 17 scan flops. A cluster
+therefore holds inverters and two-input gates for polarity and missing-term
+fixes, a multiplexer and AND-OR gates for selection, a scan flop of the kind
+that the chains use (``sg13g2_sdfrbpq_1``), a strong buffer for a long ECO
+wire, and two of the delay cells that the hold repair uses most (486 of the
+976 delay cells in release 1.0 are ``sg13g2_dlygate4sd3_1``). Two are needed
+because a hold fix on a scan path behind a distant spare flop can take 0.3 to
+0.4 ns at the fast corner, and one delay cell gives about 0.2 ns.
+
+Two regions get more. Around the lanes' multiply-accumulate arrays a fix is
+most likely arithmetic (a sign, a rounding constant, a carry), so those
+clusters add an XNOR and an AND-OR gate that also serves as a carry. Around
+the subtractor at the inner corner, the control, the APB bridge, the register
+file and the output, fixes are most likely new or changed registers and
+enables, so those clusters add a second scan flop, a clock gate, a
+multiplexer and an AND-OR gate for the read path. A register's clock is
+normally taken from a leaf of the gated clock net that its pipeline stage
+already uses, but a register with an enable of its own needs its own gate,
+and the clock gate is the design's ``sg13g2_slgcp_1``, so that it can also
+carry the stall and the scan enable.
+
+========================  ====  ====  =======  ============================================
+Cell                      Base  Lane  Control  Use
+========================  ====  ====  =======  ============================================
+``sg13g2_sdfrbpq_1``      1     1     2        new register, reset value, pipeline register
+``sg13g2_inv_1``          2     2     2        polarity, inverter pairs
+``sg13g2_nand2_1``        2     2     2        missing term
+``sg13g2_nor2_1``         2     2     2        missing term
+``sg13g2_a21oi_1``        1     1     1        term added to an AND-OR
+``sg13g2_o21ai_1``        1     1     1        term added to an OR-AND
+``sg13g2_a22oi_1``        1     1     2        selection, read multiplexer
+``sg13g2_xor2_1``         1     1     1        polarity under control, compare
+``sg13g2_mux2_1``         1     1     2        selection
+``sg13g2_buf_4``          1     1     1        long ECO wire, setup repair
+``sg13g2_dlygate4sd3_1``  2     2     2        hold repair
+``sg13g2_xnor2_1``              1              arithmetic
+``sg13g2_a21o_1``               1              arithmetic, carry
+``sg13g2_slgcp_1``                    1        register with an enable of its own
+``sg13g2_tielo``          4     5     6        ties of every input but the resets
+``sg13g2_tiehi``          1     1     1        ties of the flops' ``RESET_B``
+========================  ====  ====  =======  ============================================
+
+Every input is tied through a tie cell of its own cluster, never to a supply
+rail or a functional net: every input low, except the flops' active-low
+``RESET_B``, which is tied high. A spare flop's clock, scan enable, scan data
+and data are then low, and a spare clock gate's enable, test enable and
+clock are low. A tie cell drives at most 8 inputs, the kit's fanout limit, so
+a base cluster's 32 low inputs take 4 ``sg13g2_tielo`` cells. The few unused
+slots of a tie can give a constant to a fix. Outputs are left open. Every
+spare and tie cell is ``dont_touch``, so that no later repair or buffer
+removal takes it.
+
+Count and places
+----------------
+
+The rule is that every functional register has a complete cluster within
+150 um, measured along x plus along y between the register's centre and the
+centre of the cluster's bounding box, since an ECO wire runs that way. A
+complete cluster holds at least the base mix. The plan aims at 145 um, which
+leaves 5 um. A cluster's cells lie within a box of at most 48 by 23 um, so
+the nearest cell of a given kind can be up to about 35 um farther than the
+centre. The planner therefore also reports, for each kind of cell, the worst
+distance from a register to the nearest cell of that kind, and a fix is
+planned with those figures.
+
+A cluster may only take sites that fillers hold in the standard-cell rows,
+never a site under a macro, within its 10 um halo, under the soft blockage
+between lane 1 and lane 2's delay lines, or in the notch. Only the fillers
+under a cluster's cells are removed. At 1.23 mm2 of cells the rows are about
+half full, but the detailed placer spreads the gaps thinly: inside the lanes'
+arrays the nearest free run that can take a scan flop (35 sites, 16.8 um)
+can lie 80 um from a register. A regular grid is therefore not kept. A
+diamond lattice with a covering radius of 145 um would need about 55
+clusters over the 2.31 mm2 of rows outside the keep-outs, but moved to the
+nearest free room and completed it needed 91. The clusters are chosen instead from candidate sites on a 20 um
+grid, wherever a cluster of the kind that the registers within 75 um ask for
+fits in a window of six rows by 48 um. A greedy cover takes the site that
+serves the most registers not yet served, and a local search then clears the
+sites within 200 to 400 um of one site and covers that area again, keeping
+the result when it needs no more clusters. The seed and the 1,500 rounds are
+fixed, so the plan repeats exactly. ``flow/spare_plan.py`` does this on the
+routed DEF of release 1.1 and writes every spare's name, cell, place and tie.
+
+On the 1.1 layout the greedy cover needed 102 clusters and the local search
+78. The worst distance is 145.0 um, from ``u_control.pass_index[2]`` to
+cluster 50, for 9,321 registers. The clusters are denser where the registers
+are: 26 in the upper arm, 45 in the bottom arm and 7 in the corner corridor,
+and the cluster kind makes the spare cells denser again around the
+multiply-accumulate arrays and the control logic.
+
+=========================  ===================================================
+Figure                     Planned, from the 1.1 layout
+=========================  ===================================================
+Clusters                   78: 16 base, 53 lane, 9 control
+Spare cells                1,312 logic cells and 461 tie cells, 1,773 in all
+Scan flops, clock gates    87, 9
+Area                       22,457 um2, 1.83% of the 1.230 mm2 of routed cells
+Tie nets                   461
+Worst register distance    145.0 um (limit 150 um)
+=========================  ===================================================
+
+The spare flops serve fixes of a few bits in one place. A new pipeline stage
+on a bus that crosses the inner corner, such as the 32-bit error broadcast to
+lane 1, would need some 32 flops within a few hundred microns of the path and
+as many free leaves of the lane's gated clock. The set holds 7 spare flops on
+the shortest paths of that crossing and 27 within a detour of 300 um. A bank
+of about 40 flops at each of the four crossings would add about 10,000 um2,
+0.8% of the cell area, and take the set past 2%, so no bank is added, and a
+bus-wide stage needs a base-layer change.
+
+Names
+-----
+
+Every spare is named ``spare_cNN_KIND_I``: cluster number ``NN``, counted by
+the bottom row of the cluster's box from the bottom of the die upward, and
+then by its left edge from left to right, the cell's
+kind as in the table (``flop``, ``inv``, ``nand2``, ``nor2``, ``a21oi``,
+``o21ai``, ``a22oi``, ``xor2``, ``xnor2``, ``a21o``, ``mux2``, ``buf4``,
+``delay``, ``gate``, ``tielo``, ``tiehi``) and its number within the
+cluster. ``spare_c17_nand2_1`` is the second NAND gate of cluster 17, and
+``spare_c17_*`` selects the whole cluster, so an ECO script finds spares by a
+name query. The planner's report lists each cluster's kind and centre.
+
+Building release 1.2
+--------------------
+
+The ECO works on the routed database of release 1.1 after its timing ECO.
+It removes only the fillers under the planned cells, creates the spares and
+their ties at the planned sites with every start cell locked, and routes only
+the tie nets incrementally. The timing ECO stage then runs as in the other
+releases, followed by fill, the supply connections and the GDS. No
+functional net changes and no cell moves, so setup and hold in both modes at
+both corners must stay within 5 ps of release 1.1's. The 1.0 and 1.1
+sources, patch, scripts and sign-off configurations stay as they are.
+
+The goals of ``signoff/hrc_spare.toml`` come from the plan's counts and were
+set before the first layout run: at most 1,800 cells added (the 1,773 spares
+and ties, and a small allowance for the timing stage, which is expected to
+add nothing), none moved, and at most 1,000 nets routed again. The 1.1 ECO
+routed 1.75 nets again for each net that it touched, because the router also
+moves neighbouring wires, and 1.75 times the 461 tie nets is 807.
+
+Using a spare
+-------------
+
+A later fix may change ``Metal1`` to ``Metal5`` and ``Via1`` to ``Via4``
+only. The base layers (active, poly, implants and contacts) stay, and so do
+``TopMetal1`` and ``TopMetal2`` with the supply grid. Such a release keeps
+``base_layers`` in its ``[frozen]`` table.
+
+- A gate is taken by cutting its inputs off the tie net, that is, removing
+  the tie net's branch on ``Metal2`` and the ``Via1`` on each pin, and
+  routing the functional nets to those pins and its output to the load. The
+  tie keeps its other loads, and an input that the fix leaves unused stays
+  tied.
+- A spare flop takes ``D`` from the fix and ``SCE`` from a leaf of the
+  ``scan_en`` tree. ``RESET_B`` takes a leaf of the reset tree of its domain
+  only if the new register has a reset in the patched RTL, and stays on the
+  cluster's ``sg13g2_tiehi`` otherwise, as it is for the 6,246 flops without
+  a reset. Its clock comes from a leaf of the gated clock net of the
+  registers around it that share its enable, or from the cluster's spare
+  clock gate, whose ``CLK`` then takes a leaf of the ``clk`` tree, ``GATE``
+  the enable with the stall, and ``SCE`` the scan enable.
+- A ``clk`` flop joins a chain between the two consecutive ``clk`` flops of
+  any chain that give the least added scan wire, never in chain 0's ``pclk``
+  head or across its lockup latch: the earlier flop's ``Q`` net goes to the
+  spare's ``SCD``, and the spare's ``Q`` to the later flop's ``SCD``. On the
+  1.1 layout that adds a median of 26 um and at most 97 um of scan wire for
+  the first flop of each cluster, where the end of the nearest shortest chain
+  would add a median of 676 um. If the chain is then two flops longer than the
+  shortest, one flop moves to another chain where the two pass each other, as
+  in release 1.1, so the chains stay within one flop. A ``pclk`` flop joins
+  the head of chain 0 ahead of its lockup latch.
+- Unused spares stay tied, and the scan and four-state checks treat any flop
+  named ``spare_*`` whose clock is tied as a spare outside the chains.
 
 Sign-off
 ========
