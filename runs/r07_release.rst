@@ -1,6 +1,6 @@
-==============================
+===============================
 Run 7: release 1.0, clean clone
-==============================
+===============================
 
 The release checks ran from clean clones of commit 1a03158, each with an
 empty ``HOME`` and an empty ``build/``. That commit holds the code, flow,
@@ -31,6 +31,15 @@ Each check failed on its bad input, as it must.
     SIGNOFF PASS hrc: 30 passed; not applicable: lock, frozen, levels, faults
 
 ``.ci/run`` passed in 20 minutes on a third clone, beside the sign-off run.
+
+Later commits leave release 1.0's sources, constraints and layout scripts as
+they are, and add checks beside them and the release 1.1 ECO. Every later
+``make signoff`` therefore rebuilds release 1.0 first. From a clean clone of
+af9d532 it rebuilt the routed DEF byte for byte and gave SIGNOFF PASS with
+``rebuilt`` and ``record`` passing, and the view checks passed. From a clean
+clone of f562610 on a fresh machine it gave SIGNOFF PASS (30 passed,
+``rebuilt`` 7 of 7, ``record`` 16 of 16) and the view checks passed. That
+machine held no earlier DEF to compare with. Run 8 records both clones.
 
 Not run
 =======

@@ -21,14 +21,14 @@ eight. ``flow/eco_cones.py`` then took the fan-in cones of the 17 new flops and
 of ``answer_read_data_q[31:24]``, whose next state changed, up to the
 registers and ports that both netlists share:
 
-=====================================================  =======
-Item                                                   Count
-=====================================================  =======
-Registers, new / with a new next state                 17 / 8
-Gates copied from the patched netlist                  275
+======================================================  =======
+Item                                                    Count
+======================================================  =======
+Registers, new / with a new next state                  17 / 8
+Gates copied from the patched netlist                   275
 Gates found in the routed netlist and used as they are  24
-Input buffers for ports that 1.0 left unread           8
-=====================================================  =======
+Input buffers for ports that 1.0 left unread            8
+======================================================  =======
 
 We set the goals of ``signoff/hrc_sat.toml`` from these counts before the
 first layout run: at most 600 cells added, 60 moved and 1,500 nets routed
@@ -174,14 +174,20 @@ Release
 
 On commit c60753c ``signoff run signoff/hrc_sat.toml --release`` gave SIGNOFF
 PASS with nothing open (32 passed; ``rebuilt`` 7 of 7, ``record`` 16 of 16).
-A clean clone of af9d532 with an empty ``HOME`` ran ``make signoff``; release
-1.0 rebuilt its DEF byte for byte and passed as in run 7, and the ECO step
-failed the frozen exceptions' check on the seed-dependent gate choice above.
-Brought to c60753c, the clone ran the release 1.1 steps: its ECO DEF equalled
-the signed-off one, the own checks and the view checks passed, and sign-off
-gave SIGNOFF PASS. ``.ci/run`` passed on a clean clone of fa53b25 in 35
-minutes beside two sign-off runs, and on a clean clone of ad06348 in 22
-minutes on an idle machine.
+
+A clean clone of af9d532 with an empty ``HOME`` ran ``make signoff``. Release
+1.0 rebuilt its routed DEF byte for byte and gave SIGNOFF PASS with ``rebuilt``
+and ``record`` passing, and its view checks passed, as in run 7. The ECO step
+then failed the frozen exceptions' check on the seed-dependent gate choice
+above. The clone was brought to c60753c, whose code differs from af9d532 only
+in the make files, the cone extraction and the frozen exceptions' script, and
+ran the release 1.1 steps of ``make signoff``. Its ECO DEF equalled the
+signed-off one byte for byte, the own checks and the view checks passed, and
+sign-off gave SIGNOFF PASS (31 passed, ``lock`` not applicable in a clone).
+
+``.ci/run`` passed on a clean clone of fa53b25 in 35 minutes beside two
+sign-off runs, and on a clean clone of ad06348 with an empty ``HOME`` in 22
+minutes on an idle machine, the ECO's build and checks included.
 
 A single clean clone of f562610 (c60753c's code, with CI's two- and
 three-lane runs of the patched bench and ``make decks-extra`` added) with an
@@ -192,8 +198,9 @@ passed; the ECO was built and ``make sat-checks`` passed; release 1.1 gave
 SIGNOFF PASS (31 passed; ``rebuilt`` 7 of 7, ``record`` 16 of 16; ``lock``
 not applicable in a clone) and its view checks passed, each failing on its
 bad input as it must. The earlier runs' DEFs were not on that machine, so no
-DEF was compared byte for byte. The SHA-256 sums of the DEFs that this clone
-built, for the next rebuild to compare against::
+DEF was compared byte for byte, but the rebuilt views and the recorded
+figures equalled the committed ones. The SHA-256 sums of the DEFs that this
+clone built, for the next rebuild to compare against::
 
     dc7c54b76a6aeceb5a8d8c114ed30a034adc115e4ca7e5f2b862a50713473c08  build/flow/final/hrc.def
     7fc11c4c1178a55933840936442d4b5b045e9508833667db8b36811d3d95556e  build/sat/final/hrc.def
@@ -213,10 +220,14 @@ Lines from the sign-off report::
     PASS  goals        5 of 5 items passed, 0 s
     SIGNOFF PASS hrc-sat: 31 passed; not applicable: levels, faults, record
 
-The layout with the added cells marked in red, drawn 4 um larger
-(``make sat-final`` writes it as ``build/sat/final/hrc_added.png``):
-
 .. image:: ../doc/layout_1_1.png
+
+The picture is the routed layout of release 1.1 with the 461 cells that the
+functional and the timing ECO added marked in red, drawn 4 um larger
+(``make sat-final`` writes it as ``build/sat/final/hrc_added.png``). They are
+the clipping test and flags beside the subtractor, the read-data cones and
+held write data beside the bridge, and repair and hold buffers along the scan
+and clock wiring.
 
 Not run or left open
 ====================

@@ -10,18 +10,15 @@ IHP SG13G2 with nine two-port 256x32 SRAMs on an L-shaped outline, clocked at
 
 ![Routed layout, run 6](doc/layout.png)
 
-The picture is the routed layout of run 6 (commit fd0da0c): standard cells in
-blue, the nine macros in green, the soft blockage over the channel between
-lane 1's and lane 2's delay lines hatched, the vertical `TopMetal1` supply
-stripes in black, and the notch for the demodulator at the upper right.
+The picture is the routed layout of run 6 (commit fd0da0c): cells in blue,
+the nine macros in green, the soft blockage between the delay lines of lanes
+1 and 2 hatched, `TopMetal1` supply stripes in black, and the notch for the
+demodulator at the upper right.
 
 ## Targets and results
 
-The whole sign-off (`signoff run signoff/hrc.toml --record`) gave **SIGNOFF
-PASS** on commit fd0da0c: 29 checks passed and 5 did not apply (frozen,
-rebuilt, levels, faults, record). The project's own checks pass on the same
-layout. The figures below come from that run (run 6 in `runs/`) unless the
-source column names another.
+The figures come from run 6 (**SIGNOFF PASS**, `signoff run signoff/hrc.toml
+--record`) unless the source column names another run.
 
 | Target (specification) | Required | Measured | Source |
 |---|---|---|---|
@@ -49,59 +46,42 @@ source column names another.
 
 ## Status
 
-The design is signed off at every target above. The RTL is frozen as of
-commit b7ebaeb. The outline, 2395 x 1710 um, was derived from the routed area
-of that RTL and the specification's W/H (`doc/plan.rst`, Floorplan). After
-detailed routing a scripted ECO stage repairs setup and hold against the
-extracted parasitics of both corners (`flow/eco.tcl`). On run 6 it took the
-fast corner's hold from -0.032 ns to +0.116 ns with 1,728 buffers. The block
-is one flat level, so flat timing across a hierarchy does not apply.
-`signoff/pending` is empty.
+Releases 1.0 and 1.1 are signed off. Each gave SIGNOFF PASS against the
+limits above, and `signoff/pending` is empty. The RTL has been frozen since
+commit b7ebaeb. What was left out or is thin:
 
-The design's own planned size is that of the first synthesis: 63,800 cells,
-0.98 mm2 of synthesized cells, about 1.2 mm2 placed and about 2.1 mm2 in total
-with the macros. The specification's 103,000 cells is an estimate, and four
-lanes are the most it accepts.
+- The whole sign-off leaves out the kit deck's extra DRC and density rules at
+  this size. In run 9 (`make decks-extra`) the latch-up part did not finish
+  in 180 minutes, and the eight-hour rerun has not been made. The density
+  rules gave 93 markers, as fill is left to the chip (`doc/integration.rst`).
+- Five mutants survive in reset and enable logic. The reasons given in
+  `runs/r06_outline_eco.rst` come from probe runs, not a proof.
+- Setup at the slow corner has 84 ps of margin, on a multiply-accumulate path.
+- The unserved-tag drop cannot occur at four lanes, so it is tested in the
+  two- and three-lane builds only.
+- Power leaves out glitches, as its activity comes from a zero-delay simulation.
 
-What was left out or is thin:
+## Releases
 
-- The whole sign-off leaves out the kit deck's extra DRC rules, as a release
-  does above 10,000 cells, and does not ask for its density rules.
-  `make decks-extra` runs both on the 1.0 layout (`signoff/hrc_decks.toml`);
-  in run 9 it ended SIGNOFF FAIL because the latch-up part (LU.c, LU.c1) had
-  not finished after 180 minutes. The configuration now gives each part eight
-  hours, which has not been run. The other extra parts left no marker. The density rules left
-  93 markers, all minimum densities: the block has no metal or active fill,
-  which `doc/integration.rst` leaves to the chip's fill step.
-- Five mutants survive, in reset and enable logic. Each has a directed bench
-  run aimed at it, and the reason it still survives is in
-  `runs/r06_outline_eco.rst`; that reason comes from probe runs, not a proof.
-- Setup at the slow corner has 84 ps of margin, on a multiply-accumulate
-  path.
-- The unserved-tag drop can only occur below four lanes; the bench provokes
-  it in the two- and three-lane builds only.
-- Power leaves out glitches, because the workload's activity comes from a
-  simulation without cell delays.
+| Release | Commit | Change | Sign-off run | Record |
+|---|---|---|---|---|
+| 1.0 | 1a03158 | the block as designed | SIGNOFF PASS: run 6 (`--record`) on fd0da0c, run 7 (`--release`) on 1a03158 | `runs/r06_outline_eco.rst`, `runs/r07_release.rst` |
+| 1.1 | c60753c | saturation flags (`STATUS` bits 31:24) as a functional ECO on the 1.0 routed database, `eco/sat_flags.patch` | SIGNOFF PASS: run 8, `--record` on 41c899e and `--release` on c60753c | `runs/r08_saturation_eco.rst` |
+| 1.2 | in progress | spare cells in the base layers of the 1.1 layout, as an ECO | in progress | `runs/r10_spare_cells.rst` |
 
-Since release 1.0 the timing ECO stage fails on a negative slack after its own
-routing (`flow/eco_check.py`, review row V4) and the floorplan check wants the
-soft blockage over the channel between lane 1's and lane 2's delay lines on
-the placed DEF (row V5); `make check-eco-case` and `make check-channel-case`
-show each failing on a bad input.
+Open in each release, besides the items under Status:
 
-## Release 1.0
+- 1.0: the timing ECO lacks a stop on a negative slack, and the soft blockage
+  between lanes 1 and 2 is unchecked on the placed DEF. Both are checked since
+  (`make check-eco-case`, `make check-channel-case`). The fast timing model
+  pairs the cells' -40 C view with the SRAM's -55 C view, the kit's only one.
+- 1.1: what stays open from 1.0. The flags' flops are not behind a stall clock
+  gate, and the same-cycle priority of a saturation over its W1C is checked
+  only by the register file's unit bench.
+- 1.2: not signed off.
 
-Release 1.0 is commit 1a03158. Its figures are those of the whole
-sign-off of run 6 (commit fd0da0c, `runs/r06_outline_eco.rst`). From a clean
-clone of commit 1a03158 with an empty `HOME`, `make signoff` rebuilt a
-byte-identical layout, the ECO and every hand-off view, and gave SIGNOFF PASS
-with the `rebuilt` and `record` checks passing; the view checks passed after
-it, `signoff run signoff/hrc.toml --release` gave SIGNOFF PASS, and
-`.ci/run` passed (`runs/r07_release.rst`). Later commits leave its sources,
-constraints and layout scripts as they are and rebuild its layout byte for
-byte; they add checks beside it and the release 1.1 ECO.
-
-The views for chip integration, described in `doc/integration.rst`, are:
+The hand-off views are described in `doc/integration.rst`. Release 1.1's
+views are committed in `handoff/1.1/`.
 
 | View | File | Committed |
 |---|---|---|
@@ -113,138 +93,20 @@ The views for chip integration, described in `doc/integration.rst`, are:
 | Parasitics, slow and fast corner | `hrc_slow.spef`, `hrc_fast.spef` | no |
 | Pin order | `pin_order.cfg` | `flow/pin_order.cfg` |
 
-Sign-off's `rebuilt` check holds the committed views equal to the ones that
-`make handoff` builds, and `make handoff` checks the constraints, the abstract
-and the timing models against the layout and against sign-off's report.
-
-Open or left out in this release, each for the reason given under Status: the
-kit's extra DRC rules (latch-up unfinished in run 9) and the density rules
-(93 markers, no fill), the five surviving mutants,
-glitch power, the unserved-tag drop at four lanes, the ECO's missing stop on a
-negative slack, and the unchecked soft blockage. The fast timing model
-pairs the cells' -40 C view with the SRAM's -55 C view, the only fast view the
-kit has for it.
-
-## Release 1.1
-
-Release 1.1 adds the per-channel saturation flags of `STATUS` bits 31:24
-(`doc/interface.rst`) as a functional ECO on the routed database of release
-1.0, after its timing ECO. The RTL, model and bench change is
-`eco/sat_flags.patch`, which make applies to a copy of the sources under
-`build/sat`; the 1.0 sources, constraints, layout scripts and
-`signoff/hrc.toml` are those of release 1.0, which still rebuilds byte for
-byte. `flow/functional_eco.tcl` copies the cones of the new and changed
-registers from the patched synthesis into the database with every start cell
-locked, and `signoff/hrc_sat.toml` signs the result off with its own
-`[frozen]` table (pins, pin order, outline and placement kept, with the
-removed and moved cells listed) and goals on the ECO's figures. Release 1.1 is
-commit c60753c; the figures are those of its whole sign-off
-(`runs/r08_saturation_eco.rst`).
-
-![Release 1.1, the ECO's added cells in red](doc/layout_1_1.png)
-
-The picture is the routed layout of release 1.1 with the 461 cells that
-the functional and the timing ECO added marked in red, drawn 4 um larger:
-the clipping test and flags beside the subtractor, the read-data cones and
-held write data beside the bridge, and repair and hold buffers along the
-scan and clock wiring.
-
-| Figure | Release 1.0 | Release 1.1 |
-|---|---|---|
-| Sign-off verdict | SIGNOFF PASS (run 6) | SIGNOFF PASS, with `--record` |
-| Synthesized cells | 63,794 | 64,087 |
-| Cell area, routed, no fill | 1.225 mm2 | 1.230 mm2 |
-| Setup, `func`, slow corner | +0.084 ns | +0.083 ns |
-| Setup, `shift`, slow corner | +17.290 ns | +17.289 ns |
-| Hold, `func` and `shift`, fast corner | +0.104 ns, +0.104 ns | +0.105 ns, +0.105 ns |
-| Power at the workload | 111.9 mW | 112.1 mW |
-| Static drop, `VDD` and `VSS` | 0.093%, 0.107% | 0.094%, 0.107% |
-| DRC, LVS | 0 markers, clean | 0 markers, clean |
-| ECO: cells added, removed, resized, moved | | 461 (goal at most 600), 56, 31, 3 (goal at most 60) |
-| ECO: nets routed again | | 1,079 (goal at most 1,500) |
-| Frozen against 1.0 | | pins, pin order, outline and placement kept, 59 listed changes (56 removed, 3 moved) |
-| Netlist against the patched RTL | | sign-off `equiv` and `rtl` pass |
-| Scan chains | 12 of 775 or 776 flops | 12 of 776 or 777 flops, shift simulated through each |
-| Flops behind stall clock gates | 95.0% | 94.9% |
-
-Sign-off ran on commit 41c899e with `--record` (`signoff run signoff/hrc_sat.toml
---record`): 31 checks passed and `levels`, `faults` and `record` did not apply.
-The project's own checks pass on the ECO layout (`make sat-checks`: scan shift,
-four-state reset on the patched RTL and the ECO netlist, clock-gating share,
-the floorplan check and the frozen exceptions), and the 1.1 abstract equals
-the 1.0 one but for the antenna figures of `pwdata[31:24]`
-(`make check-lef-frozen`). `make handoff` builds and checks the views of both
-releases; those of 1.1 are committed in `handoff/1.1/`, and their checks pass
-(each timing model within 2.6 ps of the flat layout and 23.7 ps of sign-off,
-the constraints within 1 ps).
-
-On commit c60753c, `signoff run signoff/hrc_sat.toml --release` gave SIGNOFF
-PASS (32 passed, with `rebuilt` 7 of 7 and `record` 16 of 16). A clean clone
-of commit af9d532 with an empty `HOME` ran `make signoff`: release 1.0 rebuilt
-its routed DEF byte for byte and gave SIGNOFF PASS with `rebuilt` and `record`
-passing, and the view checks passed. Its ECO step then failed the frozen
-exceptions' check, which found the seed-dependent gate choice described in
-the run record; the clone was brought to c60753c (make files, the cone
-extraction and the record only) and ran the release 1.1 steps of
-`make signoff`: the ECO's DEF equalled the signed-off one byte for byte, the
-own checks passed, sign-off gave SIGNOFF PASS (31 passed, `lock` not
-applicable in a clone) and the view checks passed. `.ci/run` passed on a
-clean clone of commit ad06348 with an empty `HOME` in 22 minutes, the ECO's
-build and checks included.
-
-A single clean clone of commit f562610 (the code of c60753c, with CI's
-two-lane and three-lane runs of the patched bench and `make decks-extra`
-added) with an empty `HOME` then ran `make signoff` end to end in 80 minutes
-on a fresh machine, exit 0: release 1.0 gave SIGNOFF PASS (30 passed,
-`rebuilt` 7 of 7, `record` 16 of 16), its view checks passed, the ECO was
-built and its own checks passed, release 1.1 gave SIGNOFF PASS (31 passed,
-`rebuilt` 7 of 7, `record` 16 of 16; `lock` not applicable in a clone) and
-its view checks passed. The DEFs of the earlier runs were not on that
-machine, so the DEFs were not compared byte for byte; the rebuilt views and
-recorded figures equalled the committed ones. `.ci/run` on a second clean
-clone of f562610 with an empty `HOME` passed in 30 minutes 15 seconds, while
-`make decks-extra` held seven other cores; its 1.0 and ECO DEFs equal those
-of the `make signoff` clone byte for byte.
-
-Open in release 1.1, besides what stays open from release 1.0 (Status):
-
-- The same-cycle priority of a saturation over its W1C is checked exactly
-  by the register file's unit bench; the top bench cannot see that cycle
-  from the ports and accepts either order there.
-- The flags' flops are not behind a stall clock gate, like the drop flags.
-
 ## Using the repository
 
-`make test` is the test command, and CI runs it through `.ci/run`. It runs the
-model's tests, the unit benches, the top bench at two and three lanes and in
-the four-state simulator, sign-off's function checks (lock, design, bench,
-coverage, mutants), the layout flow at full size through detailed routing with
-its own checks, sign-off's early run on the placed design, the equivalence
-proof of the routed netlist, and the project's own checks (scan shift,
-four-state reset, clock-gating share), each of which is also shown to fail on
-a bad input. For release 1.1 it applies the patch to a copy of the sources,
-runs the patched model's tests, the register file's unit bench, the patched
-top bench at two and three lanes (every run, `satflags` included) and sign-off's
-lock, design and bench checks of `signoff/hrc_sat.toml`, builds the ECO on the
-routed 1.0 database and runs the own checks on it. `make signoff` rebuilds
-the layout, the ECO and the hand-off views from a clean checkout, runs the
-whole sign-off and then checks the views against its report, first for
-release 1.0 and then for release 1.1. `make handoff` writes the hand-off views (GDS, LEF,
-Liberty at the slow and fast corners, netlist, SPEF, SDC, pin order) into
-`build/flow/handoff/` and checks them, and those of release 1.1 into
-`build/sat/handoff/`; `make handoff-commit` and `make sat-handoff-commit` copy
-the committed ones into `handoff/` and `handoff/1.1/`. From a clean clone with
-an empty `HOME`, `.ci/run` took 20 minutes at commit 1a03158 and 22 minutes at
-commit ad06348 on an idle machine, and 30 minutes at commit f562610 beside a
-DRC run on seven other cores.
+`make test` is the test command, and CI runs it through `.ci/run` for both
+releases: model and bench runs, sign-off's function checks and early run,
+the flow at full size through detailed routing, the equivalence proof and
+the own checks. From a clean clone CI has taken 20 to 35 minutes.
+`make signoff` rebuilds both releases from a clean checkout, signs them off
+and checks their views. `make handoff` builds and checks the views, and
+`make handoff-commit` and `make sat-handoff-commit` copy them into `handoff/`
+and `handoff/1.1/`. The project needs:
 
-The project needs:
-
-- `signoff`, the machine's sign-off command, which is the project's sign-off;
-  only SIGNOFF PASS is signed off;
-- the synthesis, layout, equivalence and simulation tools named in
-  [tools/README.rst](tools/README.rst), with their versions and the step each
-  one runs;
+- `signoff`, the machine's sign-off command (only SIGNOFF PASS is signed off);
+- the synthesis, layout, equivalence and simulation tools, whose versions and
+  steps are listed in [tools/README.rst](tools/README.rst);
 - OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`,
   Verilator, KLayout and Python 3.
 
@@ -256,6 +118,7 @@ The project needs:
 | `tb/`, `tests/` | top bench, unit benches, own checks, test inputs in `tests/cases/` |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | floorplan, pins, power grid, scan, clock and report scripts, flow settings |
+| `eco/` | patches and scripts of the ECO releases |
 | `tools/` | everything that names the flow's tools |
 | `signoff/` | sign-off configuration, locked limits, feed points, open items |
 | `runs/` | table of runs and a record of each run that decided something |
