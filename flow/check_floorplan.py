@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Holds a placed or routed hrc DEF and the flow settings to the floorplan and scan targets.
 
-usage: check_floorplan.py LAYOUT.def [--target 62] [--tolerance 5]
+usage: check_floorplan.py LAYOUT.def [--target 62] [--tolerance 5] [--spares]
 """
 
 import argparse
@@ -15,6 +15,9 @@ from pathlib import Path
 import numpy
 
 FLOW = Path(__file__).resolve().parent
+sys.path.insert(0, str(FLOW))
+import spares  # noqa: E402
+
 SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 CHAINS = 12
 PHYSICAL = re.compile(r"sg13g2_(fill|decap|antenna)")
@@ -187,6 +190,7 @@ def main():
     parser.add_argument("--tolerance", type=float, default=5.0, help="allowed distance from the target, points")
     parser.add_argument("--config", default=str(FLOW / "config.mk"))
     parser.add_argument("--pending", default=str(FLOW.parent / "signoff" / "pending"))
+    parser.add_argument("--spares", action="store_true", help="judge the spare clusters of release 1.2")
     arguments = parser.parse_args()
 
     kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref"
@@ -357,7 +361,14 @@ def main():
                 drives[(instance, pin)] = net
             else:
                 loads.setdefault(net, []).append((instance, pin))
-    scan_flops = {name for name, component in components.items() if component["master"].startswith("sg13g2_sdf")}
+    # A spare flop whose clock a tie cell holds is outside the chains by design
+    tie_nets = {net for (instance, pin), net in drives.items()
+                if instance != "PIN" and components.get(instance, {}).get("master") in (spares.TIE_LOW, spares.TIE_HIGH)}
+    net_of = {connection: net for net, connections in layout["nets"].items() for connection in connections}
+    idle_spares = {name for name, component in components.items()
+                   if spares.NAME.match(name) and spares.is_register(component["master"]) and net_of.get((name, "CLK")) in tie_nets}
+    scan_flops = {name for name, component in components.items()
+                  if component["master"].startswith("sg13g2_sdf") and name not in idle_spares}
 
     # Repairs put buffers, delay cells and pairs of inverters into the chains
     def passed_on(instance):
@@ -422,6 +433,73 @@ def main():
                  f"{len(seen)} of {len(scan_flops)} scan flops on chains")
     checks.judge("lockup latch", len(latches) == 1 and latches[0][0] == 0,
                  f"latches on chains: {latches}")
+    if idle_spares:
+        print(f"NOTE {len(idle_spares)} spare flops with a tied clock stay outside the chains and the scan coverage")
+
+    # Spare clusters: complete, in the rows' free area, tied within the cluster, and one
+    # within reach of every functional register
+    if arguments.spares:
+        clusters = {}
+        for name, component in components.items():
+            match = spares.NAME.match(name)
+            if match:
+                clusters.setdefault(int(match.group(1)), []).append(name)
+        checks.judge("spare clusters", bool(clusters), f"{len(clusters)} clusters of "
+                     f"{sum(len(names) for names in clusters.values())} spare cells")
+        base = spares.base_counts()
+        complete = {}
+        incomplete = []
+        for number, names in sorted(clusters.items()):
+            found = {}
+            for name in names:
+                found[components[name]["master"]] = found.get(components[name]["master"], 0) + 1
+            if all(found.get(master, 0) >= count for master, count in base.items()):
+                boxes = [box(components[name], masters) for name in names]
+                complete[number] = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                                    (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
+            else:
+                incomplete.append(number)
+        checks.judge("spare cluster mix", not incomplete,
+                     f"{len(complete)} clusters hold the base mix" + (f", not {incomplete[:6]}" if incomplete else ""))
+        spare_boxes = [(name, box(components[name], masters)) for names in clusters.values() for name in names]
+        forbidden = keep_outs + [tuple(value) for value in layout["blockages"]] + [notch_box]
+        soft = [tuple(value) for value in layout["soft_blockages"]] or [
+            (x2, min(y1, v1), u1, max(y2, v2)) for x1, y1, x2, y2 in macro_boxes for u1, v1, u2, v2 in macro_boxes
+            if channel <= u1 - x2 < 2 * channel and v1 < y2 and y1 < v2]
+        misplaced = [name for name, cell in spare_boxes if any(overlap(cell, area) for area in forbidden + soft)]
+        checks.judge("spare places", not misplaced,
+                     f"{len(misplaced)} spare cells over a macro, its halo, a blockage, the soft blockage or the notch"
+                     + (f", such as {misplaced[0]}" if misplaced else ""))
+        untied = []
+        for names in clusters.values():
+            cluster_ties = {drives.get((name, pin)) for name in names
+                            for pin in masters[components[name]["master"]]["pins"]
+                            if components[name]["master"] in (spares.TIE_LOW, spares.TIE_HIGH)}
+            for name in names:
+                master = components[name]["master"]
+                if master in (spares.TIE_LOW, spares.TIE_HIGH):
+                    continue
+                for pin, direction in masters[master]["pins"].items():
+                    if direction == "INPUT" and net_of.get((name, pin)) not in cluster_ties:
+                        untied.append(f"{name}/{pin}")
+        checks.judge("spare ties", not untied, f"{len(untied)} spare inputs not on a tie of their own cluster"
+                     + (f", such as {untied[0]}" if untied else ""))
+        registers = [(name, box(component, masters)) for name, component in components.items()
+                     if component["place"] and spares.is_register(component["master"]) and not spares.NAME.match(name)]
+        worst = (0.0, None, None)
+        centres = numpy.array(list(complete.values())) if complete else numpy.zeros((0, 2))
+        numbers = list(complete)
+        for name, (x1, y1, x2, y2) in registers:
+            if not len(centres):
+                worst = (float("inf"), name, None)
+                break
+            distance = numpy.abs(centres[:, 0] - (x1 + x2) / 2) + numpy.abs(centres[:, 1] - (y1 + y2) / 2)
+            nearest = int(numpy.argmin(distance))
+            if distance[nearest] > worst[0]:
+                worst = (float(distance[nearest]), name, numbers[nearest])
+        checks.judge("spare reach", worst[0] <= spares.LIMIT_UM,
+                     f"{len(registers)} functional registers, the farthest {worst[0]:.1f} um from a complete cluster "
+                     f"along x plus y ({worst[1]}, cluster {worst[2]}), limit {spares.LIMIT_UM:.0f} um")
 
     # Density by region, for the record
     step = 5.0

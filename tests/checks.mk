@@ -114,6 +114,6 @@ gating-check-case:
 	@! $(PYTHON) tests/gating/gating_share.py --netlist tests/cases/gating_few_gated.v $(CHECK_LIBERTY) \
 	    > $(GATING_BUILD)/case.log || { echo "gating-check-case: FAIL (the case passed)"; exit 1; }
 	@grep -E "^(share|FAIL)" $(GATING_BUILD)/case.log
-	@grep -q "^share: 25.00%" $(GATING_BUILD)/case.log \
+	@grep -q "^share over functional registers: 25.00%" $(GATING_BUILD)/case.log \
 	    && echo "gating-check-case: PASS (two of eight registers counted, the case is rejected)" \
 	    || { echo "gating-check-case: FAIL (wrong count, see $(GATING_BUILD)/case.log)"; exit 1; }

@@ -11,6 +11,13 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import netlist  # noqa: E402
 
 READY_COPIES = r"u_output\.ready_(upper|bottom|corner)_q\b"
+SPARE = re.compile(r"^spare_c\d+_")
+
+
+def tied(graph, net):
+    """Whether a tie cell holds the net."""
+    driver = graph.drivers.get(net)
+    return driver is not None and driver[0] != "port" and graph.cells[driver[0].cell].functions.get(driver[1]) in ("0", "1")
 
 
 def reaches_ready(graph, net, ready, known):
@@ -75,15 +82,21 @@ def main():
         print(f"FAIL clock gating: no register matches {args.ready}")
         return 1
 
-    # Each register's clock, up to its port
+    # Each register's clock, up to its port. A spare flop whose clock is tied stays out of the
+    # functional share and counts as ungated in the share over all registers.
     known = {}
     stall_gated = []
     other_gated = []
     free = []
     unclocked = []
+    spares = []
     for instance in registers:
         cell = cells[instance.cell]
-        port, gates = graph.clock_root(graph.net(instance, cell.clock_pin))
+        clock = graph.net(instance, cell.clock_pin)
+        if SPARE.match(instance.name) and tied(graph, clock):
+            spares.append(instance)
+            continue
+        port, gates = graph.clock_root(clock)
         if port is None:
             unclocked.append(instance)
         if any(reaches_ready(graph, graph.net(gate, cells[gate.cell].gate_enable_pin), ready, known) for gate in gates):
@@ -93,18 +106,24 @@ def main():
         else:
             free.append(instance)
 
-    flops = sum(cells[i.cell].sequential == "ff" for i in registers)
-    latches = len(registers) - flops
+    functional = len(registers) - len(spares)
+    flops = sum(cells[i.cell].sequential == "ff" for i in registers) - len(spares)
+    latches = functional - flops
     gates = [i for i in graph.netlist.instances if cells[i.cell].clock_gate]
+    spare_gates = [g for g in gates if SPARE.match(g.name) and tied(graph, graph.net(g, cells[g.cell].clock_pin or "CLK"))]
+    gates = [g for g in gates if g not in spare_gates]
     stall_gates = sum(reaches_ready(graph, graph.net(g, cells[g.cell].gate_enable_pin), ready, known) for g in gates)
-    share = 100.0 * len(stall_gated) / len(registers)
+    share = 100.0 * len(stall_gated) / functional
+    share_all = 100.0 * len(stall_gated) / len(registers)
     print(f"netlist: {args.netlist}")
-    print(f"registers: {len(registers)} ({flops} flops, {latches} latches), clock gates: {len(gates)}, "
+    print(f"registers: {functional} ({flops} flops, {latches} latches), clock gates: {len(gates)}, "
           f"of them enabled through the ready copies: {stall_gates}")
+    print(f"spares with a tied clock: {len(spares)} flops, {len(spare_gates)} clock gates")
     print(f"ready copies: {', '.join(sorted(ready))}")
     print(f"behind a stall gate: {len(stall_gated)}, behind other gates: {len(other_gated)}, "
           f"on a free clock: {len(free)}")
-    print(f"share: {share:.2f}% (at least {args.minimum:g}%)")
+    print(f"share over functional registers: {share:.2f}% (at least {args.minimum:g}%)")
+    print(f"share over all registers, spares counted as ungated: {share_all:.2f}% (at least {args.minimum:g}%)")
 
     # Registers not behind a stall gate, by unit
     groups = defaultdict(lambda: defaultdict(int))
@@ -127,6 +146,8 @@ def main():
         failures.append(f"{len(unclocked)} registers have a clock from no port, first {unclocked[0].name}")
     if share < args.minimum:
         failures.append(f"share {share:.2f}% below {args.minimum:g}%")
+    if share_all < args.minimum:
+        failures.append(f"share over all registers {share_all:.2f}% below {args.minimum:g}%")
     for failure in failures:
         print(f"FAIL {failure}")
     print("clock gating: " + ("FAIL" if failures else "PASS"))

@@ -2,6 +2,7 @@
 """Trace the scan chains of a stitched netlist and write their lengths for the shift bench."""
 
 import argparse
+import re
 import sys
 from pathlib import Path
 
@@ -51,6 +52,22 @@ def source_port(graph, net):
         parity ^= kind == "inverter"
         net = graph.net(instance, cell.inputs()[0])
     return None, parity
+
+
+SPARE = re.compile(r"^spare_c\d+_")
+
+
+def tied(graph, net):
+    """Whether a tie cell holds the net."""
+    driver = graph.drivers.get(net)
+    return driver is not None and driver[0] != "port" and graph.cells[driver[0].cell].functions.get(driver[1]) in ("0", "1")
+
+
+def idle_spare(graph, instance):
+    """A spare cell whose clock is still tied."""
+    cell = graph.cells[instance.cell]
+    clock_pin = cell.clock_pin or "CLK"
+    return bool(SPARE.match(instance.name)) and clock_pin in instance.pins and tied(graph, graph.net(instance, clock_pin))
 
 
 def tied_high(graph, net):
@@ -148,9 +165,17 @@ def main():
         for latch in latches:
             print(f"chain {chain}: lockup latch {latch.name} after {members.index(latch)} flops")
 
-    # Every flop on a chain, and every scan enable from the port
+    # Every flop on a chain, and every scan enable from the port. A spare flop whose clock is
+    # tied stays outside the chains, with its scan enable and scan data tied too.
+    spares = []
     for instance in netlist.sequential_instances(graph):
         cell = cells[instance.cell]
+        if instance.name not in on_chain and idle_spare(graph, instance):
+            spares.append(instance)
+            loose = [pin for pin in (cell.scan_enable_pin, cell.scan_in_pin) if pin and not tied(graph, graph.net(instance, pin))]
+            if loose:
+                failures.append(f"spare flop {instance.name} is off the chains with {', '.join(loose)} not tied")
+            continue
         if cell.sequential == "ff" and instance.name not in on_chain:
             failures.append(f"flop {instance.name} ({instance.cell}) is on no chain")
         if cell.scan_enable_pin:
@@ -159,11 +184,17 @@ def main():
                 failures.append(f"flop {instance.name}: {cell.scan_enable_pin} is not driven by scan_en")
     for instance in graph.netlist.instances:
         cell = cells[instance.cell]
+        if cell.clock_gate and "SCE" in instance.pins and idle_spare(graph, instance):
+            if not tied(graph, graph.net(instance, "SCE")):
+                failures.append(f"spare clock gate {instance.name} has SCE not tied")
+            continue
         if cell.clock_gate and "SCE" in instance.pins:
             port, parity = source_port(graph, graph.net(instance, "SCE"))
             if port != "scan_en" or parity:
                 failures.append(f"clock gate {instance.name}: SCE is not driven by scan_en")
 
+    if spares:
+        print(f"spare flops outside the chains, clock, scan enable and scan data tied: {len(spares)}")
     print("chain lengths: " + " ".join(str(length) for length in lengths))
     print(f"flops on chains: {sum(lengths)}, longest {max(lengths)}, shortest {min(lengths)}")
     if max(lengths) - min(lengths) > 1:
