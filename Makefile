@@ -34,7 +34,7 @@ include eco/sat.mk
 include eco/spare.mk
 
 # Everything CI runs
-test: model-test unit-test bench-lanes bench-four-state signoff-ci flow-ci checks check-cases sat-test sat-checks
+test: model-test unit-test bench-lanes bench-four-state signoff-ci flow-ci checks check-cases sat-test sat-checks spare-test
 
 # The whole sign-off on a layout rebuilt from this checkout, with the hand-off views that it
 # holds to the committed ones, and then the checks of those views against its report; then

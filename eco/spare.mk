@@ -7,7 +7,7 @@ SPARE_START_DEF := $(SAT_FINAL_DIR)/hrc.def
 
 include tools/spare.mk
 
-.PHONY: spare-plan spare-layout spare-final spare-checks spare-frozen-check
+.PHONY: spare-plan spare-layout spare-final spare-checks spare-signoff-ci spare-test
 
 # The plan: every spare's name, cell, place and tie, from the routed 1.1 DEF
 $(SPARE_BUILD)/spares.tcl $(SPARE_BUILD)/plan.txt &: $(SPARE_START_DEF) flow/spare_plan.py flow/spares.py flow/outline.tcl
@@ -42,6 +42,13 @@ spare-checks: spare-layout
 	$(PYTHON) flow/check_floorplan.py $(SPARE_FINAL_DIR)/hrc.def --spares > $(SPARE_FINAL_DIR)/check.txt; \
 	    status=$$?; grep -v "^PASS" $(SPARE_FINAL_DIR)/check.txt; grep "^PASS spare" $(SPARE_FINAL_DIR)/check.txt; exit $$status
 	$(MAKE) --no-print-directory check-spare-case
+
+# Sign-off's lock and design checks of the 1.2 configuration. Its sources are those of
+# release 1.1, whose bench runs in sat-test.
+spare-signoff-ci: $(SAT_BUILD)/design.json
+	$(SIGNOFF) run signoff/hrc_spare.toml --only lock,design --out $(BUILD)/signoff-spare-ci
+
+spare-test: spare-checks spare-signoff-ci
 
 # The floorplan check must fail on the 1.2 DEF with one cluster left out
 check-spare-case: $(SPARE_FINAL_DIR)/hrc.def tests/cases/spare_cluster_case.py

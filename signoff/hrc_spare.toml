@@ -139,6 +139,8 @@ extra_rules = false
 [frozen]
 start = "build/sat/final/hrc.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+except = ["spare_c*"]
+reason = "the spare cells of release 1.2, all named spare_cNN_KIND_I: their 87 flops and 9 clock gates have tied clocks and belong to no clock tree, and no flop drives anything, so they count as added cells of the tree and the logic"
 
 # Goals from the plan's counts (doc/plan.rst, Spare cells), set before the first layout run
 [[goal]]
