@@ -27,3 +27,17 @@ hrc-sat,setup_slack_ns,0.082705
 hrc-sat,synth_cells,64087
 hrc-sat,timed_endpoints,44359
 hrc-sat,wire_length_um,3.42734e+06
+hrc-spare,bench_frame_cycles,192
+hrc-spare,cell_area_um2,1.25218e+06
+hrc-spare,core_area_um2,3.7355e+06
+hrc-spare,die_area_um2,4.09545e+06
+hrc-spare,excepted_endpoints,292
+hrc-spare,exceptions,12
+hrc-spare,hold_slack_ns,0.105174
+hrc-spare,max_delays_ns,26.221
+hrc-spare,period_ns,6.221
+hrc-spare,power_mw,112.104
+hrc-spare,setup_slack_ns,0.08253
+hrc-spare,synth_cells,64087
+hrc-spare,timed_endpoints,44359
+hrc-spare,wire_length_um,3.44305e+06
