@@ -201,6 +201,45 @@ The timing models and constraints of release 1.1 are written from its own
 layout, so their clock arrivals and port figures are those of that layout;
 they differ from those of release 1.0 by a few ps.
 
+Release 1.2
+===========
+
+Release 1.2 adds spare cells to the layout of release 1.1, so that a later fix
+can be made in the metal and via layers alone. The function, the outline, the
+pins and their order, the supply stripes, the clocks and the resets are
+those of release 1.1. The 1.2 abstract equals the 1.1 one in outline, pins
+and obstructions (``make check-lef-spare``). Only the antenna figures of
+``in_i[14]`` differ, because the router moved part of that net's wire when it
+routed the spares' ties.
+
+The spares stand in 78 clusters between the functional cells, one within
+150 um of every register. Their inputs are tied low, except the flops'
+resets, which are tied high, and their outputs are open. They are not on
+the scan chains, so the chains keep 776 or 777 flip-flops. ``doc/plan.rst``
+(Spare cells) gives the mix and how a fix takes a spare. The figures below
+come from the cells' Liberty and sign-off's run 10
+(``runs/r10_spare_cells.rst``), and the timing models and constraints of
+release 1.2 are written from its own layout.
+
+============================  ==============================================
+Figure                        Release 1.2
+============================  ==============================================
+Spare cells                   1,312 logic cells and 461 tie cells
+Mix                           87 scan flip-flops, 9 clock gates, 156
+                              delay cells, 78 ``buf_4``, 156 inverters and
+                              826 other gates
+Area                          22,457 um2, 1.83% of the cell area
+Leakage of the spares         0.30 uW at 1.2 V, 25 C and 1.24 uW at
+                              1.08 V, 125 C, from the cells' Liberty
+Power at the workload         112.1 mW at the typical corner, as in 1.1
+Static drop                   1.13 mV (0.094%) on ``VDD``, 1.29 mV (0.107%)
+                              on ``VSS``
+Port registers' clock skew    0.112 ns for ``clk`` and 0.024 ns for ``pclk``
+                              from their mean arrival, slow corner
+============================  ==============================================
+
+Views
+=====
 
 ``make handoff`` builds every view into ``build/flow/handoff/`` from the
 database after the timing ECO, and checks them against the layout. The LEF,
@@ -208,7 +247,9 @@ both timing models and the four constraint files are also committed in
 ``handoff/``, and sign-off holds them equal to the rebuilt ones. The views of
 release 1.0 come from commit 1a03158. ``make sat-handoff`` builds and checks
 the views of release 1.1 in ``build/sat/handoff/`` from the ECO's database,
-by the same rules; they are committed in ``handoff/1.1/``.
+by the same rules; they are committed in ``handoff/1.1/``. ``make
+spare-handoff`` does the same for release 1.2 in ``build/spare/handoff/``,
+committed in ``handoff/1.2/``.
 
 =====================  ======================================================
 View                   Contents

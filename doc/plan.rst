@@ -925,11 +925,13 @@ The block is signed off by the sign-off command with ``signoff/hrc.toml``, at
 both modes and the slow, typical and fast corners. Release 1.1 has its own
 configuration, ``signoff/hrc_sat.toml``, with the same locked limits, the
 patched sources, a ``[frozen]`` table against the 1.0 layout and goals on the
-ECO's figures. The project's own checks
+ECO's figures, and release 1.2 has ``signoff/hrc_spare.toml``, with a
+``[frozen]`` table against the 1.1 layout. The project's own checks
 cover what it does not measure: utilization over the L, the outline's shape,
 macro sites and orientation, the macro halos, the free notch and corridor,
-pin edges and order, routing layers in the settings and the layout, and the
-scan chains (``flow/check_floorplan.py``), the share of
+pin edges and order, routing layers in the settings and the layout, the
+scan chains and, in release 1.2, the spare clusters' mix, places, ties and
+reach (``flow/check_floorplan.py``), the share of
 flip-flops behind stall clock gates, a scan shift through every chain, and a
 four-state simulation after reset. The block is one flat level, so flat
 timing across a hierarchy does not apply.

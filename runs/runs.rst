@@ -23,6 +23,7 @@ Run   Record                  Commit   Stage reached  WNS     TNS    Hold    Ove
 7     r07_release             1a03158  sign-off       +0.084  0.000  +0.104  1         0     1.225
 8     r08_saturation_eco      41c899e  sign-off       +0.083  0.000  +0.105  n/a       0     1.230
 9     r09_extra_decks         f562610  extra DRC      n/a     n/a    n/a     n/a       93    1.225
+10    r10_spare_cells         f85b1ad  sign-off       +0.083  0.000  +0.105  n/a       0     1.252
 ====  ======================  =======  =============  ======  =====  ======  ========  ====  =====
 
 Run 2 placed at -0.096 ns (TNS -0.099) before the clock tree; its figures are
@@ -38,3 +39,5 @@ global route of its own, only the incremental routing of its changed nets.
 Run 9 built no layout: it ran the kit deck's extra and density rules on
 release 1.0's layout, rebuilt from a clean clone; its DRC figure counts the
 density markers, and the latch-up part did not finish.
+Run 10 is release 1.2, the spare cells placed on run 8's routed database
+with only the tie nets routed incrementally; its area includes the spares.

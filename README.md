@@ -46,14 +46,15 @@ The figures come from run 6 (**SIGNOFF PASS**, `signoff run signoff/hrc.toml
 
 ## Status
 
-Releases 1.0 and 1.1 are signed off. Each gave SIGNOFF PASS against the
+Releases 1.0, 1.1 and 1.2 are signed off. Each gave SIGNOFF PASS against the
 limits above, and `signoff/pending` is empty. The RTL has been frozen since
 commit b7ebaeb. What was left out or is thin:
 
 - The whole sign-off leaves out the kit deck's extra DRC and density rules at
   this size. In run 9 (`make decks-extra`) the latch-up part did not finish
-  in 180 minutes, and the eight-hour rerun has not been made. The density
-  rules gave 93 markers, as fill is left to the chip (`doc/integration.rst`).
+  in 180 minutes; the rerun with eight hours a part is recorded in run 11 and
+  had not ended either. The density rules gave 93 markers, as fill is left to
+  the chip (`doc/integration.rst`).
 - Five mutants survive in reset and enable logic. The reasons given in
   `runs/r06_outline_eco.rst` come from probe runs, not a proof.
 - Setup at the slow corner has 84 ps of margin, on a multiply-accumulate path.
@@ -67,7 +68,7 @@ commit b7ebaeb. What was left out or is thin:
 |---|---|---|---|---|
 | 1.0 | 1a03158 | the block as designed | SIGNOFF PASS: run 6 (`--record`) on fd0da0c, run 7 (`--release`) on 1a03158 | `runs/r06_outline_eco.rst`, `runs/r07_release.rst` |
 | 1.1 | c60753c | saturation flags (`STATUS` bits 31:24) as a functional ECO on the 1.0 routed database, `eco/sat_flags.patch` | SIGNOFF PASS: run 8, `--record` on 41c899e and `--release` on c60753c | `runs/r08_saturation_eco.rst` |
-| 1.2 | in progress | spare cells in the base layers of the 1.1 layout, as an ECO | in progress | `runs/r10_spare_cells.rst` |
+| 1.2 | f85b1ad | 78 clusters of spare cells (1,773 cells, 1.83% of the cell area) in the base layers of the 1.1 layout, as an ECO, `flow/spare_eco.tcl` | SIGNOFF PASS: run 10, `--record` on f85b1ad | `runs/r10_spare_cells.rst` |
 
 Open in each release, besides the items under Status:
 
@@ -78,10 +79,13 @@ Open in each release, besides the items under Status:
 - 1.1: what stays open from 1.0. The flags' flops are not behind a stall clock
   gate, and the same-cycle priority of a saturation over its W1C is checked
   only by the register file's unit bench.
-- 1.2: not signed off.
+- 1.2: what stays open from 1.1. No fix has used the spares yet, so the
+  metal-only path of the plan has been worked through by review only, and a
+  bus-wide pipeline stage across the inner corner cannot be built from them
+  (review row P1).
 
-The hand-off views are described in `doc/integration.rst`. Release 1.1's
-views are committed in `handoff/1.1/`.
+The hand-off views are described in `doc/integration.rst`. Those of releases
+1.1 and 1.2 are committed in `handoff/1.1/` and `handoff/1.2/`.
 
 | View | File | Committed |
 |---|---|---|
@@ -95,14 +99,16 @@ views are committed in `handoff/1.1/`.
 
 ## Using the repository
 
-`make test` is the test command, and CI runs it through `.ci/run` for both
-releases: model and bench runs, sign-off's function checks and early run,
-the flow at full size through detailed routing, the equivalence proof and
-the own checks. From a clean clone CI has taken 20 to 35 minutes.
-`make signoff` rebuilds both releases from a clean checkout, signs them off
-and checks their views. `make handoff` builds and checks the views, and
-`make handoff-commit` and `make sat-handoff-commit` copy them into `handoff/`
-and `handoff/1.1/`. The project needs:
+`make test` is the test command, and CI runs it through `.ci/run` for all
+three releases: model and bench runs, sign-off's function checks and early
+run, the flow at full size through detailed routing, the equivalence proof,
+the 1.1 and 1.2 layouts and the own checks of each. From a clean clone CI
+has taken 20 to 35 minutes (35 minutes with the 1.2 layout, beside a
+sign-off run). `make signoff` rebuilds the three releases from a clean
+checkout, signs them off and checks their views. `make handoff` builds and
+checks the views, and `make handoff-commit`, `make sat-handoff-commit` and
+`make spare-handoff-commit` copy them into `handoff/`, `handoff/1.1/` and
+`handoff/1.2/`. The project needs:
 
 - `signoff`, the machine's sign-off command (only SIGNOFF PASS is signed off);
 - the synthesis, layout, equivalence and simulation tools, whose versions and
