@@ -283,3 +283,10 @@ flat layout on the same parasitics within 2.8 ps, and those of sign-off
 within 24 ps, because the hand-off's own extraction differs a little from
 sign-off's. ``make handoff`` fails at more than 5 ps and 30 ps. The model's
 delay arcs carry no derate, so the top must apply its 5% itself.
+
+Each model is written in a session that loads its own corner alone. With both
+corners loaded, the fast model would take the slow corner's delays: read so at
+the fast corner, the model of release 1.0 gave the stream's output hold as
+1.627 ns where the flat layout has 0.240 ns, which would hide a hold miss at
+the top. ``make handoff`` reads the slow model as the fast one and fails
+unless all ten port groups then lie beyond 5 ps (``check-liberty-corner-case``).

@@ -29,7 +29,7 @@ HANDOFF_VIEWS := hrc.gds hrc.lef hrc.v $(foreach corner,$(HANDOFF_CORNERS),hrc_$
 HANDOFF_COMMITTED := hrc.lef $(foreach corner,$(HANDOFF_CORNERS),hrc_$(corner).lib) $(HANDOFF_SDC)
 
 .PHONY: handoff handoff-views handoff-checks handoff-commit check-sdc-slack check-sdc-case check-lef check-lef-case check-liberty \
-    check-liberty-case
+    check-liberty-case check-liberty-corner-case
 
 handoff: handoff-views handoff-checks
 
@@ -37,7 +37,8 @@ handoff: handoff-views handoff-checks
 handoff-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 	ls -l $^
 
-handoff-checks: check-sdc-slack check-sdc-case check-lef check-lef-case check-liberty check-liberty-case
+handoff-checks: check-sdc-slack check-sdc-case check-lef check-lef-case check-liberty check-liberty-case \
+    check-liberty-corner-case
 
 # The committed copies, which sign-off holds equal to the ones just built
 handoff-commit: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED))
@@ -135,3 +136,21 @@ check-liberty-case: $(HANDOFF_DIR)/cases/liberty_setup_case.tsv $(HANDOFF_DIR)/s
 	    --tolerance 1e9 --model-tolerance 5 slow $(filter %.tsv,$^) > $(HANDOFF_DIR)/cases/liberty_setup_case.txt
 	grep "^slow    setup  samples .* FAIL$$" $(HANDOFF_DIR)/cases/liberty_setup_case.txt
 	test $$(grep -c " FAIL$$" $(HANDOFF_DIR)/cases/liberty_setup_case.txt) -eq 1
+
+# Each corner's model is written in a session that loads that corner alone. With both loaded
+# the fast model would take the slow corner's delays, and at the top its output hold would
+# look over a nanosecond better than it is. The comparison must reject the slow model read as
+# the fast one: every group, the stream's output hold among them, then lies far off.
+$(HANDOFF_DIR)/cases/liberty_corner_case.tsv: $(HANDOFF_DIR)/hrc_slow.lib $(HANDOFF_DIR)/liberty/hrc_wrapper.v \
+    $(HANDOFF_DIR)/hrc_func_fast.sdc flow/handoff/liberty_slack.tcl
+	mkdir -p $(@D)
+	CELL_LIB=$(CORNER_CELLS_fast) MODEL_LIB=$< WRAPPER=$(HANDOFF_DIR)/liberty/hrc_wrapper.v \
+	    SDC=$(HANDOFF_DIR)/hrc_func_fast.sdc OUT=$@ $(PINNED) sta -no_init -no_splash -exit \
+	    flow/handoff/liberty_slack.tcl > $@.log 2>&1
+
+check-liberty-corner-case: $(HANDOFF_DIR)/cases/liberty_corner_case.tsv $(HANDOFF_DIR)/slack/func_fast.handoff.tsv \
+    flow/handoff/compare_liberty.py
+	! $(PYTHON) flow/handoff/compare_liberty.py --report $(SIGNOFF_REPORT) --def $(SIGNOFF_DEF) \
+	    --tolerance 1e9 --model-tolerance 5 fast $(filter %.tsv,$^) > $(HANDOFF_DIR)/cases/liberty_corner_case.txt
+	grep "^fast    hold   stream .* FAIL$$" $(HANDOFF_DIR)/cases/liberty_corner_case.txt
+	test $$(grep -c " FAIL$$" $(HANDOFF_DIR)/cases/liberty_corner_case.txt) -eq 10
