@@ -192,6 +192,60 @@ The SHA-256 of the 1.2 DEF, for the next rebuild to compare against::
 The routed layout of release 1.2 with the 1,773 spare cells in red, drawn
 4 um larger (``make spare-final``, commit f85b1ad).
 
+Release
+=======
+
+On commit b7e67c8, whose layout code is f85b1ad's (the commits since changed
+only records, the committed views and the hand-off checks), ``signoff run signoff/hrc_spare.toml
+--release`` gave SIGNOFF PASS with nothing open, on the layout that the same
+session rebuilt in the working copy with 8 pinned threads (its 1.1 and 1.2
+DEFs have the SHA-256 sums above and run 8's). The run started at 14:18:36
+and ended at 14:33:12 UTC on 2026-12-22. Lines from its report::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 312 s
+            note: clock_tree: frozen.except allows 96 changes
+            note: logic: frozen.except allows 87 changes
+    PASS  slack        42 of 42 items passed, 158 s
+    PASS  lvs          10 of 10 items passed, 773 s
+    PASS  drc          3 of 3 items passed, 791 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... cell_area_um2=1.2522e+06 wire_length_um=3.443e+06 power_mw=112.1
+             period_ns=6.221 setup_slack_ns=0.08253 hold_slack_ns=0.10517 ...
+    SIGNOFF PASS hrc-spare: 32 passed; not applicable: levels, faults
+
+``make spare-handoff-checks`` then passed against that report: the
+self-contained constraints within 1 ps of the project's, the abstract's
+outline, pins and obstructions equal to 1.1's, the timing models within 5 ps
+of the flat layout and 30 ps of sign-off, and each case failing on its bad
+input.
+
+A clean clone of commit 22e86a4 with an empty ``HOME`` ran ``make signoff``
+from 13:24:51 to 14:18:06 UTC on 2026-12-22 (53 minutes) and exited 0:
+
+=======  ==============================================================
+Release  Result in the clone
+=======  ==============================================================
+1.0      SIGNOFF PASS, 30 passed (``lock`` and ``frozen`` not applicable)
+1.1      SIGNOFF PASS, 31 passed (``lock`` not applicable in a clone)
+1.2      SIGNOFF PASS, 31 passed (``lock`` not applicable in a clone)
+=======  ==============================================================
+
+Each release's own checks and view checks passed there, and each case failed
+on its bad input as it must. The three DEFs that the clone built have the
+SHA-256 sums of runs 8 and 10 (``dc7c54b7...``, ``7fc11c4c...``,
+``679d6f5b...``), byte for byte. The clone was then brought to b7e67c8 and
+ran ``make handoff-checks``, ``make sat-handoff-checks`` and ``make
+spare-handoff-checks`` again, which passed with the new case: read as the
+fast model, each release's slow model put the stream's output hold at
+1.627, 1.628 and 1.635 ns where the flat layout has 0.240 ns, and all ten
+port groups failed, as the case requires.
+
+CI (``.ci/run``) passed on commit 22e86a4 in 1,845 seconds (30 min 45 s),
+with the 1.2 layout built.
+
 Not run or open
 ===============
 

@@ -41,3 +41,5 @@ release 1.0's layout, rebuilt from a clean clone; its DRC figure counts the
 density markers, and the latch-up part did not finish.
 Run 10 is release 1.2, the spare cells placed on run 8's routed database
 with only the tie nets routed incrementally; its area includes the spares.
+Its ``--release`` run was on commit b7e67c8, and a clean clone of 22e86a4
+rebuilt and signed off all three releases.

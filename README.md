@@ -68,7 +68,7 @@ commit b7ebaeb. What was left out or is thin:
 |---|---|---|---|---|
 | 1.0 | 1a03158 | the block as designed | SIGNOFF PASS: run 6 (`--record`) on fd0da0c, run 7 (`--release`) on 1a03158 | `runs/r06_outline_eco.rst`, `runs/r07_release.rst` |
 | 1.1 | c60753c | saturation flags (`STATUS` bits 31:24) as a functional ECO on the 1.0 routed database, `eco/sat_flags.patch` | SIGNOFF PASS: run 8, `--record` on 41c899e and `--release` on c60753c | `runs/r08_saturation_eco.rst` |
-| 1.2 | f85b1ad | 78 clusters of spare cells (1,773 cells, 1.83% of the cell area) in the base layers of the 1.1 layout, as an ECO, `flow/spare_eco.tcl` | SIGNOFF PASS: run 10, `--record` on f85b1ad | `runs/r10_spare_cells.rst` |
+| 1.2 | b7e67c8 | 78 clusters of spare cells (1,773 cells, 1.83% of the cell area) in the base layers of the 1.1 layout, as an ECO, `flow/spare_eco.tcl` | SIGNOFF PASS: run 10, `--record` on f85b1ad and `--release` on b7e67c8 | `runs/r10_spare_cells.rst` |
 
 Open in each release, besides the items under Status:
 
@@ -103,9 +103,10 @@ The hand-off views are described in `doc/integration.rst`. Those of releases
 three releases: model and bench runs, sign-off's function checks and early
 run, the flow at full size through detailed routing, the equivalence proof,
 the 1.1 and 1.2 layouts and the own checks of each. From a clean clone CI
-has taken 20 to 35 minutes (35 minutes with the 1.2 layout, beside a
-sign-off run). `make signoff` rebuilds the three releases from a clean
-checkout, signs them off and checks their views. `make handoff` builds and
+has taken 20 to 35 minutes; with the 1.2 layout it took 31 minutes at
+commit 22e86a4. `make signoff` rebuilds the three releases from a clean
+checkout, signs them off and checks their views (53 minutes for all three,
+run 10). `make handoff` builds and
 checks the views, and `make handoff-commit`, `make sat-handoff-commit` and
 `make spare-handoff-commit` copy them into `handoff/`, `handoff/1.1/` and
 `handoff/1.2/`. The project needs:
