@@ -254,4 +254,9 @@ Not run or open
   not run through the router with ``base_layers`` frozen.
 - A bus-wide pipeline stage across the inner corner cannot be built from the
   set (review row P1).
+- The repetition check of the tree pairs the 1.2 make rules
+  (``tools/spare.mk``) with those of 1.1 (``tools/sat.mk``), and the tie nets'
+  routing loop of ``flow/spare_eco.tcl`` with the one of
+  ``flow/functional_eco.tcl``, alike in shape. They are left apart, because
+  merging them would change the 1.1 scripts, which stay as they were built.
 - What stays open from releases 1.0 and 1.1 stays open (README, Status).
