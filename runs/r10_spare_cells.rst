@@ -244,7 +244,9 @@ fast model, each release's slow model put the stream's output hold at
 port groups failed, as the case requires.
 
 CI (``.ci/run``) passed on commit 22e86a4 in 1,845 seconds (30 min 45 s),
-with the 1.2 layout built.
+with the 1.2 layout built, and on a clean clone of b8aa644 with an empty
+``HOME`` in 14 minutes 9 seconds (14:48:58 to 15:03:07 UTC), beside run 11's
+DRC on one core.
 
 Not run or open
 ===============
