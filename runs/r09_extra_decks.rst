@@ -35,7 +35,8 @@ Density rules                      93        all minimum-density rules; no fill
 =================================  ========  =================================
 
 The latch-up part is the one extra check with no result. ``signoff/hrc_decks.toml``
-now sets a patience of 8, eight hours a part; that run has not been made.
+now sets a patience of 8, eight hours a part; run 11 made that run, and
+every part ended, the latch-up part with no marker.
 
 Density
 =======

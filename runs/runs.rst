@@ -24,6 +24,7 @@ Run   Record                  Commit   Stage reached  WNS     TNS    Hold    Ove
 8     r08_saturation_eco      41c899e  sign-off       +0.083  0.000  +0.105  n/a       0     1.230
 9     r09_extra_decks         f562610  extra DRC      n/a     n/a    n/a     n/a       93    1.225
 10    r10_spare_cells         f85b1ad  sign-off       +0.083  0.000  +0.105  n/a       0     1.252
+11    r11_latch_up            22e86a4  extra DRC      n/a     n/a    n/a     n/a       93    1.225
 ====  ======================  =======  =============  ======  =====  ======  ========  ====  =====
 
 Run 2 placed at -0.096 ns (TNS -0.099) before the clock tree; its figures are
@@ -43,3 +44,7 @@ Run 10 is release 1.2, the spare cells placed on run 8's routed database
 with only the tie nets routed incrementally; its area includes the spares.
 Its ``--release`` run was on commit b7e67c8, and a clean clone of 22e86a4
 rebuilt and signed off all three releases.
+Run 11 built no layout: it ran the kit deck's extra and density rules on
+release 1.0's layout again at a patience of 8, and every part ended; the
+extra rules, latch-up included, gave no marker, and its DRC figure counts
+the density markers of run 9.
