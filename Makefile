@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 BUILD := build
 
-.PHONY: all test model-test unit-test bench-lanes signoff-ci signoff decks-extra clean
+.PHONY: all test model-test unit-test bench-lanes signoff-ci signoff decks-extra decks-extra-sat decks-extra-spare clean
 
 all: test
 
@@ -58,6 +58,10 @@ signoff: flow-ci checks
 # on one core (run 11), and its density rules fail for want of fill
 decks-extra:
 	$(SIGNOFF) run signoff/hrc_decks.toml --only drc --out $(BUILD)/signoff-decks
+
+# The same rules on the layouts of releases 1.1 and 1.2, also after make signoff
+decks-extra-sat decks-extra-spare: decks-extra-%:
+	$(SIGNOFF) run signoff/hrc_decks_eco.toml -D layout=$* --only drc --out $(BUILD)/signoff-decks-$*
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,26 @@
+# The kit deck's extra rules and its density rules on the layout of release 1.1 (layout =
+# "sat") or 1.2 (layout = "spare"), which the whole sign-off leaves out as it does for 1.0.
+# Run by make decks-extra-sat and decks-extra-spare with --only drc after make signoff.
+include = ["signoff/hrc.limits.toml"]
+name = "hrc-decks-$layout"
+patience = 8
+design = "build/sat/design.json"
+
+[vars]
+layout = "spare"
+
+[files]
+synth = "build/sat/synth/hrc.v"
+def = "build/$layout/final/hrc.def"
+gds = "build/$layout/final/hrc.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hrc_func.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[decks]
+extra_rules = true
+density = true
