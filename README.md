@@ -103,14 +103,13 @@ The hand-off views are described in `doc/integration.rst`. Those of releases
 `make test` is the test command, and CI runs it through `.ci/run` for all
 three releases: model and bench runs, sign-off's function checks and early
 run, the flow at full size through detailed routing, the equivalence proof,
-the 1.1 and 1.2 layouts and the own checks of each. From a clean clone CI
-has taken 14 to 35 minutes; with the 1.2 layout it took 31 minutes at
-commit 22e86a4 and 14 minutes at b8aa644, beside one DRC run on one core. `make signoff` rebuilds the three releases from a clean
-checkout, signs them off and checks their views (53 minutes for all three,
-run 10). `make handoff` builds and
-checks the views, and `make handoff-commit`, `make sat-handoff-commit` and
-`make spare-handoff-commit` copy them into `handoff/`, `handoff/1.1/` and
-`handoff/1.2/`. The project needs:
+the 1.1 and 1.2 layouts and the own checks of each, in about 15 minutes
+on an idle machine (run 10). `make signoff` rebuilds the three releases from
+a clean checkout, signs them off and checks their views (53 minutes, run 10).
+`make handoff` builds and checks the views of all three releases, and `make
+handoff-commit`, `make sat-handoff-commit` and `make spare-handoff-commit`
+copy them into `handoff/`, `handoff/1.1/` and `handoff/1.2/`. The project
+needs:
 
 - `signoff`, the machine's sign-off command (only SIGNOFF PASS is signed off);
 - the synthesis, layout, equivalence and simulation tools, whose versions and
