@@ -55,7 +55,8 @@ signoff: flow-ci checks
 
 # The kit deck's extra rules and its density rules on release 1.0's layout, which the whole
 # sign-off leaves out at this size; run after make signoff. Its extra rules took 3 h 14 min
-# on one core (run 11), and its density rules fail for want of fill
+# on one core (run 11, 3 h 25 min on 1.1 and 1.2 in run 12), and its density rules fail for
+# want of fill
 decks-extra:
 	$(SIGNOFF) run signoff/hrc_decks.toml --only drc --out $(BUILD)/signoff-decks
 

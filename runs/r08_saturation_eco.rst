@@ -234,7 +234,8 @@ Not run or left open
 
 - The kit deck's extra DRC rules and the density rules, as in release 1.0;
   run 9 ran them on the 1.0 layout only (latch-up unfinished, 93 density
-  markers for want of fill).
+  markers for want of fill). Run 12 ran them later on this layout: no marker
+  but 92 density markers.
 - The top bench sets a flag and clears it in one cycle only through a sweep
   whose outcome either order explains; the register file's unit bench hits
   that cycle exactly and checks that the set wins.

@@ -80,7 +80,5 @@ What it settles
 The latch-up part, unfinished in run 9 and in the first start above, ends on
 one core in a little over three hours at the patience of 8 and finds nothing.
 Release 1.0's layout is clean under all of the kit deck's rules but the
-minimum densities. Releases 1.1 and 1.2 were not run through the extra rules;
-their changes are cells in existing rows and routed wires, which the whole
-sign-off's main rules checked clean (runs 8 and 10), but their latch-up and
-other extra rules have not been run.
+minimum densities. Releases 1.1 and 1.2 were not run through the extra rules
+here; run 12 ran them later, with the same outcome.

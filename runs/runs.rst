@@ -25,6 +25,7 @@ Run   Record                  Commit   Stage reached  WNS     TNS    Hold    Ove
 9     r09_extra_decks         f562610  extra DRC      n/a     n/a    n/a     n/a       93    1.225
 10    r10_spare_cells         f85b1ad  sign-off       +0.083  0.000  +0.105  n/a       0     1.252
 11    r11_latch_up            22e86a4  extra DRC      n/a     n/a    n/a     n/a       93    1.225
+12    r12_extra_decks_eco     c3b61c7  extra DRC      n/a     n/a    n/a     n/a       92    1.252
 ====  ======================  =======  =============  ======  =====  ======  ========  ====  =====
 
 Run 2 placed at -0.096 ns (TNS -0.099) before the clock tree; its figures are
@@ -48,3 +49,7 @@ Run 11 built no layout: it ran the kit deck's extra and density rules on
 release 1.0's layout again at a patience of 8, and every part ended; the
 extra rules, latch-up included, gave no marker, and its DRC figure counts
 the density markers of run 9.
+Run 12 built no layout: it ran the same rules on the layouts of releases 1.1
+and 1.2 from run 10's clean clone, one core each; the extra rules gave no
+marker on either, and its DRC figure counts the 92 density markers of each,
+with 1.2's area.

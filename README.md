@@ -51,11 +51,11 @@ limits above, and `signoff/pending` is empty. The RTL has been frozen since
 commit b7ebaeb. What was left out or is thin:
 
 - The whole sign-off leaves out the kit deck's extra DRC and density rules at
-  this size. `make decks-extra` runs them on release 1.0: in run 11 every
-  extra rule, latch-up included, gave no marker after 3 h 14 min on one core;
-  the density rules give 93 markers, as fill is left to the chip
-  (`doc/integration.rst`), so that run ends FAIL. Releases 1.1 and 1.2 have
-  not been run through the extra rules.
+  this size. `make decks-extra`, `decks-extra-sat` and `decks-extra-spare`
+  run them on releases 1.0, 1.1 and 1.2: every extra rule, latch-up
+  included, gave no marker on each (runs 11 and 12, over three hours a layout
+  on one core). The density rules give 93, 92 and 92 markers, as fill is left
+  to the chip (`doc/integration.rst`), so those runs end FAIL.
 - Five mutants survive in reset and enable logic. The reasons given in
   `runs/r06_outline_eco.rst` come from probe runs, not a proof.
 - Setup at the slow corner has 84 ps of margin, on a multiply-accumulate path.
