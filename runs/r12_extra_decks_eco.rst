@@ -14,7 +14,7 @@ and the two make targets and changes no layout. Its DEFs have the SHA-256 of
 runs 8 and 10 (``7fc11c4c...`` for 1.1, ``679d6f5b...`` for 1.2). Both
 started at 18:17:56 UTC on 2026-12-22 with an empty ``HOME``, side by side,
 each pinned to one core (``taskset -c 13`` and ``-c 14``), and both ended at
-22:20 UTC. A clean clone's CI run shared the machine for 15 minutes of it.
+22:20 UTC. A clean clone's CI run used other cores for 15 minutes of that time.
 
 Results
 =======
