@@ -32,14 +32,16 @@ include tools/handoff.mk
 include tests/checks.mk
 include eco/sat.mk
 include eco/spare.mk
+include eco/adapt.mk
 
 # Everything CI runs
-test: model-test unit-test bench-lanes bench-four-state signoff-ci flow-ci checks check-cases sat-test sat-checks spare-test
+test: model-test unit-test bench-lanes bench-four-state signoff-ci flow-ci checks check-cases sat-test sat-checks spare-test \
+    adapt-test adapt-checks
 
 # The whole sign-off on a layout rebuilt from this checkout, with the hand-off views that it
 # holds to the committed ones, and then the checks of those views against its report; then
-# the same for release 1.1, the ECO on that layout, and for release 1.2, the spare cells on
-# the 1.1 layout
+# the same for release 1.1, the ECO on that layout, for release 1.2, the spare cells on the
+# 1.1 layout, and for release 1.3, the metal-only adapt reset on the 1.2 layout
 signoff: flow-ci checks
 	$(MAKE) -j4 handoff-views
 	$(SIGNOFF) run signoff/hrc.toml
@@ -52,6 +54,10 @@ signoff: flow-ci checks
 	$(MAKE) -j4 spare-handoff-views
 	$(SIGNOFF) run signoff/hrc_spare.toml
 	$(MAKE) -j4 spare-handoff-checks
+	$(MAKE) adapt-final adapt-checks
+	$(MAKE) -j4 adapt-handoff-views
+	$(SIGNOFF) run signoff/hrc_adapt.toml
+	$(MAKE) -j4 adapt-handoff-checks
 
 # The kit deck's extra rules and its density rules on release 1.0's layout, which the whole
 # sign-off leaves out at this size; run after make signoff. Its extra rules took 3 h 14 min

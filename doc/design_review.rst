@@ -22,7 +22,13 @@ places: a missing term in a clock-gate enable, an inverted polarity of the
 ``CTRL`` freeze bit, a pipeline stage on the error broadcast across the inner
 corner, a hold fix on the scan path into ``u_control.pass_index[2]`` and a
 changed reset value of the step fields. It recomputed the plan's counts and
-found the fixes other than the pipeline stage workable. The plan in
+found the fixes other than the pipeline stage workable. Rows A1 to A5 come
+from a review of the plan of release 1.3, the adapt reset as a metal-only
+change, before its ECO script ran, with the requirements, the plan's spare
+cell and adapt reset sections, the new register file RTL and the routed 1.2
+layout as input. It traced the cone in the 1.2 netlist, timed the changed
+paths on the 1.2 database with the edit applied in memory, and found the
+logic of the change correct and no spare gate needed. The plan in
 ``doc/plan.rst`` carries the fixes below, and later changes to the
 architecture get the same treatment.
 
@@ -443,3 +449,65 @@ recorded in ``runs/``. The status column says what has run so far.
        edge, as the plan says.
      - The names in the 1.2 DEF against the planner's report (run 10).
      - Fixed in the planner before the layout run.
+   * - A1
+     - The plan tied the nine inverters that release 1.3 leaves without a
+       use to spare ties, but the tie nets are ``dont_touch``, and the
+       database refuses a new branch on such a net, so the step fails on
+       ``_055205_/A`` and ``spare_c29_tiehi_0_net``. Nothing kept a later
+       repair from removing or resizing the nine inverters either.
+     - moderate
+     - The ECO script lifts ``dont_touch`` from the one tie net for each
+       connection and sets it again, and makes the nine inverters
+       ``dont_touch``.
+     - The ECO run of release 1.3 (run 13) and sign-off's ``frozen`` and
+       ``goals`` checks (no cell removed or resized).
+     - Fixed in the script before its first run.
+   * - A2
+     - The plan's checks of release 1.3 named only the four-state, scan,
+       floorplan and mask checks. The bench still expected adapt 1 after
+       every reset, the interface document still gave reset value 1, and the
+       proof of the 16 moved gate inputs and the moved ``D`` pins, an
+       equivalence check of the 1.3 netlist against the patched RTL, was not
+       named.
+     - moderate
+     - The plan lists the patch's contents (RTL, model, bench with
+       ``+test=adapt_reset``, unit bench, reset check) and names sign-off's
+       bench on the 1.3 netlist and its equivalence check against a synthesis
+       of the patched RTL. ``doc/interface.rst`` gives the new reset value.
+     - ``signoff run signoff/hrc_adapt.toml`` (``bench``, ``gatesim``,
+       ``equiv``, ``rtl``), run 13.
+     - Plan corrected.
+   * - A3
+     - The plan said each adapt flop's ``Q`` goes straight to the next
+       flop's ``SCD``. In channels 2 and 5 it passes ``hold21507`` (a
+       ``dlygate4sd3_1`` followed by ``hold22892``) and ``hold24818`` first,
+       and a script that expects a bare ``SCD`` load would take those for
+       functional loads.
+     - minor
+     - The plan lists both hold cells, and the script accepts a load of
+       ``Q`` other than the inverter only where buffers and hold cells lead
+       to scan data pins alone.
+     - The ECO run (its cone check stops on any other load) and ``make
+       scan-check`` on the 1.3 netlist.
+     - Plan and script corrected.
+   * - A4
+     - The ceiling on ``nets_rerouted`` counted the nine removed nets as
+       routed (21 times 1.75). Twelve nets are routed, and two tie branches
+       and the write data net are three to four times longer than the 1.2
+       tie nets the ratio came from.
+     - minor
+     - The plan restates the basis: 12 routed nets, 21 at the ratio of
+       release 1.1, and a ceiling of 50 for the longer wires in the dense
+       register file.
+     - Sign-off's ``goals`` check of run 13.
+     - Plan corrected; ceiling unchanged.
+   * - A5
+     - ``spare_c29_tiehi_0`` goes from 2 to 8 loads, so cluster 29 keeps no
+       constant 1. The nearest free ``sg13g2_tiehi`` slots for the register
+       file are then in clusters 21 and 39, 165 to 200 um away, beyond the
+       150 um rule. No other assignment of the nine ties is shorter.
+     - minor
+     - The plan states it, and the floorplan check lists the clusters whose
+       ties are full.
+     - ``make adapt-checks`` (the floorplan check's note on full ties).
+     - Open by design; listed.

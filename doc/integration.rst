@@ -238,8 +238,36 @@ Port registers' clock skew    0.112 ns for ``clk`` and 0.024 ns for ``pclk``
                               from their mean arrival, slow corner
 ============================  ==============================================
 
-Views
-=====
+Release 1.3
+===========
+
+Release 1.3 resets every channel's ``CTRL`` adapt bit to 0, so each channel
+leaves ``rst_n`` bypassed and passes its composite delayed by 32 samples
+(``d[n-32]``) bit for bit. Releases 1.0 to 1.2 reset adapt to 1, so there a
+channel starts adapting on its first sample, and a channel with no analog
+host then cancels part of its own digital sidebands (``doc/plan.rst``, Adapt
+reset). The change is made in the metal and via layers of the 1.2 layout
+alone. The outline, pins, pin order, supply stripes, clocks and resets are
+those of release 1.2, and the 1.3 abstract equals the 1.2 one byte for byte
+(``make check-lef-adapt``).
+
+After ``rst_n`` the firmware does, for each served channel:
+
+#. Wait until ``STATUS`` bit 8 reads 0 (memory clearing has ended). A read of
+   ``CTRL`` c then returns 0x0000000A: step 10, adapt 0, freeze 0.
+#. Look for an analog host on the channel, for example from the tuner's
+   FM demodulator or from ``POWER`` c, which with adapt at 0 follows the
+   power of the composite itself.
+#. Once a host is found, write ``CTRL`` c with adapt 1 and the step wanted
+   (for example 0x0000010A for step 10). The first sample whose pass starts
+   after the write is the first one adapted.
+#. Where the host is lost, write adapt 0 again. The coefficients are cleared
+   on the next sample, and the channel is bypassed.
+
+A firmware written for releases 1.0 to 1.2 that never writes adapt leaves
+every channel bypassed in release 1.3, with the output equal to the input
+delayed by 32 samples. It must add the write of step 3.
+
 
 ``make handoff`` builds every view into ``build/flow/handoff/`` from the
 database after the timing ECO, and checks them against the layout. The LEF,
@@ -249,7 +277,8 @@ release 1.0 come from commit 1a03158. ``make sat-handoff`` builds and checks
 the views of release 1.1 in ``build/sat/handoff/`` from the ECO's database,
 by the same rules; they are committed in ``handoff/1.1/``. ``make
 spare-handoff`` does the same for release 1.2 in ``build/spare/handoff/``,
-committed in ``handoff/1.2/``.
+committed in ``handoff/1.2/``, and ``make adapt-handoff`` for release 1.3 in
+``build/adapt/handoff/``, committed in ``handoff/1.3/``.
 
 =====================  ======================================================
 View                   Contents

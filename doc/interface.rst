@@ -392,7 +392,7 @@ channel, 0 to ``2*LANES - 1``.
      -
      - 8
      - Adapt
-     - 1
+     - 0 (1 in releases 1.0 to 1.2)
      - RW
    * -
      -
@@ -451,6 +451,16 @@ adapt at 0, the coefficients are cleared and the canceller is bypassed, so
 the output is ``d[n-32]`` from the second such sample on. A channel's settings
 are taken once, at the start of each pass, and act on the whole update of that
 sample.
+
+From release 1.3 adapt resets to 0 in every channel, so each channel leaves
+``rst_n`` bypassed. Its coefficients are zero after memory clearing, so its
+output is ``d[n-32]`` bit for bit from its first sample (zero for the first 32
+samples, as the sideband buffer is cleared too), until the firmware writes
+``CTRL`` with adapt at 1. The first sample whose pass starts after that write
+is the first one adapted, and from then on the channel follows the model as
+in the earlier releases. A read of ``CTRL`` in the first cycle in which the
+core accepts an access after ``rst_n`` returns 0x0000000A (step 10, adapt 0,
+freeze 0). Releases 1.0 to 1.2 reset adapt to 1 and read 0x0000010A.
 
 ``POWER`` follows the residual energy ``E = ei^2 + eq^2`` of its channel as
 ``P <= P + round((E - P) / 64)``, with rounding to nearest and ties away from
@@ -522,7 +532,7 @@ reset.
 After ``rst_n`` is released, the registers hold their reset values, memory
 clearing starts, and each channel begins from the model's initial state
 (sample index 0, with zero coefficients, error, replica history, phase and
-power).
+power). From release 1.3 that state is bypassed, with adapt at 0.
 
 After ``presetn`` is released, the bridge raises no new request until the
 synchronized acknowledge reads low. A handshake that the reset cut short is

@@ -340,7 +340,7 @@ acknowledge bridge from ``pclk``. Addresses are byte addresses on
 ==============  ==========  =========================================  ==============  =========
 Address         Name        Fields                                     Reset           Access
 ==============  ==========  =========================================  ==============  =========
-0x000 + 4c      CTRL c      [3:0] step ``s``, [8] adapt, [9] freeze    s 10, adapt 1   RW
+0x000 + 4c      CTRL c      [3:0] step ``s``, [8] adapt, [9] freeze    s 10, adapt 0   RW
 0x040 + 4c      POWER c     [31:0] residual power ``P``                0               RO
 0x080           STATUS      [0] overflow drop, [1] clearing drop,      0               W1C, RO
                             [2] unserved-tag drop, [8] clearing,
@@ -348,7 +348,8 @@ Address         Name        Fields                                     Reset    
                             flags (release 1.1)
 ==============  ==========  =========================================  ==============  =========
 
-A write of CTRL with ``s`` outside 6 to 14 is rejected with ``pslverr`` and
+Releases 1.0 to 1.2 reset adapt to 1 (see Adapt reset below). A write of
+CTRL with ``s`` outside 6 to 14 is rejected with ``pslverr`` and
 changes nothing. CTRL and POWER of an unserved channel (``c >= 2*LANES``), a
 write to POWER, and any other address give ``pslverr`` with read data 0. The
 three drop flags are sticky and each is cleared by writing 1 to it; a drop in
@@ -917,6 +918,179 @@ only. The base layers (active, poly, implants and contacts) stay, and so do
   the head of chain 0 ahead of its lockup latch.
 - Unused spares stay tied, and the scan and four-state checks treat any flop
   named ``spare_*`` whose clock is tied as a spare outside the chains.
+
+Adapt reset (release 1.3)
+=========================
+
+Releases 1.0 to 1.2 reset every channel's adapt bit to 1, so a channel
+starts adapting as soon as samples arrive. A channel that carries no analog
+host (an all-digital station, or a background slot that nothing is tuned to
+yet) then builds its replica from the phase of its own sidebands and noise,
+and the filter learns to cancel the digital signal that the demodulator
+needs. From release 1.3 adapt resets to 0 in every channel. The firmware
+sets it once it has found a host on the channel. Step (10) and freeze (0)
+keep their reset values.
+
+Why
+---
+
+``model/no_host.py`` feeds the model a channel with the host removed (the
+six sideband tones of the bench vectors at 3,000 LSB rms) for the first 4,096
+samples after reset, once adapting at step 2^-10 and once bypassed. The
+figures below are residual power against composite power, and the power of
+what the canceller took out (residual minus ``d[n-32]``) against composite
+power.
+
+===============================  ===============  ===============  =============
+Input, samples 0 to 4095         Residual, adapt  Taken out        Residual,
+                                 at 2^-10         (adapt at 2^-10) bypassed
+===============================  ===============  ===============  =============
+Sidebands only                   -9.8 dB          -0.6 dB          0 dB
+Sidebands, noise 10 dB below     -6.9 dB          -1.0 dB          0 dB
+Noise only                       -0.9 dB          -6.6 dB          0 dB
+===============================  ===============  ===============  =============
+
+Adapting with no host removes about 10 dB of the sidebands, 7 dB of it in
+the first 512 samples, and what it takes out is nearly as strong as the
+signal itself. Bypassed, the output is ``d[n-32]`` bit for bit. The tones
+stand in for OFDM, with one seed and one level, so the figure shows the
+effect, not its exact size on air.
+
+The change in the netlist
+-------------------------
+
+The RTL change is one reset value in ``hrc_registers``. Synthesis built each
+``adapt_q`` (reset 1) as an ``sg13g2_sdfrbpq_1`` that resets to 0 and holds
+the inverted bit, with an inverter on each side. In the 1.2 netlist the
+write data bit ``held_write_data[8]`` passes the hold cell ``hold22296`` and
+the inverter ``_067358_``, whose output feeds the ``D`` pins of channels 6
+and 7 and the buffer ``rebuffer15944``, which feeds the other six. Each
+flop's ``Q`` feeds one inverter, whose output goes to the two ``a22oi`` gates
+of the ``CTRL`` read multiplexer and the pass's adapt select, and the scan
+path, which stays as it is. The scan path is the next flop's ``SCD``, except
+in channels 2 and 5, where it passes the hold cells ``hold21507`` and
+``hold24818`` first.
+
+=======  ========================================  ===========  ==================
+Channel  Flop (lower-left corner, um)              Q inverter   Loads of the
+                                                                inverter
+=======  ========================================  ===========  ==================
+0        ``g_channel[0]...adapt_q`` (1565, 537)    ``_055205_``  ``_056109_``, ``_074834_``
+1        ``g_channel[1]...adapt_q`` (1572, 548)    ``_055206_``  ``_056109_``, ``_074834_``
+2        ``g_channel[2]...adapt_q`` (1571, 488)    ``_055207_``  ``_056110_``, ``_074835_``
+3        ``g_channel[3]...adapt_q`` (1571, 503)    ``_055208_``  ``_056110_``, ``_074835_``
+4        ``g_channel[4]...adapt_q`` (1571, 552)    ``_055209_``  ``_056111_``, ``_074836_``
+5        ``g_channel[5]...adapt_q`` (1571, 556)    ``_055210_``  ``_056111_``, ``_074836_``
+6        ``g_channel[6]...adapt_q`` (1577, 450)    ``_055211_``  ``_056112_``, ``_073259_``
+7        ``g_channel[7]...adapt_q`` (1575, 461)    ``_055212_``  ``_056112_``, ``_073259_``
+=======  ========================================  ===========  ==================
+
+The same flops then hold the bit itself if both inverters are taken out of
+the path. A reset then gives ``Q`` = 0, which is adapt 0, and a write of 1
+stores 1. No gate is needed, so the fix is made of wire alone:
+
+- The ``D`` pins of channels 6 and 7 and the input of ``rebuffer15944`` move
+  from the output of ``_067358_`` to the output of ``hold22296``, ahead of the
+  inverter. That net grows from 3 um to about 135 um.
+- In each channel the two ``a22oi`` inputs move from the inverter's output to
+  the flop's ``Q`` net, 23 to 64 um from the flop. ``Q`` keeps its scan
+  load, so the scan chains are unchanged.
+- The nine inverters are then without a use. Each keeps its place, its output
+  is left open, and its input moves to the nearest spare tie with a free slot.
+  That takes six of the eight slots of ``spare_c29_tiehi_0`` (channels 0 to
+  5, 36 to 79 um away), the last two slots of ``spare_c29_tielo_4`` (channels
+  6 and 7, 118 and 108 um) and one of the three free slots of
+  ``spare_c21_tielo_3`` (``_067358_``, 92 um). The inverters' outputs then
+  sit at a constant, so they draw no switching power. The tie nets are
+  ``dont_touch``, so the script lifts that for the one connection and sets
+  it again, and the nine inverters become ``dont_touch`` too.
+
+No spare gate is taken, so no tie branch is cut. The spares used are the
+nine tie slots, and every spare gate and flop stays for the next fix. Cluster
+29 is left with no free tie slot. A later fix in the register file that needs
+a constant 1 then finds the nearest free ``sg13g2_tiehi`` slots in clusters
+21 and 39, 165 to 200 um away, beyond the 150 um rule, and the floorplan
+check lists the clusters whose ties are full.
+
+The change also alters what these flops capture in a scan test: ``D`` now
+takes the write data bit itself and the two gates read ``Q`` directly. A
+pattern set made for release 1.2 is wrong for these eight flops,
+``answer_read_data_q[8]`` and ``pass_adapt``, so test patterns must be
+generated from the 1.3 netlist. The shift itself is unchanged.
+
+Nets and layers
+---------------
+
+Twenty-one nets change: the eight ``Q`` nets, the net of ``hold22296``'s
+output, the three tie nets, and the nine inverter outputs, which lose every
+load and are removed with their wires. The other twelve lose their wires and
+are routed again, incrementally, on ``Metal1`` to ``Metal5`` with ``Via1`` to
+``Via4``. Every other wire is held, except where the router must move a
+neighbouring wire to clear a spacing rule, which the sign-off figure
+``nets_rerouted`` counts. No cell is added, removed, resized or moved, and
+the fill stays, so the timing ECO stage of the earlier releases cannot run
+here. The script instead fails if, after its routing, any scene misses setup
+or has less hold slack than the flow's margin. An antenna repair would add a
+diode, so an antenna violation fails the script too.
+
+Its ``[frozen]`` table keeps ``base_layers``, the pins, their order, the
+outline, the placement and the clock tree against the 1.2 DEF, and names
+``TopVia1``, ``TopMetal1``, ``TopVia2`` and ``TopMetal2`` as layers that must
+keep their wires, since sign-off reads that list as the layers left alone. The
+change may then touch ``Metal1`` to ``Metal5`` and ``Via1`` to ``Via4``.
+
+The goals of ``signoff/hrc_adapt.toml`` were set from these counts before
+the first layout run: no cell added, removed, resized or moved, and at most
+50 nets routed again. Releases 1.1 and 1.2 routed 1.75 and 1.6 nets again
+for each net that they routed, and 12 times 1.75 is 21. Those were short
+nets (the 461 tie nets of release 1.2 averaged 34 um), while here the write
+data net grows to about 135 um and two tie branches run over 100 um through
+the dense register file, so the ceiling allows about four for each routed
+net.
+
+Timing of the changed paths
+---------------------------
+
+The paths through the nine inverters in the 1.2 layout, extracted as the
+timing ECO does (capacitance 12% up at the slow corner and 12% down at the
+fast corner), and what we expect once the inverters are out:
+
+=============================================  =========  =========  ===================
+Path, worst over the channels                  Scene      1.2        Expected in 1.3
+=============================================  =========  =========  ===================
+``adapt_q`` to ``answer_read_data_q[8]``, setup  func slow  4.209 ns  about 4.2 ns
+``adapt_q`` to ``pass_adapt``, hold              func fast  0.232 ns  0.20 to 0.23 ns
+``adapt_q`` to ``pass_adapt``, hold              shift fast 0.232 ns  0.20 to 0.23 ns
+``held_write_data[8]`` to ``adapt_q``, setup     func slow  4.375 ns  about 4.4 ns
+``held_write_data[8]`` to ``adapt_q``, hold      shift fast 0.454 ns  about 0.43 ns
+``adapt_q`` to the next ``SCD``, hold            shift fast 0.170 ns  0.17 ns or more
+=============================================  =========  =========  ===================
+
+Taking an inverter out gives up its delay, about 20 ps at the fast corner, so
+hold keeps at least 0.2 ns on every changed path. ``Q`` now drives a longer
+wire, which only slows the ``SCD`` path and adds to its hold. The write data
+path from ``pclk`` is bounded at one core period and has no hold check in
+``func``. No path needs a spare delay cell or buffer. Outside these paths
+setup and hold in both modes at both corners must stay within 5 ps of
+release 1.2's.
+
+Checks of release 1.3
+---------------------
+
+The patch ``eco/adapt_reset.patch`` holds the RTL change, the model's reset
+settings with its new test and ``model/no_host.py``, the top bench's reset
+values and its new run ``+test=adapt_reset`` (with the existing runs writing
+adapt before their traffic), the register file's unit bench and the reset
+check's read of every ``CTRL``. Sign-off of ``signoff/hrc_adapt.toml`` runs
+the bench on the patched RTL and on the 1.3 netlist, and proves the 1.3
+netlist equal to a synthesis of the patched RTL, which is what shows the 16
+moved gate inputs and the moved ``D`` pins right.
+The four-state reset check reads every channel's adapt as 0 after reset, on
+the patched RTL and on the 1.3 netlist. The scan check shifts through the
+twelve unchanged chains. The floorplan check reads which spares the layout
+uses, and reports the clusters left incomplete and the worst distance from a
+register to a complete cluster. A layer-by-layer comparison of the 1.2 and
+1.3 GDS lists the masks that change and shows every base layer equal.
 
 Sign-off
 ========

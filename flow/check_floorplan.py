@@ -446,21 +446,82 @@ def main():
                 clusters.setdefault(int(match.group(1)), []).append(name)
         checks.judge("spare clusters", bool(clusters), f"{len(clusters)} clusters of "
                      f"{sum(len(names) for names in clusters.values())} spare cells")
+        tie_masters = (spares.TIE_LOW, spares.TIE_HIGH)
+        cluster_ties = {number: {drives.get((name, pin)) for name in names
+                                 for pin in masters[components[name]["master"]]["pins"]
+                                 if components[name]["master"] in tie_masters}
+                        for number, names in clusters.items()}
+
+        # A spare is taken by a metal fix once an input leaves its cluster's ties or its
+        # output drives a net
+        used = set()
+        for number, names in clusters.items():
+            for name in names:
+                master = components[name]["master"]
+                if master in tie_masters:
+                    continue
+                for pin, direction in masters[master]["pins"].items():
+                    if direction == "INPUT" and net_of.get((name, pin)) not in cluster_ties[number]:
+                        used.add(name)
+                    if direction == "OUTPUT" and (name, pin) in drives:
+                        used.add(name)
+        print(f"NOTE {len(used)} spare logic cells taken by a fix" + (f": {', '.join(sorted(used))}" if used else ""))
+
+        # The base mix as placed, and the clusters that still hold it unused
         base = spares.base_counts()
         complete = {}
         incomplete = []
+        depleted = []
         for number, names in sorted(clusters.items()):
-            found = {}
+            placed = {}
+            free = {}
             for name in names:
-                found[components[name]["master"]] = found.get(components[name]["master"], 0) + 1
-            if all(found.get(master, 0) >= count for master, count in base.items()):
+                master = components[name]["master"]
+                placed[master] = placed.get(master, 0) + 1
+                if name not in used:
+                    free[master] = free.get(master, 0) + 1
+            if not all(placed.get(master, 0) >= count for master, count in base.items()):
+                incomplete.append(number)
+            elif all(free.get(master, 0) >= count for master, count in base.items()):
                 boxes = [box(components[name], masters) for name in names]
                 complete[number] = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
                                     (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
             else:
-                incomplete.append(number)
+                depleted.append(number)
         checks.judge("spare cluster mix", not incomplete,
-                     f"{len(complete)} clusters hold the base mix" + (f", not {incomplete[:6]}" if incomplete else ""))
+                     f"{len(clusters) - len(incomplete)} clusters were placed with the base mix"
+                     + (f", not {incomplete[:6]}" if incomplete else ""))
+        print(f"NOTE {len(depleted)} clusters left incomplete by the spares taken"
+              + (f": {', '.join(str(number) for number in depleted)}" if depleted else ""))
+
+        # Tie slots given to cells outside the clusters must hold inputs of cells without a
+        # use, whose outputs stay open
+        outside = []
+        for number, names in sorted(clusters.items()):
+            for net in sorted(cluster_ties[number] - {None}):
+                for instance, pin in loads.get(net, []):
+                    if spares.NAME.match(instance) and int(spares.NAME.match(instance).group(1)) == number:
+                        continue
+                    outputs = [(instance, output) for output, direction
+                               in masters[components[instance]["master"]]["pins"].items() if direction == "OUTPUT"]
+                    outside.append((instance, pin, net, any(connection in drives for connection in outputs)))
+        crowded = [net for ties in cluster_ties.values() for net in ties - {None}
+                   if len(loads.get(net, [])) > spares.TIE_FANOUT]
+        driving = [f"{instance}/{pin}" for instance, pin, net, drives_net in outside if drives_net]
+        for instance, pin, net, drives_net in outside:
+            print(f"NOTE tie slot of {net} holds {instance}/{pin}")
+        full = []
+        for number, names in sorted(clusters.items()):
+            for master, label in ((spares.TIE_LOW, "low"), (spares.TIE_HIGH, "high")):
+                nets = {drives.get((name, pin)) for name in names if components[name]["master"] == master
+                        for pin in masters[master]["pins"]} - {None}
+                if nets and all(len(loads.get(net, [])) >= spares.TIE_FANOUT for net in nets):
+                    full.append(f"{number} ({label})")
+        print(f"NOTE {len(full)} clusters without a free tie slot" + (f": {', '.join(full)}" if full else ""))
+        checks.judge("spare tie loads", not crowded and not driving,
+                     f"{len(outside)} tie slots hold cells left without a use"
+                     + (f", {len(crowded)} ties over {spares.TIE_FANOUT} loads" if crowded else "")
+                     + (f", tied cells that still drive a net: {driving[:4]}" if driving else ""))
         spare_boxes = [(name, box(components[name], masters)) for names in clusters.values() for name in names]
         forbidden = keep_outs + [tuple(value) for value in layout["blockages"]] + [notch_box]
         soft = [tuple(value) for value in layout["soft_blockages"]] or [
@@ -471,18 +532,15 @@ def main():
                      f"{len(misplaced)} spare cells over a macro, its halo, a blockage, the soft blockage or the notch"
                      + (f", such as {misplaced[0]}" if misplaced else ""))
         untied = []
-        for names in clusters.values():
-            cluster_ties = {drives.get((name, pin)) for name in names
-                            for pin in masters[components[name]["master"]]["pins"]
-                            if components[name]["master"] in (spares.TIE_LOW, spares.TIE_HIGH)}
+        for number, names in clusters.items():
             for name in names:
                 master = components[name]["master"]
-                if master in (spares.TIE_LOW, spares.TIE_HIGH):
+                if master in tie_masters or name in used:
                     continue
                 for pin, direction in masters[master]["pins"].items():
-                    if direction == "INPUT" and net_of.get((name, pin)) not in cluster_ties:
+                    if direction == "INPUT" and net_of.get((name, pin)) not in cluster_ties[number]:
                         untied.append(f"{name}/{pin}")
-        checks.judge("spare ties", not untied, f"{len(untied)} spare inputs not on a tie of their own cluster"
+        checks.judge("spare ties", not untied, f"{len(untied)} inputs of unused spares not on a tie of their own cluster"
                      + (f", such as {untied[0]}" if untied else ""))
         registers = [(name, box(component, masters)) for name, component in components.items()
                      if component["place"] and spares.is_register(component["master"]) and not spares.NAME.match(name)]
@@ -498,7 +556,7 @@ def main():
             if distance[nearest] > worst[0]:
                 worst = (float(distance[nearest]), name, numbers[nearest])
         checks.judge("spare reach", worst[0] <= spares.LIMIT_UM,
-                     f"{len(registers)} functional registers, the farthest {worst[0]:.1f} um from a complete cluster "
+                     f"{len(registers)} functional registers, the farthest {worst[0]:.1f} um from a complete unused cluster "
                      f"along x plus y ({worst[1]}, cluster {worst[2]}), limit {spares.LIMIT_UM:.0f} um")
 
     # Density by region, for the record
