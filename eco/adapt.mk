@@ -12,7 +12,8 @@ ADAPT_START_GDS := $(SPARE_FINAL_DIR)/hrc.gds
 include tools/adapt.mk
 
 .PHONY: adapt-sources adapt-synth adapt-layout adapt-final adapt-checks adapt-signoff-ci adapt-test \
-    adapt-bench-lanes adapt-mask-list check-mask-case check-adapt-reset-case check-tie-case
+    adapt-bench-lanes adapt-mask-list check-mask-case check-adapt-reset-case check-tie-case \
+    check-adapt-bench-case
 
 # Sources
 $(ADAPT_BUILD)/design.json: $(ADAPT_PATCH) $(SAT_BUILD)/design.json eco/design_copy.py $(shell find tests/reset -type f)
@@ -64,7 +65,8 @@ check-mask-case: $(ADAPT_START_GDS) flow/mask_list.py tests/cases/mask_moved_cas
 # The project's own checks on release 1.3: scan shift through the unchanged chains, the
 # four-state reset check with every channel's adapt read as 0, on the patched RTL and on the
 # 1.3 netlist, the clock-gating share over functional flops and over all flops, the
-# floorplan check with the spares that the ECO took, and the mask list
+# floorplan check with the spares that the ECO took, the mask list, and the cases that each
+# must fail, the 1.3 bench on the 1.2 netlist among them
 ADAPT_NETLIST := $(ADAPT_RESULTS)/6_final.v
 ADAPT_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ADAPT_BUILD)/design.json"))["files"]))')
 ADAPT_RESET_BENCH = $(addprefix $(ADAPT_SOURCES)/tests/reset/,reset_probe.sv reset_cell_probes.sv reset_x_tb.sv)
@@ -79,7 +81,7 @@ adapt-checks: adapt-layout $(ADAPT_FINAL_DIR)/masks.txt
 	$(PYTHON) flow/check_floorplan.py $(ADAPT_FINAL_DIR)/hrc.def --spares > $(ADAPT_FINAL_DIR)/check.txt; \
 	    status=$$?; grep -v "^PASS" $(ADAPT_FINAL_DIR)/check.txt; grep "^PASS spare" $(ADAPT_FINAL_DIR)/check.txt; exit $$status
 	grep -E "changed|^PASS|^FAIL" $(ADAPT_FINAL_DIR)/masks.txt
-	$(MAKE) --no-print-directory check-adapt-reset-case check-mask-case check-tie-case
+	$(MAKE) --no-print-directory check-adapt-reset-case check-mask-case check-tie-case check-adapt-bench-case
 
 # The 1.3 reset check must fail on the 1.2 netlist, whose channels reset adapting
 check-adapt-reset-case: $(ADAPT_BUILD)/design.json $(SPARE_NETLIST)
@@ -95,6 +97,15 @@ check-tie-case: $(ADAPT_FINAL_DIR)/hrc.def tests/cases/tie_output_case.py
 	$(PYTHON) tests/cases/tie_output_case.py $< $(ADAPT_BUILD)/cases/hrc.def
 	! $(PYTHON) flow/check_floorplan.py $(ADAPT_BUILD)/cases/hrc.def --spares > $(ADAPT_BUILD)/cases/check.txt
 	grep "^FAIL spare tie loads" $(ADAPT_BUILD)/cases/check.txt
+
+# The 1.3 bench must fail in sign-off's gate simulation of the routed 1.2 netlist, whose
+# channels reset adapting
+check-adapt-bench-case: $(ADAPT_BUILD)/design.json $(ADAPT_START_DEF)
+	mkdir -p $(ADAPT_BUILD)/cases
+	! $(SIGNOFF) run signoff/hrc_adapt.toml -D layout=spare --only gatesim --out $(BUILD)/signoff-adapt-on-1.2 \
+	    > $(ADAPT_BUILD)/cases/gatesim.txt
+	grep "fail final/test=" $(ADAPT_BUILD)/cases/gatesim.txt | cut -c1-160
+	grep -q "fail final/test=settings,adapt_reset" $(ADAPT_BUILD)/cases/gatesim.txt
 
 # Sign-off's function checks of the 1.3 configuration on the patched sources
 adapt-signoff-ci: $(ADAPT_BUILD)/design.json

@@ -13,6 +13,20 @@ hrc,setup_slack_ns,0.084455
 hrc,synth_cells,63794
 hrc,timed_endpoints,44275
 hrc,wire_length_um,3.3679e+06
+hrc-adapt,bench_frame_cycles,192
+hrc-adapt,cell_area_um2,1.25218e+06
+hrc-adapt,core_area_um2,3.7355e+06
+hrc-adapt,die_area_um2,4.09545e+06
+hrc-adapt,excepted_endpoints,292
+hrc-adapt,exceptions,12
+hrc-adapt,hold_slack_ns,0.105164
+hrc-adapt,max_delays_ns,26.221
+hrc-adapt,period_ns,6.221
+hrc-adapt,power_mw,112.104
+hrc-adapt,setup_slack_ns,0.082528
+hrc-adapt,synth_cells,64126
+hrc-adapt,timed_endpoints,44359
+hrc-adapt,wire_length_um,3.44335e+06
 hrc-sat,bench_frame_cycles,192
 hrc-sat,cell_area_um2,1.22973e+06
 hrc-sat,core_area_um2,3.7355e+06

@@ -4,10 +4,15 @@ name = "hrc-adapt"
 design = "build/adapt/design.json"
 patience = 4
 
+# make check-adapt-bench-case runs the gate simulation with layout = "spare", the 1.2 layout,
+# which must fail
+[vars]
+layout = "adapt"
+
 [files]
 synth = "build/adapt/synth/hrc.v"
-def = "build/adapt/final/hrc.def"
-gds = "build/adapt/final/hrc.gds"
+def = "build/$layout/final/hrc.def"
+gds = "build/$layout/final/hrc.gds"
 
 # Modes
 
