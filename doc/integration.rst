@@ -268,6 +268,39 @@ A firmware written for releases 1.0 to 1.2 that never writes adapt leaves
 every channel bypassed in release 1.3, with the output equal to the input
 delayed by 32 samples. It must add the write of step 3.
 
+The chip needs new masks for ``Metal1`` to ``Metal5`` and ``Via1`` to
+``Via4`` only. The layer-by-layer comparison of the 1.2 and 1.3 GDS of run 13
+(``make adapt-mask-list``, ``runs/r13_adapt_reset.rst``) finds every other
+layer equal:
+
+=================================================  ========================
+Layers                                             1.3 against 1.2
+=================================================  ========================
+``Activ``, ``GatPoly``, ``Cont``, ``pSD``,         equal
+``NWell``
+``Metal1``, ``Via1``, ``Metal2``, ``Via2``,        changed
+``Metal3``, ``Via3``, ``Metal4``, ``Via4``,
+``Metal5``
+``TopVia1``, ``TopMetal1``                         equal
+=================================================  ========================
+
+The figures that the chip budgets from are those of release 1.2. From
+sign-off's run 13:
+
+============================  ==============================================
+Figure                        Release 1.3
+============================  ==============================================
+Power at the workload         112.1 mW at the typical corner, as in 1.2
+Static drop                   1.13 mV (0.094%) on ``VDD``, 1.29 mV (0.107%)
+                              on ``VSS``
+Port registers' clock skew    as in 1.2, the clock arrivals within 0.2 ps
+Spare cells                   all 1,312 logic cells unused, 705 tie slots
+                              free
+============================  ==============================================
+
+The timing models and constraints of release 1.3 are written from its own
+layout.
+
 
 ``make handoff`` builds every view into ``build/flow/handoff/`` from the
 database after the timing ECO, and checks them against the layout. The LEF,

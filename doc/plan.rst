@@ -919,6 +919,16 @@ only. The base layers (active, poly, implants and contacts) stay, and so do
 - Unused spares stay tied, and the scan and four-state checks treat any flop
   named ``spare_*`` whose clock is tied as a spare outside the chains.
 
+Spares used
+-----------
+
+Release 1.3 (Adapt reset below) takes no spare gate or flop. It uses nine
+free tie slots, for the inputs of the nine inverters that it leaves without a
+use: six of ``spare_c29_tiehi_0``, two of ``spare_c29_tielo_4`` and one of
+``spare_c21_tielo_3``. All 1,312 spare logic cells remain in 78 complete
+clusters, and 705 of the 714 free tie slots remain. Cluster 29 has no free
+tie slot left.
+
 Adapt reset (release 1.3)
 =========================
 

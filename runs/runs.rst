@@ -26,6 +26,7 @@ Run   Record                  Commit   Stage reached  WNS     TNS    Hold    Ove
 10    r10_spare_cells         f85b1ad  sign-off       +0.083  0.000  +0.105  n/a       0     1.252
 11    r11_latch_up            22e86a4  extra DRC      n/a     n/a    n/a     n/a       93    1.225
 12    r12_extra_decks_eco     c3b61c7  extra DRC      n/a     n/a    n/a     n/a       92    1.252
+13    r13_adapt_reset         74ebe1b  sign-off       +0.083  0.000  +0.105  n/a       0     1.252
 ====  ======================  =======  =============  ======  =====  ======  ========  ====  =====
 
 Run 2 placed at -0.096 ns (TNS -0.099) before the clock tree; its figures are
@@ -53,3 +54,6 @@ Run 12 built no layout: it ran the same rules on the layouts of releases 1.1
 and 1.2 from run 10's clean clone, one core each; the extra rules gave no
 marker on either, and its DRC figure counts the 92 density markers of each,
 with 1.2's area.
+Run 13 is release 1.3, the adapt reset built in the metal and via layers of
+run 10's routed database, with no cell added, removed, resized or moved and
+only the 12 changed nets routed incrementally.
