@@ -34,7 +34,8 @@ adapt-synth: $(ADAPT_SYNTH)/hrc.v
 
 adapt-layout: $(ADAPT_FINAL_DIR)/hrc.def $(ADAPT_FINAL_DIR)/hrc.gds $(ADAPT_FINAL_DIR)/hrc.v
 
-adapt-final: adapt-layout $(ADAPT_FINAL_DIR)/hrc.png $(ADAPT_FINAL_DIR)/hrc_changed.png $(ADAPT_FINAL_DIR)/masks.txt
+# The synthesis of the patched sources is what sign-off proves the 1.3 netlist against
+adapt-final: adapt-layout adapt-synth $(ADAPT_FINAL_DIR)/hrc.png $(ADAPT_FINAL_DIR)/hrc_changed.png $(ADAPT_FINAL_DIR)/masks.txt
 
 # Pictures: the layout, and the layout with the cells whose pins the ECO moved marked
 $(ADAPT_FINAL_DIR)/hrc.png: $(ADAPT_FINAL_DIR)/hrc.def flow/picture.py
@@ -71,7 +72,7 @@ ADAPT_NETLIST := $(ADAPT_RESULTS)/6_final.v
 ADAPT_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ADAPT_BUILD)/design.json"))["files"]))')
 ADAPT_RESET_BENCH = $(addprefix $(ADAPT_SOURCES)/tests/reset/,reset_probe.sv reset_cell_probes.sv reset_x_tb.sv)
 
-adapt-checks: adapt-layout $(ADAPT_FINAL_DIR)/masks.txt
+adapt-checks: adapt-layout $(ADAPT_FINAL_DIR)/masks.txt $(ADAPT_BUILD)/design.json
 	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(ADAPT_NETLIST) SCAN_BUILD=$(CHECKS_BUILD)/adapt_scan
 	$(MAKE) --no-print-directory reset-check-rtl CHECK_RTL_FILES="$(ADAPT_RTL_FILES)" RESET_BUILD=$(CHECKS_BUILD)/adapt_reset \
 	    RESET_BENCH="$(ADAPT_RESET_BENCH)"
