@@ -951,14 +951,14 @@ figures below are residual power against composite power, and the power of
 what the canceller took out (residual minus ``d[n-32]``) against composite
 power.
 
-===============================  ===============  ===============  =============
-Input, samples 0 to 4095         Residual, adapt  Taken out        Residual,
-                                 at 2^-10         (adapt at 2^-10) bypassed
-===============================  ===============  ===============  =============
-Sidebands only                   -9.8 dB          -0.6 dB          0 dB
-Sidebands, noise 10 dB below     -6.9 dB          -1.0 dB          0 dB
-Noise only                       -0.9 dB          -6.6 dB          0 dB
-===============================  ===============  ===============  =============
+============================  ===============  ================  =========
+Input, samples 0 to 4095      Residual, adapt  Taken out, adapt  Residual,
+                              at 2^-10         at 2^-10          bypassed
+============================  ===============  ================  =========
+Sidebands only                -9.8 dB          -0.6 dB           0 dB
+Sidebands, noise 10 dB below  -6.9 dB          -1.0 dB           0 dB
+Noise only                    -0.9 dB          -6.6 dB           0 dB
+============================  ===============  ================  =========
 
 Adapting with no host removes about 10 dB of the sidebands, 7 dB of it in
 the first 512 samples, and what it takes out is nearly as strong as the
@@ -981,19 +981,18 @@ path, which stays as it is. The scan path is the next flop's ``SCD``, except
 in channels 2 and 5, where it passes the hold cells ``hold21507`` and
 ``hold24818`` first.
 
-=======  ========================================  ===========  ==================
-Channel  Flop (lower-left corner, um)              Q inverter   Loads of the
-                                                                inverter
-=======  ========================================  ===========  ==================
-0        ``g_channel[0]...adapt_q`` (1565, 537)    ``_055205_``  ``_056109_``, ``_074834_``
-1        ``g_channel[1]...adapt_q`` (1572, 548)    ``_055206_``  ``_056109_``, ``_074834_``
-2        ``g_channel[2]...adapt_q`` (1571, 488)    ``_055207_``  ``_056110_``, ``_074835_``
-3        ``g_channel[3]...adapt_q`` (1571, 503)    ``_055208_``  ``_056110_``, ``_074835_``
-4        ``g_channel[4]...adapt_q`` (1571, 552)    ``_055209_``  ``_056111_``, ``_074836_``
-5        ``g_channel[5]...adapt_q`` (1571, 556)    ``_055210_``  ``_056111_``, ``_074836_``
-6        ``g_channel[6]...adapt_q`` (1577, 450)    ``_055211_``  ``_056112_``, ``_073259_``
-7        ``g_channel[7]...adapt_q`` (1575, 461)    ``_055212_``  ``_056112_``, ``_073259_``
-=======  ========================================  ===========  ==================
+=======  ======================================  ============  ==========================
+Channel  Flop (lower-left corner, um)            Q inverter    Loads of the inverter
+=======  ======================================  ============  ==========================
+0        ``g_channel[0]...adapt_q`` (1565, 537)  ``_055205_``  ``_056109_``, ``_074834_``
+1        ``g_channel[1]...adapt_q`` (1572, 548)  ``_055206_``  ``_056109_``, ``_074834_``
+2        ``g_channel[2]...adapt_q`` (1571, 488)  ``_055207_``  ``_056110_``, ``_074835_``
+3        ``g_channel[3]...adapt_q`` (1571, 503)  ``_055208_``  ``_056110_``, ``_074835_``
+4        ``g_channel[4]...adapt_q`` (1571, 552)  ``_055209_``  ``_056111_``, ``_074836_``
+5        ``g_channel[5]...adapt_q`` (1571, 556)  ``_055210_``  ``_056111_``, ``_074836_``
+6        ``g_channel[6]...adapt_q`` (1577, 450)  ``_055211_``  ``_056112_``, ``_073259_``
+7        ``g_channel[7]...adapt_q`` (1575, 461)  ``_055212_``  ``_056112_``, ``_073259_``
+=======  ======================================  ============  ==========================
 
 The same flops then hold the bit itself if both inverters are taken out of
 the path. A reset then gives ``Q`` = 0, which is adapt 0, and a write of 1
@@ -1065,16 +1064,16 @@ The paths through the nine inverters in the 1.2 layout, extracted as the
 timing ECO does (capacitance 12% up at the slow corner and 12% down at the
 fast corner), and what we expect once the inverters are out:
 
-=============================================  =========  =========  ===================
-Path, worst over the channels                  Scene      1.2        Expected in 1.3
-=============================================  =========  =========  ===================
-``adapt_q`` to ``answer_read_data_q[8]``, setup  func slow  4.209 ns  about 4.2 ns
-``adapt_q`` to ``pass_adapt``, hold              func fast  0.232 ns  0.20 to 0.23 ns
-``adapt_q`` to ``pass_adapt``, hold              shift fast 0.232 ns  0.20 to 0.23 ns
-``held_write_data[8]`` to ``adapt_q``, setup     func slow  4.375 ns  about 4.4 ns
-``held_write_data[8]`` to ``adapt_q``, hold      shift fast 0.454 ns  about 0.43 ns
-``adapt_q`` to the next ``SCD``, hold            shift fast 0.170 ns  0.17 ns or more
-=============================================  =========  =========  ===================
+===============================================  ==========  ========  ===============
+Path, worst over the channels                    Scene       1.2       Expected in 1.3
+===============================================  ==========  ========  ===============
+``adapt_q`` to ``answer_read_data_q[8]``, setup  func slow   4.209 ns  about 4.2 ns
+``adapt_q`` to ``pass_adapt``, hold              func fast   0.232 ns  0.20 to 0.23 ns
+``adapt_q`` to ``pass_adapt``, hold              shift fast  0.232 ns  0.20 to 0.23 ns
+``held_write_data[8]`` to ``adapt_q``, setup     func slow   4.375 ns  about 4.4 ns
+``held_write_data[8]`` to ``adapt_q``, hold      shift fast  0.454 ns  about 0.43 ns
+``adapt_q`` to the next ``SCD``, hold            shift fast  0.170 ns  0.17 ns or more
+===============================================  ==========  ========  ===============
 
 Taking an inverter out gives up its delay, about 20 ps at the fast corner, so
 hold keeps at least 0.2 ns on every changed path. ``Q`` now drives a longer

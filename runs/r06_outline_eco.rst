@@ -1,6 +1,6 @@
-===============================================
+=================================================
 Run 6: the 1.4:1 outline, the ECO stage, sign-off
-===============================================
+=================================================
 
 The RTL of commit b7ebaeb on the specification's outline, 2395 x 1710 um
 (W/H 1.401, notch 960 x 770 um), with the timing ECO stage after detailed
