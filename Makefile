@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 BUILD := build
 
-.PHONY: all test model-test unit-test bench-lanes signoff-ci signoff decks-extra decks-extra-sat decks-extra-spare clean
+.PHONY: all test model-test unit-test bench-lanes signoff-ci signoff decks-extra decks-extra-sat decks-extra-spare decks-extra-adapt clean
 
 all: test
 
@@ -69,6 +69,11 @@ decks-extra:
 # The same rules on the layouts of releases 1.1 and 1.2, also after make signoff
 decks-extra-sat decks-extra-spare: decks-extra-%:
 	$(SIGNOFF) run signoff/hrc_decks_eco.toml -D layout=$* --only drc --out $(BUILD)/signoff-decks-$*
+
+# and on the layout of release 1.3, with the 1.3 sources
+decks-extra-adapt:
+	$(SIGNOFF) run signoff/hrc_decks_eco.toml -D layout=adapt -D sources=adapt --only drc \
+	    --out $(BUILD)/signoff-decks-adapt
 
 clean:
 	rm -rf $(BUILD)/*
