@@ -36,3 +36,25 @@ $(ADAPT_RESULTS)/6_final.def $(ADAPT_RESULTS)/6_final.gds $(ADAPT_RESULTS)/6_fin
 $(ADAPT_FINAL_DIR)/hrc.%: $(ADAPT_RESULTS)/6_final.%
 	mkdir -p $(ADAPT_FINAL_DIR)
 	cp $< $@
+
+# Slacks of the changed paths on sign-off's own parasitics of the 1.2 and 1.3 layouts, in
+# openroad, sign-off's timer, one session a layout, mode and corner
+ADAPT_PATHS := $(ADAPT_BUILD)/changed_paths
+PATHS_SESSION = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+    WORK_HOME=$(ADAPT_PATHS)/timer OPENROAD_EXE=$(shell command -v openroad) NUM_CORES=$(FLOW_THREADS) run
+SIGNOFF_SPEF_slow := slow_1p08V_125C
+SIGNOFF_SPEF_fast := fast_1p32V_m40C
+
+define adapt_changed_paths
+$(ADAPT_PATHS)/$(1)_$(3)_$(4).tsv: $(BUILD)/$(1)/final/hrc.def $(BUILD)/signoff/$(2)/parasitics/$(SIGNOFF_SPEF_$(4)).spef \
+    constraints/hrc_$(3).sdc flow/changed_paths.tcl
+	mkdir -p $$(@D)
+	$$(PATHS_SESSION) RUN_SCRIPT=$(abspath flow/changed_paths.tcl) FINAL_DEF=$(abspath $(BUILD)/$(1)/final/hrc.def) \
+	    CORNERS=$(4) SPEF=$(abspath $(BUILD)/signoff/$(2)/parasitics/$(SIGNOFF_SPEF_$(4)).spef) SDC=$(abspath constraints/hrc_$(3).sdc) \
+	    LAYOUT=$(1) MODE=$(3) OUT=$$@.new > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call adapt_changed_paths,spare,hrc-spare,$(mode),$(corner)))))
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call adapt_changed_paths,adapt,hrc-adapt,$(mode),$(corner)))))
+ADAPT_PATH_TABLES := $(foreach layout,spare adapt,$(foreach mode,func shift,$(foreach corner,slow fast,\
+    $(ADAPT_PATHS)/$(layout)_$(mode)_$(corner).tsv)))
