@@ -108,6 +108,22 @@ check-adapt-bench-case: $(ADAPT_BUILD)/design.json $(ADAPT_START_DEF)
 	grep "fail final/test=" $(ADAPT_BUILD)/cases/gatesim.txt | cut -c1-160
 	grep -q "fail final/test=settings,adapt_reset" $(ADAPT_BUILD)/cases/gatesim.txt
 
+# Slacks of the changed paths on the 1.2 and 1.3 layouts, from the parasitics of sign-off's
+# runs of both releases; after make signoff. The table must fail on a 1.3 table that has
+# lost one channel's rows.
+.PHONY: adapt-changed-paths check-changed-paths-case
+adapt-changed-paths: $(ADAPT_PATH_TABLES) flow/changed_paths_table.py
+	$(PYTHON) flow/changed_paths_table.py $(ADAPT_PATH_TABLES) > $(ADAPT_PATHS)/table.txt; \
+	    status=$$?; cat $(ADAPT_PATHS)/table.txt; exit $$status
+	$(MAKE) --no-print-directory check-changed-paths-case
+
+check-changed-paths-case: $(ADAPT_PATH_TABLES) flow/changed_paths_table.py
+	mkdir -p $(ADAPT_BUILD)/cases/paths
+	cp $(ADAPT_PATH_TABLES) $(ADAPT_BUILD)/cases/paths/
+	awk -F'\t' '$$6 != 3' $(ADAPT_PATHS)/adapt_func_fast.tsv > $(ADAPT_BUILD)/cases/paths/adapt_func_fast.tsv
+	! $(PYTHON) flow/changed_paths_table.py $(ADAPT_BUILD)/cases/paths/*.tsv > $(ADAPT_BUILD)/cases/paths.txt
+	grep "^FAIL adapt_func_fast.tsv: no hold path for read_and_select of channel 3" $(ADAPT_BUILD)/cases/paths.txt
+
 # Sign-off's function checks of the 1.3 configuration on the patched sources
 adapt-signoff-ci: $(ADAPT_BUILD)/design.json
 	$(SIGNOFF) run signoff/hrc_adapt.toml --only lock,design,bench --out $(BUILD)/signoff-adapt-ci
