@@ -1083,6 +1083,12 @@ path from ``pclk`` is bounded at one core period and has no hold check in
 setup and hold in both modes at both corners must stay within 5 ps of
 release 1.2's.
 
+Run 13 (``runs/r13_adapt_reset.rst``) gives the slacks measured after the
+change, from the script's extraction and from sign-off's parasitics (``make
+adapt-changed-paths``). On the latter the hold into ``pass_adapt`` reads
+0.183 ns at the fast corner, below the range above: the script's extraction
+gives this hold 34 to 35 ps more slack, in release 1.2 as in 1.3.
+
 Checks of release 1.3
 ---------------------
 

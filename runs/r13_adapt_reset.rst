@@ -31,6 +31,23 @@ what the canceller took out, both in dB. Adapting with no host cancels
 9.8 dB of the sidebands, and bypassed the output is ``d[n-32]`` bit for bit,
 which the script checks.
 
+Plan and review
+===============
+
+The plan traced the cone of the eight ``adapt_q`` flops in the 1.2 netlist,
+chose the spare ties, counted the nets and estimated the changed paths from
+the 1.2 database before any script was written. A review of it, with the
+1.2 layout and the new RTL, timed the edit applied in memory on the 1.2
+database and found the logic right and no spare gate needed, and five faults
+(rows A1 to A5). All five were taken into the plan and the script before
+the script first ran on the database: the ``dont_touch`` of the tie nets
+(A1), the checks that prove the change (A2), the two hold cells on the scan
+paths of channels 2 and 5 (A3), the basis of the ``nets_rerouted`` ceiling
+(A4) and cluster 29's full ties (A5). The first run of the script on a copy
+of the database then stopped on its own cone check, at ``hold21507``, which
+the check had not yet followed through two hold cells in a row; the check now
+follows any chain of buffers and hold cells to scan data pins.
+
 The change
 ==========
 
@@ -57,21 +74,21 @@ nine inverters left without a use, and routes the changed nets::
     tied _067358_/A to spare_c21_tielo_3, 92.3 um
     9 cells without a use tied, 12 nets routed again
 
-=======  ===============================  ================  ========================
-Channel  Gate inputs moved to ``Q``       Inverter tied     Tie, distance
-=======  ===============================  ================  ========================
-0        ``_074834_/B1``, ``_056109_/A2``  ``_055205_``      ``spare_c29_tiehi_0``, 42.3 um
-1        ``_074834_/A2``, ``_056109_/B1``  ``_055206_``      ``spare_c29_tiehi_0``, 35.7 um
-2        ``_074835_/B1``, ``_056110_/A2``  ``_055207_``      ``spare_c29_tiehi_0``, 79.2 um
-3        ``_074835_/A2``, ``_056110_/B1``  ``_055208_``      ``spare_c29_tiehi_0``, 74.9 um
-4        ``_074836_/B1``, ``_056111_/B1``  ``_055209_``      ``spare_c29_tiehi_0``, 47.1 um
-5        ``_074836_/A1``, ``_056111_/A2``  ``_055210_``      ``spare_c29_tiehi_0``, 40.4 um
-6        ``_073259_/A1``, ``_056112_/A1``  ``_055211_``      ``spare_c29_tielo_4``, 118.0 um
-7        ``_073259_/B1``, ``_056112_/B1``  ``_055212_``      ``spare_c29_tielo_4``, 107.6 um
-write    ``D`` of channels 6, 7 and       ``_067358_``      ``spare_c21_tielo_3``, 92.3 um
-data     ``rebuffer15944/A`` to
+=======  ================================  =============  ===============================
+Channel  Gate inputs moved to ``Q``        Inverter tied  Tie, distance
+=======  ================================  =============  ===============================
+0        ``_074834_/B1``, ``_056109_/A2``  ``_055205_``   ``spare_c29_tiehi_0``, 42.3 um
+1        ``_074834_/A2``, ``_056109_/B1``  ``_055206_``   ``spare_c29_tiehi_0``, 35.7 um
+2        ``_074835_/B1``, ``_056110_/A2``  ``_055207_``   ``spare_c29_tiehi_0``, 79.2 um
+3        ``_074835_/A2``, ``_056110_/B1``  ``_055208_``   ``spare_c29_tiehi_0``, 74.9 um
+4        ``_074836_/B1``, ``_056111_/B1``  ``_055209_``   ``spare_c29_tiehi_0``, 47.1 um
+5        ``_074836_/A1``, ``_056111_/A2``  ``_055210_``   ``spare_c29_tiehi_0``, 40.4 um
+6        ``_073259_/A1``, ``_056112_/A1``  ``_055211_``   ``spare_c29_tielo_4``, 118.0 um
+7        ``_073259_/B1``, ``_056112_/B1``  ``_055212_``   ``spare_c29_tielo_4``, 107.6 um
+write    ``D`` of channels 6 and 7,        ``_067358_``   ``spare_c21_tielo_3``, 92.3 um
+data     ``rebuffer15944/A``, to
          ``net21525``
-=======  ===============================  ================  ========================
+=======  ================================  =============  ===============================
 
 The edits, both extractions and the routing took 21 s on 4 threads. The router
 left no violation and no antenna, and wrote 300 um of new wire: 47 um on
@@ -108,6 +125,40 @@ write data to the adapt flops, hold         shift fast  0.454     0.457
 The plan expected 0.20 to 0.23 ns for the hold into ``pass_adapt`` and at
 least 0.17 ns on the scan path. The write data path has no hold check in
 ``func``, as it crosses from ``pclk``.
+
+The same paths on sign-off's own parasitics (its ``slow_1p08V_125C`` and
+``fast_1p32V_m40C`` extractions of the 1.2 and 1.3 layouts, from the clean-clone
+``make signoff`` of commit cc32dce below) and in its timer, one session a
+layout, mode and corner, by ``make adapt-changed-paths`` of commit a9c79cc
+(``flow/changed_paths.tcl``, ``flow/changed_paths_table.py``). It times every
+path out of the eight registers, split by endpoint into the read and select
+gates and the next scan data pin, and every path into their ``D``, worst over
+the channels; 352 rows, no negative slack::
+
+    group            mode   corner check   1.2 (ns)  1.3 (ns)  change
+    read_and_select  func   slow   setup      4.246     4.267  +0.021
+    read_and_select  func   fast   setup      5.361     5.370  +0.010
+    read_and_select  func   slow   hold       0.657     0.624  -0.033
+    read_and_select  func   fast   hold       0.197     0.183  -0.015
+    scan_data        shift  slow   setup     38.308    38.246  -0.062
+    scan_data        shift  fast   setup     39.254    39.231  -0.022
+    scan_data        shift  slow   hold       0.473     0.523  +0.050
+    scan_data        shift  fast   hold       0.162     0.179  +0.016
+    write_data       func   slow   setup      4.385     4.423  +0.038
+    write_data       func   fast   setup      5.486     5.501  +0.015
+    write_data       shift  slow   hold       1.038     1.059  +0.020
+    write_data       shift  fast   hold       0.371     0.374  +0.003
+
+(``shift`` gives the same hold on the read and select gates as ``func``, and
+the full table, with the worst channel and endpoint of each row, has 22
+rows.) On sign-off's parasitics the hold into ``pass_adapt`` at the fast
+corner reads 0.183 ns in 1.3, 15 ps below 1.2's 0.197 ns and below the
+0.20 to 0.23 ns that the plan expected from the script's extraction, which
+gives this hold 34 to 35 ps more slack in both releases. It is still 78 ps above the
+block's worst hold (0.105 ns, elsewhere). The project's constraints leave the
+scan enable free, so this timer also times scan data in ``func``, which
+sign-off holds at 0 there. ``make check-changed-paths-case`` shows the table
+failing on a 1.3 table without channel 3's rows.
 
 Results against release 1.2
 ===========================
@@ -249,8 +300,10 @@ and 705 tie slots remain free.
 What was not run
 ================
 
-- The changed paths' slacks come from the script's extraction. Sign-off's
-  timer gives the worst path of each mode and corner only.
+- Sign-off's own report gives the worst path of each mode and corner only.
+  The changed paths' slacks come from the script's extraction and from
+  ``make adapt-changed-paths``, which reads sign-off's parasitics in its timer
+  but runs outside sign-off, after it.
 - The kit deck's extra rules and density rules were not run on the 1.3
   layout (runs 11 and 12 ran them on releases 1.0 to 1.2).
 - A scan pattern set for the new capture logic of the eight flops was not
@@ -262,6 +315,47 @@ What was not run
   helpers of the ECO script and the main function of the new case script
   alike in shape to those of releases 1.1 and 1.2. They are kept apart, so
   that the files of the earlier releases stay as they were built.
+
+Release
+=======
+
+On commit 5b63fd2, whose layout code is that of 74ebe1b (the commits since
+changed only the sign-off configuration's file paths, which now take a
+variable, records and documents), ``signoff run signoff/hrc_adapt.toml
+--release`` gave SIGNOFF PASS with nothing open: 32 checks passed, the seven
+committed views equal the rebuilt ones, the 16 recorded figures agree and the
+seven goals are met.
+
+The first ``make signoff`` from a clean clone of 5b63fd2 with an empty
+``HOME`` rebuilt and signed off releases 1.0, 1.1 and 1.2 (SIGNOFF PASS each)
+and then stopped in the 1.3 reset check, which found no patched copy of the
+sources: in CI the 1.3 tests build it first, in ``make signoff`` nothing did,
+and nothing built the synthesis of the patched sources that sign-off's
+equivalence check reads either. Commit 24a992c makes ``adapt-final`` and
+``adapt-checks`` depend on both.
+
+A second ``make signoff``, of 24a992c, had given SIGNOFF PASS on ``hrc`` and
+``hrc-sat`` when the machine was replaced, which ended it. The third ran on
+the new machine from a clean clone of cc32dce, whose build files are those of 24a992c (the two commits between
+changed documents only), with an empty ``HOME``. It rebuilt the four releases
+and gave SIGNOFF PASS on each: ``hrc`` with 30 checks passed, ``hrc-sat``,
+``hrc-spare`` and ``hrc-adapt`` with 31 each, and every hand-off check and
+case of the four passed, the 1.3 abstract equal to 1.2's byte for byte. It
+took 84 minutes 14 seconds, the first 24 beside the CI run below and the rest
+beside the kit deck's extra rules on the 1.3 layout, on one core. Its four
+DEFs equal those of the record byte for byte, and its 1.3 figures equal the
+record's: worst setup 0.082528 ns, worst hold 0.105164 ns, 21 nets routed
+again, no cell changed.
+
+``.ci/run`` passed on clean clones with an empty ``HOME``: on 5b63fd2 in
+28 minutes 18 seconds beside the first ``make signoff``, on 24a992c in 22
+minutes 16 seconds beside the second, on cc32dce in 23 minutes 48 seconds
+beside the third, and on a9c79cc in 28 minutes 26 seconds with only the kit
+deck's extra rules running beside it, on two cores. It builds the 1.3 layout
+and runs its own checks and cases, the 1.3 model and bench tests at two and
+three lanes and sign-off's lock, design and bench checks of the 1.3
+configuration. The 1.0, 1.1, 1.2 and 1.3 DEFs of the runs on 24a992c, cc32dce
+and a9c79cc equal those of this run byte for byte.
 
 The SHA-256 of the 1.3 DEF, for the next rebuild to compare against::
 
