@@ -304,8 +304,9 @@ What was not run
   The changed paths' slacks come from the script's extraction and from
   ``make adapt-changed-paths``, which reads sign-off's parasitics in its timer
   but runs outside sign-off, after it.
-- The kit deck's extra rules and density rules were not run on the 1.3
-  layout (runs 11 and 12 ran them on releases 1.0 to 1.2).
+- The kit deck's extra rules and density rules are not part of this run.
+  Run 14 ran them on the 1.3 layout after it: no marker but the 92 density
+  markers of release 1.2.
 - A scan pattern set for the new capture logic of the eight flops was not
   generated; the project has none for any release.
 - The APB bridge's unit bench does not build against the register file of

@@ -27,6 +27,7 @@ Run   Record                  Commit   Stage reached  WNS     TNS    Hold    Ove
 11    r11_latch_up            22e86a4  extra DRC      n/a     n/a    n/a     n/a       93    1.225
 12    r12_extra_decks_eco     c3b61c7  extra DRC      n/a     n/a    n/a     n/a       92    1.252
 13    r13_adapt_reset         74ebe1b  sign-off       +0.083  0.000  +0.105  n/a       0     1.252
+14    r14_extra_decks_adapt   bc6dd55  extra DRC      n/a     n/a    n/a     n/a       92    1.252
 ====  ======================  =======  =============  ======  =====  ======  ========  ====  =====
 
 Run 2 placed at -0.096 ns (TNS -0.099) before the clock tree; its figures are

@@ -56,12 +56,12 @@ been frozen since commit b7ebaeb, and each later release changes it only
 through its patch in `eco/`. What was left out or is thin:
 
 - The whole sign-off leaves out the kit deck's extra DRC and density rules at
-  this size. `make decks-extra`, `decks-extra-sat` and `decks-extra-spare`
-  run them on releases 1.0, 1.1 and 1.2: every extra rule, latch-up
-  included, gave no marker on each (runs 11 and 12, over three hours a layout
-  on one core). The density rules give 93, 92 and 92 markers, as fill is left
-  to the chip (`doc/integration.rst`), so those runs end FAIL. They were not
-  run on release 1.3.
+  this size. `make decks-extra`, `decks-extra-sat`, `decks-extra-spare` and
+  `decks-extra-adapt` run them on releases 1.0 to 1.3: every extra rule,
+  latch-up included, gave no marker on each (runs 11, 12 and 14; over three
+  hours a layout on one core in runs 11 and 12, 92 minutes in run 14). The
+  density rules give 93, 92, 92 and 92 markers, as fill is left to the chip
+  (`doc/integration.rst`), so those runs end FAIL.
 - Five mutants survive in reset and enable logic. The reasons given in
   `runs/r06_outline_eco.rst` come from probe runs, not a proof.
 - Setup at the slow corner has 83 ps of margin, on a multiply-accumulate path.
