@@ -314,8 +314,10 @@ What was not run
   only, and it still expects adapt 1.
 - The repository's duplicate search finds the 1.3 make rules, the name
   helpers of the ECO script and the main function of the new case script
-  alike in shape to those of releases 1.1 and 1.2. They are kept apart, so
-  that the files of the earlier releases stay as they were built.
+  alike in shape to those of releases 1.1 and 1.2, and the eight lines with
+  which ``flow/changed_paths.tcl`` reads the layout and its parasitics equal
+  to those of two hand-off timing scripts. They are kept apart, so that the
+  files of the earlier releases stay as they were built.
 
 Release
 =======
