@@ -1124,3 +1124,214 @@ reach (``flow/check_floorplan.py``), the share of
 flip-flops behind stall clock gates, a scan shift through every chain, and a
 four-state simulation after reset. The block is one flat level, so flat
 timing across a hierarchy does not apply.
+
+Four-channel derivative (hrc4)
+==============================
+
+Why
+---
+
+A lower-cost head unit carries one listened station on two antennas and two
+background stations for data services: four channels, not eight. ``hrc4`` is
+the block for it, a second hard block built from the same design at
+``LANES = 2``. It carries the function of release 1.3, so that both head
+units run the same firmware against the same registers, and it is its own
+level: sign-off configuration ``signoff/hrc4.toml``, locked limits
+``signoff/hrc4.limits.toml``, and top cell ``hrc4`` in the netlist, GDS, LEF
+and Liberty, so that both blocks can sit in one chip library. Ports, clocks,
+modes, port prefixes, pin edges, the twelve scan chains and every target are
+those of ``hrc``. Releases 1.0 to 1.3 of ``hrc`` are not touched by it.
+
+Sources
+-------
+
+The sources are release 1.3's: release 1.0's RTL with
+``eco/sat_flags.patch`` and ``eco/adapt_reset.patch``, as make already builds
+them under ``build/adapt``. Make copies them to ``build/hrc4`` and applies
+``hrc4/top.patch``, which turns ``hrc.sv`` into ``hrc4.sv``: the module is
+named ``hrc4`` and ``LANES`` defaults to 2. Nothing else in the RTL changes,
+so instance names inside the block are those of ``hrc`` and every script that
+finds cells by name works on both. At two lanes the block serves tags 0 to 3
+with 48 taps a lane, drops tags 4 to 7 with the unserved-tag flag, and
+``STATUS`` bits 18:16 read 2. It has five macros: the coefficient and
+delay-line macros of lanes 0 and 1, and the sideband buffer.
+
+The bench is release 1.3's, built with the top's name and ``LANES`` given as
+defines (``hrc4/bench.patch``). At two lanes the unserved-tag drop is the
+product's normal case, so the bench drops tags 4 to 7 in the middle of
+traffic and checks that the served channels stay bit-exact.
+
+Size
+----
+
+The estimate was ``hrc``'s first synthesis, 63,800 cells at four lanes, less
+two lanes of about 12,400, so about 39,000 cells. The locked limits allow
+twice that, 78,000. The first synthesis of ``hrc4`` (run 15) gave 35,470
+cells, 5,378 of them flip-flops, and 0.551 mm2 of standard cells. The lanes
+came out as in ``hrc``, but the front end, the subtractor and the register
+file hold state for each channel (phases, frequency history, phase
+accumulators, error store, residual power, settings), and with four channels
+that state halves.
+
+=============  ======  ======  ======  =======================================
+Unit           hrc     hrc4    Ratio   Why
+=============  ======  ======  ======  =======================================
+Lane (each)    12,430  12,410  1.00    same taps a cycle, longer address
+Front end      6,737   5,223   0.78    per-channel phase and low-pass history
+Subtractor     3,836   2,466   0.64    error store and residual power
+Registers      2,056   1,643   0.80    settings and power of four channels
+Rest           1,460   1,316   0.90    input, control, bridge, output, macros
+Total          63,803  35,470  0.56
+=============  ======  ======  ======  =======================================
+
+The cell counts of ``hrc`` are its run 1, of ``hrc4`` its run 15, each with
+the macros' instances.
+
+Outline
+-------
+
+The outline follows from the synthesized area in the way that ``hrc``'s did
+from its routed one. From its first synthesis to its routed database,
+``hrc``'s standard-cell area grew by a factor of 1.235 (0.980 to 1.210 mm2)
+with scan flops, the clock tree and the repairs, and its spare cells added
+2.2% (0.027 mm2). For ``hrc4`` that gives 0.551 x 1.235 = 0.680 mm2, and
+0.696 mm2 with spares. The five macros add 5 x 0.0963 = 0.481 mm2, 1.177 mm2
+together, so at 62% the L must be 1.899 mm2. With ``L = 0.82 W H`` and
+``W/H = 1.4``, ``W`` = 1801 um and ``H`` = 1286 um, which we round up to
+1805 x 1290 um. The notch is rounded to the nearest 5 um.
+
+=============================  ==================================  =====================
+Figure                         hrc4                                hrc
+=============================  ==================================  =====================
+Bounding box (die area)        1805 x 1290 um (W/H 1.399),         2395 x 1710 um,
+                               2,328,450 um2                       4,095,450 um2
+Notch                          720 x 580 um (39.9% of W,           960 x 770 um
+                               45.0% of H)
+L area                         1,910,850 um2                       3,356,250 um2
+Upper arm                      1085 um wide, 580 um tall           1435 x 770 um
+Bottom arm                     1805 um wide, 710 um tall           2395 x 940 um
+Planned utilization over L     61.6% (1.177 mm2)                   62.3% routed
+=============================  ==================================  =====================
+
+The first routed database measures the utilization. It must come out within
+about two points of 62%, or the outline is set again from the routed area
+before the next pass, as in ``hrc``'s run 6.
+
+Floorplan
+---------
+
+A macro is 703 um long with its signal pins on one long edge, so the upper
+arm, 1085 um wide, takes one macro across and the bottom arm, 1805 um wide,
+takes two. A lane is a column of logic between its two macros with their pin
+edges facing each other, as lanes 1 to 3 are in ``hrc``. The bottom arm, 710
+um tall, holds exactly that: the coefficient macro on the bottom edge (pins
+up), the delay line at the top of the arm (pins down), and about 400 um of
+logic between them. The upper arm is too short for a second such column, so
+both lanes stand in the bottom arm, lane 0 at the left and lane 1 at the
+right, under the notch.
+
+The 397 um between the two columns is the corridor. It runs the full height
+of the bottom arm and opens into the upper arm at the inner corner. The error
+broadcast and the lane sums run between the corridor and the two lanes, and
+the replica hand-off from lane 0 to lane 1 crosses it. Lane 0's delay line
+closes the bottom arm under the upper arm's left part, so the replica from
+the front end also reaches lane 0 through the corridor.
+
+The upper arm holds the front end at its left edge, beside the sample pins,
+and the sideband buffer. The buffer stands right-aligned against the notch's
+inner edge with its pins down, 193 um above the bottom of the arm. The band
+under it, which touches the inner corner, the corridor's mouth and the output
+pins, holds the subtractor, the error store, the output register and the
+ready copies, so that ``d[n-32]`` is read out next to the subtractor. The
+front end writes ``d[n]`` and the read address into the buffer's pins from
+the left.
+
+=============================  ===========  =========================
+Macro                          Orientation  Lower-left corner (um)
+=============================  ===========  =========================
+Lane 0 coefficients            MX, pins up  (0.96, 3.78)
+Lane 0 delay line              R0, down     (0.96, 567.00)
+Lane 1 coefficients            MX, pins up  (1101.12, 3.78)
+Lane 1 delay line              R0, down     (1101.12, 567.00)
+Sideband buffer                R0, down     (380.64, 903.42)
+=============================  ===========  =========================
+
+=========  =============================================================
+Region     Contents
+=========  =============================================================
+Upper      the upper arm above and left of the corner band: input
+           register, FIFO and front end by the sample pins
+Bottom     lane 0 (x 0 to 704 um) and lane 1 (x 1101 to 1805 um), each
+           between its two macros
+Corner     the corridor (x 714 to 1091 um, full height of the bottom
+           arm) and the band under the sideband buffer (x 381 to 1085 um,
+           y 710 to 903 um): subtractor, error store, lane-sum reduction,
+           output register and ready copies, control, APB bridge and
+           registers
+=========  =============================================================
+
+The RTL's three ready copies keep their names. The upper copy freezes the
+input side, the front end and lane 0, so in ``hrc4`` its tree runs from the
+port into the upper arm and down the corridor into lane 0. The bottom copy
+serves lane 1 alone and the corner copy the control and the subtractor.
+
+Every macro touches the edge of the L or stands over 80 um from it, and the
+macros' gaps are over 160 um, so the halos and the edge strips of
+``hrc``'s floorplan script are the only keep-outs. No channel needs a soft
+blockage.
+
+==========  ===========================  =========================  =====  =======
+Stretch     Edge                         From, to (um)              Pins   Layer
+==========  ===========================  =========================  =====  =======
+sample      left, upper arm              y 720.0 to 1280.0          36     Metal3
+stream      notch's inner edge, lowest   y 720.0 to 826.0           37     Metal3
+            fifth
+bottom      bottom, the corridor         x 713.8 to 1091.1          111    Metal2
+==========  ===========================  =========================  =====  =======
+
+The bottom stretch gives the 111 clock, reset, APB and scan pins an average
+pitch of 3.4 um, and the stream stretch gives its 37 pins 2.9 um, about 7
+``Metal3`` tracks.
+
+Grid, clock tree, scan and spares
+---------------------------------
+
+The grid is ``hrc``'s: ``Metal1`` rails, ``Metal5`` rails over them,
+``TopMetal1`` stripes at a 75.6 um pitch as the supply pins, and ``Metal5``
+stripes over each macro's ``Metal4`` supply pins. The drop is computed with
+feed points where the chip's ``TopMetal2`` straps, every 200 um a net,
+cross the ``TopMetal1`` stripes, under the sustained four-channel workload.
+
+The ``clk`` trunk rises from the bottom stretch up the middle of the
+corridor, which is the middle between the two lanes and 40 um below the inner
+corner, and the tree builder balances everything below it. The macros are
+tapped about 0.3 ns ahead of their lane, and the ready copies must reach
+every clock-gate and macro enable within 3.0 ns, by the same scripts as in
+``hrc``.
+
+Twelve chains of about 450 flops are stitched by location after global
+placement, with the ``pclk`` flops and the lockup latch at the head of chain
+0, as in ``hrc``.
+
+The spare cells follow the rules of "Spare cells": the same mix and kinds, a
+complete cluster within 150 um of every register (145 um planned), and only
+free sites. In ``hrc4`` they are part of the placement. The planner runs on
+the detailed placement, before the clock tree, and the clusters are placed
+there and locked, so that the tree, the repairs and the router work around
+them. ``hrc``'s 78 clusters served 2.31 mm2 of rows, so about 45 are expected
+over the 1.34 mm2 of ``hrc4``'s rows.
+
+=========================  ====================  ====================
+Figure                     hrc4                  hrc
+=========================  ====================  ====================
+Lanes, taps a lane         2, 48                 4, 24
+Channels                   4 (tags 0 to 3)       8
+Macros                     5                     9
+Synthesized cells          35,470                63,803
+Flip-flops                 5,378                 9,304
+Synthesized cell area      0.551 mm2             0.980 mm2
+Scan chain length          about 450             about 780
+Die area                   2.33 mm2              4.10 mm2
+Frame                      4 passes of 48        8 passes of 24
+                           cycles, 192           cycles, 192
+=========================  ====================  ====================
