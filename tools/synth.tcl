@@ -1,6 +1,9 @@
-# Synthesis of hrc with gatesyn: gatesyn tools/synth.tcl FILE_LIST OUT_DIR THREADS
+# Synthesis of hrc or hrc4 with gatesyn: gatesyn tools/synth.tcl FILE_LIST OUT_DIR THREADS [TOP]
 
-lassign $argv file_list out_dir threads
+lassign $argv file_list out_dir threads top
+if {$top eq ""} {
+    set top hrc
+}
 file mkdir $out_dir
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -43,7 +46,7 @@ set include_args {}
 foreach folder $includes {
     lappend include_args -include $folder
 }
-read_rtl -top hrc {*}$include_args {*}$sources
+read_rtl -top $top {*}$include_args {*}$sources
 
 # Constraints, with the scan controls free as in the layout
 set ::env(SCAN_FREE) 1
@@ -63,5 +66,5 @@ report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cell_usage.txt
 report_checks -path_count 20 > $out_dir/timing.txt
 
-write_netlist $out_dir/hrc.v
+write_netlist $out_dir/$top.v
 write_register_record $out_dir/registers.txt
