@@ -33,6 +33,7 @@ include tests/checks.mk
 include eco/sat.mk
 include eco/spare.mk
 include eco/adapt.mk
+include hrc4/hrc4.mk
 
 # Everything CI runs
 test: model-test unit-test bench-lanes bench-four-state signoff-ci flow-ci checks check-cases sat-test sat-checks spare-test \
