@@ -24,7 +24,7 @@ PHYSICAL = re.compile(r"sg13g2_(fill|decap|antenna)")
 
 
 def outline():
-    text = subprocess.run(["tclsh", str(FLOW / "outline.tcl"), "json"], check=True,
+    text = subprocess.run(["tclsh", os.environ.get("HRC_OUTLINE", str(FLOW / "outline.tcl")), "json"], check=True,
                           capture_output=True, text=True).stdout
     return json.loads(text)
 
@@ -300,7 +300,7 @@ def main():
 
     # Pin sides and order
     order = {}
-    for line in (FLOW / "pin_order.cfg").read_text().splitlines():
+    for line in Path(os.environ.get("HRC_PIN_ORDER", str(FLOW / "pin_order.cfg"))).read_text().splitlines():
         words = line.split()
         if words and not words[0].startswith("#"):
             order.setdefault(words[0], []).extend(expand_pins(words[1:]))

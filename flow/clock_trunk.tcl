@@ -1,6 +1,6 @@
 # Clock trunk of hrc, ahead of the tree builder
 
-source [file join [file dirname [info script]] outline.tcl]
+source $::env(HRC_OUTLINE)
 
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]

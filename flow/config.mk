@@ -34,6 +34,9 @@ OUTLINE_HEIGHT ?= 1710
 export OUTLINE_WIDTH OUTLINE_HEIGHT
 export DIE_AREA := $(shell OUTLINE_WIDTH=$(OUTLINE_WIDTH) OUTLINE_HEIGHT=$(OUTLINE_HEIGHT) tclsh $(HRC_FLOW)/outline.tcl die)
 export CORE_AREA := $(shell OUTLINE_WIDTH=$(OUTLINE_WIDTH) OUTLINE_HEIGHT=$(OUTLINE_HEIGHT) tclsh $(HRC_FLOW)/outline.tcl core)
+HRC_OUTLINE ?= $(HRC_FLOW)/outline.tcl
+HRC_PIN_ORDER ?= $(HRC_FLOW)/pin_order.cfg
+export HRC_OUTLINE HRC_PIN_ORDER
 export MAKE_TRACKS = $(HRC_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(HRC_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2

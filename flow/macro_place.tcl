@@ -1,6 +1,6 @@
 # SRAM macros of hrc at the sites of outline.tcl, found by master and name
 
-source [file join [file dirname [info script]] outline.tcl]
+source $::env(HRC_OUTLINE)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

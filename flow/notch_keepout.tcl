@@ -3,7 +3,7 @@
 # The router holds the notch as an obstruction and left vias whose cuts lay closer to its
 # edge than the cut spacing, so no signal via is placed within 0.4 um of the notch. The
 # keep-outs come after the grid, whose via stacks they would otherwise remove.
-source [file join [file dirname [info script]] outline.tcl]
+source $::env(HRC_OUTLINE)
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]

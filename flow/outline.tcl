@@ -247,7 +247,7 @@ namespace eval outline {
 }
 
 # As a script: die, core or json
-if {[info exists argv0] && [file tail $argv0] eq "outline.tcl"} {
+if {[info exists argv0] && [file normalize $argv0] eq [file normalize [info script]]} {
     switch [lindex $argv 0] {
         die { puts [outline::die_polygon] }
         core { puts [outline::core_polygon] }

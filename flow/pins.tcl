@@ -1,8 +1,8 @@
-# Pins of hrc, from pin_order.cfg along the stretches of outline.tcl
+# Pins in the order of the pin order file, along the stretches of the outline
 
-source [file join [file dirname [info script]] outline.tcl]
+source $::env(HRC_OUTLINE)
 
-set pin_order [file join [file dirname [info script]] pin_order.cfg]
+set pin_order $::env(HRC_PIN_ORDER)
 set stretches [outline::pin_stretches]
 
 # Bus notation to single bits
@@ -55,7 +55,7 @@ dict for {name pins} $order {
     set index 0
     foreach pin $pins {
         if {[llength [get_ports -quiet $pin]] == 0} {
-            utl::error FLW 902 "pin_order.cfg names $pin, which hrc lacks"
+            utl::error FLW 902 "pin_order.cfg names $pin, which the design lacks"
         }
         set along [expr {$start + ($index + 0.5) * $step}]
         switch $edge {
