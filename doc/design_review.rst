@@ -28,7 +28,15 @@ change, before its ECO script ran, with the requirements, the plan's spare
 cell and adapt reset sections, the new register file RTL and the routed 1.2
 layout as input. It traced the cone in the 1.2 netlist, timed the changed
 paths on the 1.2 database with the edit applied in memory, and found the
-logic of the change correct and no spare gate needed. The plan in
+logic of the change correct and no spare gate needed. Rows D1 to D4 come
+from a review of the plan of ``hrc4``, the four-channel derivative, before
+its floorplan script ran, with the requirements, the plan and its new
+section, the ``hrc4`` RTL and its first synthesis as input. It worked the
+macro places and pin counts against the new outline, the broadcasts and the
+lane-sum reduction at 48 taps a lane, the memory maps at two lanes, the
+unserved-tag drop, the drop and the gating share, and found all but the rows
+below correct. Row D2 was found by reading the front end's RTL against the
+plan's first cut. The plan in
 ``doc/plan.rst`` carries the fixes below, and later changes to the
 architecture get the same treatment.
 
@@ -511,3 +519,49 @@ recorded in ``runs/``. The status column says what has run so far.
        ties are full.
      - ``make adapt-checks`` (the floorplan check's note on full ties).
      - Open by design; listed.
+   * - D1
+     - ``hrc4``'s first cut put both lanes in the bottom arm between macros
+       404 um apart: 0.284 mm2 of rows a lane, which a lane of about 0.20 mm2
+       after scan and repair fills to 70 to 72%, above the placer's target
+       of 66%, while the upper arm and the corner stood at about 42% and 29%.
+     - moderate
+     - Lane 0's delay line stands 110 um higher, in the upper arm, for 515
+       um of rows (0.362 mm2, 56%); lane 1 takes the side of the corridor
+       next to it; the sideband buffer moves to the top edge. The plan gives
+       each region's planned density.
+     - Run 15: the floorplan check's density by region at the first
+       placement, and global-route overflow.
+     - Run.
+   * - D2
+     - The first cut placed the sideband buffer over the corner so that
+       ``d[n-32]`` would be read out next to the subtractor. The front end
+       reads the buffer into its own sample register and carries the value
+       through its stages (``filter_delayed``, ``rotation_delayed``,
+       ``offer_delayed``) to the control, so a buffer away from the front end
+       stretches its address, write and read wires instead.
+     - minor
+     - The buffer stands on the top edge, right-aligned, with its pins down
+       between the front end and the corner; the plan states the data flow.
+     - Run 15: placed and routed timing of the front end's sample register
+       and the global route.
+     - Run.
+   * - D3
+     - The control's ``clearing`` flag reaches the input's push logic, which
+       enables the eight FIFO entries' clock gates, with no register on
+       arrival: a one-cycle path of 700 to 1,100 um from the corner to the
+       sample pins, against the plan's rule that crossings are registered on
+       both sides. ``hrc`` has the same path.
+     - minor
+     - The release 1.3 RTL stays, so the plan lists the path as the second
+       exception beside the stall, and its timing is recorded.
+     - Run 15: slow-corner setup of ``u_control.clearing`` into the input's
+       gate enables, placed and routed.
+     - Run.
+   * - D4
+     - The outline derivation took ``hrc``'s spare cells as 2.2% (0.027
+       mm2) of area. That figure holds release 1.1's growth as well; the
+       spares themselves were 0.022 mm2 (1.8%).
+     - minor
+     - 1.8%. The L becomes 1.894 mm2 and still rounds to 1805 x 1290 um.
+     - The plan's outline arithmetic.
+     - Fixed.

@@ -1210,7 +1210,7 @@ Notch                          720 x 580 um (39.9% of W,           960 x 770 um
 L area                         1,910,850 um2                       3,356,250 um2
 Upper arm                      1085 um wide, 580 um tall           1435 x 770 um
 Bottom arm                     1805 um wide, 710 um tall           2395 x 940 um
-Planned utilization over L     61.6% (1.177 mm2)                   62.3% routed
+Planned utilization over L     61.4% (1.174 mm2)                   62.3% routed
 =============================  ==================================  =====================
 
 The first routed database measures the utilization. It must come out within
@@ -1223,57 +1223,80 @@ Floorplan
 A macro is 703 um long with its signal pins on one long edge, so the upper
 arm, 1085 um wide, takes one macro across and the bottom arm, 1805 um wide,
 takes two. A lane is a column of logic between its two macros with their pin
-edges facing each other, as lanes 1 to 3 are in ``hrc``. The bottom arm, 710
-um tall, holds exactly that: the coefficient macro on the bottom edge (pins
-up), the delay line at the top of the arm (pins down), and about 400 um of
-logic between them. The upper arm is too short for a second such column, so
-both lanes stand in the bottom arm, lane 0 at the left and lane 1 at the
-right, under the notch.
+edges facing each other, as lanes 1 to 3 are in ``hrc``: the coefficient
+macro on the bottom edge (pins up) and the delay line above (pins down). The
+upper arm is too short for a second column, so both lanes stand on the
+bottom edge, lane 0 at the left and lane 1 at the right, under the notch.
+
+The bottom arm is 710 um tall, which leaves 404 um of rows between a lane's
+two macros. That is 0.284 mm2, and a lane of about 0.20 mm2 after scan and
+repair would fill it to 70%. Lane 1 cannot grow under the notch, but lane 0
+can grow into the upper arm: its delay line stands 110 um higher than lane
+1's, across the foot of the upper arm, and lane 0 gets 515 um of rows (0.362
+mm2). Lane 1 takes the side of the corridor next to it for what does not fit.
 
 The 397 um between the two columns is the corridor. It runs the full height
-of the bottom arm and opens into the upper arm at the inner corner. The error
-broadcast and the lane sums run between the corridor and the two lanes, and
-the replica hand-off from lane 0 to lane 1 crosses it. Lane 0's delay line
-closes the bottom arm under the upper arm's left part, so the replica from
-the front end also reaches lane 0 through the corridor.
+of the bottom arm and continues up to the sideband buffer, beside the inner
+corner, the output pins and the foot of lane 0's delay line. The error
+broadcast and the lane sums run between the corridor and the two lanes, the
+replica hand-off from lane 0 to lane 1 crosses it, and the replica reaches
+lane 0 from the front end round the right end of lane 0's delay line.
 
 The upper arm holds the front end at its left edge, beside the sample pins,
-and the sideband buffer. The buffer stands right-aligned against the notch's
-inner edge with its pins down, 193 um above the bottom of the arm. The band
-under it, which touches the inner corner, the corridor's mouth and the output
-pins, holds the subtractor, the error store, the output register and the
-ready copies, so that ``d[n-32]`` is read out next to the subtractor. The
-front end writes ``d[n]`` and the read address into the buffer's pins from
-the left.
+above lane 0's delay line. The front end reads the sideband buffer into its
+sample register, and ``d[n-32]`` then travels with the sample through the
+front end's stages to the control and on to the subtractor. The buffer
+stands on the top edge, right-aligned against the notch's inner edge, with
+its pins down between the front end and the corner, which is the way that
+value takes to the subtractor. The left edge below it stays free for the
+sample pins.
 
 =============================  ===========  =========================
 Macro                          Orientation  Lower-left corner (um)
 =============================  ===========  =========================
 Lane 0 coefficients            MX, pins up  (0.96, 3.78)
-Lane 0 delay line              R0, down     (0.96, 567.00)
+Lane 0 delay line              R0, down     (0.96, 676.62)
 Lane 1 coefficients            MX, pins up  (1101.12, 3.78)
 Lane 1 delay line              R0, down     (1101.12, 567.00)
-Sideband buffer                R0, down     (380.64, 903.42)
+Sideband buffer                R0, down     (380.64, 1149.12)
 =============================  ===========  =========================
 
-=========  =============================================================
-Region     Contents
-=========  =============================================================
-Upper      the upper arm above and left of the corner band: input
-           register, FIFO and front end by the sample pins
-Bottom     lane 0 (x 0 to 704 um) and lane 1 (x 1101 to 1805 um), each
+=========  ==========================================  ===========  ======
+Region     Contents                                    Rows (mm2)   Planned
+=========  ==========================================  ===========  ======
+Upper      the upper arm above lane 0's delay line,    0.278        58%
+           left of the corner: input register, FIFO
+           and front end by the sample pins
+Bottom     lane 0 (x 0 to 704 um, up to its delay      0.362,       56%,
+           line) and lane 1 (x 1101 to 1805 um), each  0.284        70%
            between its two macros
-Corner     the corridor (x 714 to 1091 um, full height of the bottom
-           arm) and the band under the sideband buffer (x 381 to 1085 um,
-           y 710 to 903 um): subtractor, error store, lane-sum reduction,
-           output register and ready copies, control, APB bridge and
-           registers
-=========  =============================================================
+Corner     the corridor (x 704 to 1101 um, the bottom  0.43         34%
+           arm's height) and the upper arm right of
+           lane 0's delay line up to the sideband
+           buffer: subtractor, error store, lane-sum
+           reduction, output register and ready
+           copies, control, APB bridge and registers
+=========  ==========================================  ===========  ======
+
+The planned densities take each unit's synthesized area times 1.235, as in
+the outline, against the rows outside the macro halos. Lane 1's 70% is above
+the placer's target of 66%, so some of lane 1 goes into the corridor beside
+it, which the corner's 34% leaves room for. The first placement measures
+each region, and global route shows whether the corridor holds both.
 
 The RTL's three ready copies keep their names. The upper copy freezes the
 input side, the front end and lane 0, so in ``hrc4`` its tree runs from the
-port into the upper arm and down the corridor into lane 0. The bottom copy
-serves lane 1 alone and the corner copy the control and the subtractor.
+port into the upper arm and round lane 0's delay line into lane 0. The
+bottom copy serves lane 1 alone and the corner copy the control and the
+subtractor. The farthest enable of the upper copy is about 1,650 um from the
+port, against about 2,000 um in ``hrc``, which reached it in 2.3 ns.
+
+Every signal that crosses between regions is registered on both sides, with
+two exceptions. The stall has one cycle, as in ``hrc``. The control's
+``clearing`` flag goes unregistered into the input's push logic, which
+enables the FIFO entries' clock gates, over 700 to 1,100 um from the corner
+to the sample pins. It has the whole 6.221 ns, and the placed timing of
+that path is recorded with the first pass.
 
 Every macro touches the edge of the L or stands over 80 um from it, and the
 macros' gaps are over 160 um, so the halos and the edge strips of
@@ -1283,7 +1306,8 @@ blockage.
 ==========  ===========================  =========================  =====  =======
 Stretch     Edge                         From, to (um)              Pins   Layer
 ==========  ===========================  =========================  =====  =======
-sample      left, upper arm              y 720.0 to 1280.0          36     Metal3
+sample      left, upper arm above lane   y 823.6 to 1280.0          36     Metal3
+            0's delay line
 stream      notch's inner edge, lowest   y 720.0 to 826.0           37     Metal3
             fifth
 bottom      bottom, the corridor         x 713.8 to 1091.1          111    Metal2
@@ -1291,7 +1315,9 @@ bottom      bottom, the corridor         x 713.8 to 1091.1          111    Metal
 
 The bottom stretch gives the 111 clock, reset, APB and scan pins an average
 pitch of 3.4 um, and the stream stretch gives its 37 pins 2.9 um, about 7
-``Metal3`` tracks.
+``Metal3`` tracks. ``hrc4/outline.tcl`` holds these places, derived from
+``W`` and ``H``, and ``hrc``'s floorplan, pin and trunk scripts read it in
+place of ``hrc``'s outline.
 
 Grid, clock tree, scan and spares
 ---------------------------------
@@ -1300,11 +1326,12 @@ The grid is ``hrc``'s: ``Metal1`` rails, ``Metal5`` rails over them,
 ``TopMetal1`` stripes at a 75.6 um pitch as the supply pins, and ``Metal5``
 stripes over each macro's ``Metal4`` supply pins. The drop is computed with
 feed points where the chip's ``TopMetal2`` straps, every 200 um a net,
-cross the ``TopMetal1`` stripes, under the sustained four-channel workload.
+cross the ``TopMetal1`` stripes, 124 points for ``VDD`` and 117 for
+``VSS``, under the sustained four-channel workload.
 
 The ``clk`` trunk rises from the bottom stretch up the middle of the
-corridor, which is the middle between the two lanes and 40 um below the inner
-corner, and the tree builder balances everything below it. The macros are
+corridor to 40 um below the inner corner, which is the middle between the
+two lanes, and the tree builder balances everything below it. The macros are
 tapped about 0.3 ns ahead of their lane, and the ready copies must reach
 every clock-gate and macro enable within 3.0 ns, by the same scripts as in
 ``hrc``.

@@ -1,0 +1,14 @@
+# OpenROAD-flow-scripts settings of hrc4: hrc's, with its own name, outline and macro places
+
+HRC4_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+OUTLINE_WIDTH ?= 1805
+OUTLINE_HEIGHT ?= 1290
+HRC_OUTLINE ?= $(HRC4_DIR)/outline.tcl
+include $(HRC4_DIR)/../flow/config.mk
+
+# Design
+export DESIGN_NAME = hrc4
+export DESIGN_NICKNAME = hrc4
+
+# Placement
+export POST_DETAIL_PLACE_TCL = $(HRC4_DIR)/spares_place.tcl
