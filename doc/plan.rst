@@ -1156,10 +1156,12 @@ with 48 taps a lane, drops tags 4 to 7 with the unserved-tag flag, and
 ``STATUS`` bits 18:16 read 2. It has five macros: the coefficient and
 delay-line macros of lanes 0 and 1, and the sideband buffer.
 
-The bench is release 1.3's, built with the top's name and ``LANES`` given as
-defines (``hrc4/bench.patch``). At two lanes the unserved-tag drop is the
-product's normal case, so the bench drops tags 4 to 7 in the middle of
-traffic and checks that the served channels stay bit-exact.
+The bench is release 1.3's with ``hrc4/bench.patch``, which makes ``hrc4``
+at two lanes its device under test and checks every output's tag. At two
+lanes the unserved-tag drop is the product's normal case, so its new test
+``unserved`` drops every tag from 4 to 7 before, between and after the
+samples of a frame and while passes run, checks that the served channels
+stay bit-exact, and clears and sets the flag again.
 
 Size
 ----

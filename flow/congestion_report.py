@@ -5,6 +5,7 @@ usage: congestion_report.py CONGESTION.rpt
 """
 
 import json
+import os
 import re
 import subprocess
 import sys
@@ -19,7 +20,7 @@ def inside(point, box):
 
 
 def main():
-    plan = json.loads(subprocess.run(["tclsh", str(FLOW / "outline.tcl"), "json"], check=True,
+    plan = json.loads(subprocess.run(["tclsh", os.environ.get("HRC_OUTLINE", str(FLOW / "outline.tcl")), "json"], check=True,
                                      capture_output=True, text=True).stdout)
 
     # Channels: the gaps between macros and the rows next to their pin edges

@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 """Verdict of the flow's own checks on the routed hrc layout, against signoff/pending.
 
-usage: flow_ci.py CHECKS.txt CHECKS.log DRC.rpt [--pending signoff/pending]
+usage: flow_ci.py CHECKS.txt CHECKS.log DRC.rpt [--pending signoff/pending] [--block hrc4]
 
 CHECKS.txt holds a line per check from flow_checks.tcl (name, fault count, note), CHECKS.log is
 that session's log, and DRC.rpt the router's last report. A failing check whose key
-(flow.NAME) stands in signoff/pending is OPEN; a listed check that passes fails, so that its
+(flow.NAME, or BLOCK.flow.NAME for another block) stands in signoff/pending is OPEN; a listed check that passes fails, so that its
 row is removed. A file that is missing or unreadable fails its checks.
 """
 
@@ -23,6 +23,7 @@ def main():
     parser.add_argument("log")
     parser.add_argument("drc")
     parser.add_argument("--pending", default=str(Path(__file__).resolve().parent.parent / "signoff" / "pending"))
+    parser.add_argument("--block", help="the block whose keys these are, when it is not hrc")
     arguments = parser.parse_args()
 
     results = {}
@@ -56,7 +57,7 @@ def main():
 
     passed = failed = 0
     for name in CHECKS:
-        key = f"flow.{name}"
+        key = f"{arguments.block}.flow.{name}" if arguments.block else f"flow.{name}"
         if name not in results:
             print(f"FAIL {key}: not checked")
             failed += 1

@@ -28,6 +28,7 @@ GATING_NETLIST ?= $(or $(firstword $(wildcard $(STITCHED_NETLISTS))),$(RESET_NET
 
 # Scan shift through every chain
 SCAN_BUILD ?= $(CHECKS_BUILD)/scan
+SCAN_BENCH ?= tests/scan/scan_shift_tb.sv
 
 scan-check:
 	@rm -rf $(SCAN_BUILD) && mkdir -p $(SCAN_BUILD)
@@ -38,7 +39,7 @@ scan-check:
 	    echo $$? > $(SCAN_BUILD)/chains.status; cat $(SCAN_BUILD)/chains.log
 	@test -f $(SCAN_BUILD)/scan_chains_pkg.sv || { echo "scan-check: FAIL (no chains traced)"; exit 1; }
 	@printf '%s\n' $(CHECK_NETLIST_MODELS) $(SCAN_NETLIST) $(SCAN_BUILD)/scan_chains_pkg.sv \
-	    tests/scan/scan_shift_tb.sv > $(SCAN_BUILD)/files.f
+	    $(SCAN_BENCH) > $(SCAN_BUILD)/files.f
 	@$(call check_simulate,$(SCAN_BUILD)/files.f,scan_shift_tb,$(SCAN_BUILD)/shift.log); status=$$?; \
 	    grep -E "^(chain|PASS|FAIL)" $(SCAN_BUILD)/shift.log; \
 	    if [ $$status -eq 0 ] && [ "$$(cat $(SCAN_BUILD)/chains.status)" = 0 ] && grep -q "^PASS scan shift" $(SCAN_BUILD)/shift.log; \

@@ -1,0 +1,33 @@
+# The project's own checks on the routed hrc4: the flow's checks against signoff/pending,
+# the floorplan and scan targets with the spare clusters, the scan shift through the twelve
+# chains, the four-state reset check on the routed netlist and the clock-gating share
+
+HRC4_ROUTED_NETLIST := $(HRC4_ECO_RESULTS)/6_final.v
+HRC4_ROUTE_DRC := $(HRC4_ECO_RESULTS)/6_eco_drc.rpt
+
+.PHONY: hrc4-route-check hrc4-checks hrc4-power-sources-check hrc4-early
+
+hrc4-route-check: hrc4-final
+	$(MAKE) --no-print-directory $(HRC4_FINAL)/flow_checks.txt $(HRC4_FINAL)/timing.txt
+	head -5 $(HRC4_FINAL)/timing.txt
+	$(PYTHON) flow/flow_ci.py $(HRC4_FINAL)/flow_checks.txt $(HRC4_FINAL)/flow_checks.log $(HRC4_ROUTE_DRC) --block hrc4
+	HRC_OUTLINE=hrc4/outline.tcl $(PYTHON) flow/check_floorplan.py $(HRC4_FINAL)/hrc4.def --spares \
+	    > $(HRC4_FINAL)/check.txt; status=$$?; grep -v "^PASS" $(HRC4_FINAL)/check.txt; exit $$status
+
+hrc4-checks: hrc4-final hrc4-reset-check-rtl
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(HRC4_ROUTED_NETLIST) SCAN_BUILD=$(CHECKS_BUILD)/hrc4_scan \
+	    SCAN_BENCH=$(HRC4_SOURCES)/tests/scan/scan_shift_tb.sv
+	$(MAKE) --no-print-directory reset-check-netlist RESET_NETLIST=$(HRC4_ROUTED_NETLIST) RESET_BUILD=$(CHECKS_BUILD)/hrc4_reset \
+	    RESET_BENCH="$(HRC4_RESET_BENCH)"
+	$(MAKE) --no-print-directory gating-check GATING_NETLIST=$(HRC4_ROUTED_NETLIST) GATING_BUILD=$(CHECKS_BUILD)/hrc4_gating
+
+# Sign-off's drop check reads the committed feed points, which must be those of this layout
+hrc4-power-sources-check: $(HRC4_FINAL)/hrc4.def flow/power_sources.py
+	$(PYTHON) flow/power_sources.py $< -o $(HRC4_FINAL)/power_sources.toml
+	diff -q $(HRC4_FINAL)/power_sources.toml signoff/hrc4_power.toml \
+	    || { echo "signoff/hrc4_power.toml differs from $(HRC4_FINAL)/power_sources.toml"; exit 1; }
+
+# Sign-off's early checks of the constraints on the placed layout
+hrc4-early: hrc4-place
+	$(MAKE) --no-print-directory $(HRC4_BUILD)/3_place.def
+	$(SIGNOFF) run signoff/hrc4.toml --early $(HRC4_BUILD)/3_place.def --out $(BUILD)/signoff-hrc4-early
