@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Inputs and job file for eqcheck: the RTL reference of gatesyn ref against a netlist.
 
-usage: eqcheck_job.py --netlist NET.v --stages DIR --folder DIR [--threads N] LIBERTY...
+usage: eqcheck_job.py --netlist NET.v --stages DIR --folder DIR [--threads N] [--top hrc4]
+                      [--golden-x dont_care] LIBERTY...
 
 The folder must be a real path, and holds the job; eqcheck reads its inputs one folder
 below, in in/. The netlist is copied with scan_out turned into a wire, because the chains
@@ -28,6 +29,8 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--wall", type=int, default=3600)
+    parser.add_argument("--top", default="hrc")
+    parser.add_argument("--golden-x", default="free", choices=["free", "dont_care"])
     parser.add_argument("libraries", nargs="+")
     arguments = parser.parse_args()
 
@@ -44,11 +47,11 @@ def main():
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",
         "  - ['in/net.v', 'in/ref.v.boxes']",
-        "verilog_design1_top: 'hrc'",
-        "verilog_design2_top: 'hrc'",
+        f"verilog_design1_top: '{arguments.top}'",
+        f"verilog_design2_top: '{arguments.top}'",
         f"liberty_files: [{libraries}]",
         "mode: replace",
-        "golden_x: free",
+        f"golden_x: {arguments.golden_x}",
         "coarse_cells: true",
         "clock: ['clk', 'pclk']",
         "control_rule: off",

@@ -74,3 +74,51 @@ $(HRC4_FINAL)/flow_checks.txt: $(HRC4_ECO_RESULTS)/6_final.odb flow/flow_checks.
 	mkdir -p $(HRC4_FINAL)
 	$(HRC4_ECO_MAKE) run RUN_SCRIPT=$(abspath flow/flow_checks.tcl) DATABASE=6_final.odb SDC=6_final.sdc \
 	    REPORT=$@ > $(HRC4_FINAL)/flow_checks.log 2>&1
+
+# Equivalence of the routed hrc4 netlist with its RTL, by eqcheck against the reference of
+# gatesyn ref, as for hrc. At two lanes the RTL indexes its per-channel arrays with a 3-bit
+# tag that never exceeds 3 once the input has dropped tags 4 to 7, so the reference holds
+# unknown bits for tags 4 to 7 (the sideband address, among 61 points), which eqcheck
+# judges as don't-care values.
+HRC4_EQCHECK_DIR = $(realpath $(BUILD))/hrc4/eqcheck
+
+.PHONY: hrc4-equivalence
+hrc4-equivalence: $(HRC4_SYNTH)/hrc4.v $(HRC4_ECO_RESULTS)/6_final.v
+	rm -rf $(HRC4_EQCHECK_DIR) && mkdir -p $(HRC4_EQCHECK_DIR)/in
+	gatesyn ref --top hrc4 $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+	    --threads $(HRC4_THREADS) -o $(HRC4_EQCHECK_DIR)/in/ref.v $(HRC4_RTL_FILES) > $(HRC4_EQCHECK_DIR)/ref.log 2>&1
+	$(PYTHON) tools/eqcheck_job.py --top hrc4 --golden-x dont_care --netlist $(HRC4_ECO_RESULTS)/6_final.v --stages $(HRC4_SYNTH)/stages \
+	    --folder $(HRC4_EQCHECK_DIR) --threads $(HRC4_THREADS) $(SLOW_LIBS)
+	cd $(HRC4_EQCHECK_DIR) && $(HRC4_PINNED) eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	    tail -5 eqcheck.log; exit $$status
+
+# Endpoint slacks of the routed hrc4 as the flow times it (laypnr on the ECO's extraction,
+# scaled for the corner) and as sign-off does (openroad on sign-off's own parasitics), one
+# session a mode and corner, and the gap between them. Run after sign-off.
+HRC4_GAP := $(HRC4_BUILD)/slack_gap
+HRC4_SPEF_flow_slow = $(HRC4_GAP)/flow_slow.spef
+HRC4_SPEF_flow_fast = $(HRC4_GAP)/flow_fast.spef
+HRC4_SPEF_signoff_slow = $(abspath $(BUILD))/signoff/hrc4/parasitics/slow_1p08V_125C.spef
+HRC4_SPEF_signoff_fast = $(abspath $(BUILD))/signoff/hrc4/parasitics/fast_1p32V_m40C.spef
+HRC4_TIMER_flow := laypnr
+HRC4_TIMER_signoff := openroad
+
+# The ECO's extraction, with the capacitance of each corner as the ECO scales it
+$(HRC4_GAP)/flow_slow.spef $(HRC4_GAP)/flow_fast.spef: $(HRC4_GAP)/flow_%.spef: $(HRC4_ECO_RESULTS)/6_1_fill.odb
+	mkdir -p $(@D)
+	sed -e "s/^\*C_UNIT 1 PF/*C_UNIT $(if $(filter slow,$*),1.12,0.88) PF/" $(HRC4_ECO_RESULTS)/after.spef > $@
+
+define hrc4_slack_table
+$(HRC4_GAP)/$(1)_$(2)_$(3).tsv: $(HRC4_FINAL)/hrc4.def $(HRC4_SPEF_$(1)_$(3)) constraints/hrc_$(2).sdc flow/slack_table.tcl
+	mkdir -p $$(@D)
+	$(HRC4_PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath hrc4/config.mk) \
+	    WORK_HOME=$(HRC4_GAP)/work OPENROAD_EXE=$$(shell command -v $(HRC4_TIMER_$(1))) NUM_CORES=$(HRC4_THREADS) run \
+	    RUN_SCRIPT=$(abspath flow/slack_table.tcl) FINAL_DEF=$(HRC4_FINAL)/hrc4.def CORNERS=$(3) \
+	    SPEF=$(HRC4_SPEF_$(1)_$(3)) SDC=$(abspath constraints/hrc_$(2).sdc) COUNT=2000 OUT=$$@.new \
+	    > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach source,flow signoff,$(foreach mode,func shift,$(foreach corner,slow fast,\
+    $(eval $(call hrc4_slack_table,$(source),$(mode),$(corner))))))
+HRC4_GAP_TABLES := $(foreach mode,func shift,$(foreach corner,slow fast,\
+    $(HRC4_GAP)/flow_$(mode)_$(corner).tsv $(HRC4_GAP)/signoff_$(mode)_$(corner).tsv))
