@@ -10,7 +10,8 @@ source [file join [file dirname [info script]] shift_mode.tcl]
 source [file join [file dirname [info script]] ready_bound.tcl]
 estimate_parasitics -placement
 
-repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+repair_timing -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 unset_path_exceptions -from $ready_registers
 detailed_placement
 check_placement -verbose

@@ -9,6 +9,7 @@ source [file join [file dirname [info script]] shift_mode.tcl]
 set out $::env(ECO_OUT)
 set block [ord::get_db_block]
 set hold_margin $::env(HOLD_SLACK_MARGIN)
+set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 set scenes {slow fast shift_slow shift_fast}
 
 # Parasitics of each corner
@@ -62,7 +63,7 @@ write_slacks $report "before the ECO, extracted at each corner" $before
 # database unchanged. The repairs would otherwise still pad ends that meet hold narrowly.
 set clean 1
 dict for {scene figures} $before {
-    if {[dict get $figures setup] < 0 || [dict get $figures hold] < $hold_margin} { set clean 0 }
+    if {[dict get $figures setup] < $setup_margin || [dict get $figures hold] < $hold_margin} { set clean 0 }
 }
 if {$clean} {
     puts $report "\nclean: setup met and hold at least $hold_margin ns in every scene, the routed database stands"
@@ -78,7 +79,7 @@ if {$clean} {
 set old [cell_masters $block]
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 set new [cell_masters $block]
 

@@ -31,3 +31,8 @@ hrc4-power-sources-check: $(HRC4_FINAL)/hrc4.def flow/power_sources.py
 hrc4-early: hrc4-place
 	$(MAKE) --no-print-directory $(HRC4_BUILD)/3_place.def
 	$(SIGNOFF) run signoff/hrc4.toml --early $(HRC4_BUILD)/3_place.def --out $(BUILD)/signoff-hrc4-early
+
+# The flow's routed timing against sign-off's, endpoint by endpoint, after make signoff
+.PHONY: hrc4-slack-gap
+hrc4-slack-gap: $(HRC4_GAP_TABLES) flow/slack_gap.py
+	$(PYTHON) flow/slack_gap.py $(HRC4_GAP_TABLES) --worst 500 | tee $(HRC4_GAP)/gap.txt

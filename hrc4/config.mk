@@ -12,3 +12,9 @@ export DESIGN_NICKNAME = hrc4
 
 # Placement
 export POST_DETAIL_PLACE_TCL = $(HRC4_DIR)/spares_place.tcl
+
+# Closure margins
+# On hrc4's first routed layout sign-off's parasitics read hold up to 41 ps and setup up to
+# 19 ps worse than the flow's extraction at some endpoints, so the repairs aim above both.
+export SETUP_SLACK_MARGIN = 0.02
+export HOLD_SLACK_MARGIN = 0.06
