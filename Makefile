@@ -37,12 +37,13 @@ include hrc4/hrc4.mk
 
 # Everything CI runs
 test: model-test unit-test bench-lanes bench-four-state signoff-ci flow-ci checks check-cases sat-test sat-checks spare-test \
-    adapt-test adapt-checks
+    adapt-test adapt-checks hrc4-test
 
 # The whole sign-off on a layout rebuilt from this checkout, with the hand-off views that it
 # holds to the committed ones, and then the checks of those views against its report; then
 # the same for release 1.1, the ECO on that layout, for release 1.2, the spare cells on the
-# 1.1 layout, and for release 1.3, the metal-only adapt reset on the 1.2 layout
+# 1.1 layout, and for release 1.3, the metal-only adapt reset on the 1.2 layout; then the
+# derivative hrc4 with its own checks, its sign-off and its slack gap to the flow's timing
 signoff: flow-ci checks
 	$(MAKE) -j4 handoff-views
 	$(SIGNOFF) run signoff/hrc.toml
@@ -59,6 +60,9 @@ signoff: flow-ci checks
 	$(MAKE) -j4 adapt-handoff-views
 	$(SIGNOFF) run signoff/hrc_adapt.toml
 	$(MAKE) -j4 adapt-handoff-checks
+	$(MAKE) hrc4-final hrc4-checks hrc4-route-check hrc4-power-sources-check
+	$(SIGNOFF) run signoff/hrc4.toml
+	$(MAKE) hrc4-slack-gap
 
 # The kit deck's extra rules and its density rules on release 1.0's layout, which the whole
 # sign-off leaves out at this size; run after make signoff. Its extra rules took 3 h 14 min

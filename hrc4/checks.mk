@@ -36,3 +36,13 @@ hrc4-early: hrc4-place
 .PHONY: hrc4-slack-gap
 hrc4-slack-gap: $(HRC4_GAP_TABLES) flow/slack_gap.py
 	$(PYTHON) flow/slack_gap.py $(HRC4_GAP_TABLES) --worst 500 | tee $(HRC4_GAP)/gap.txt
+
+# Sign-off's function checks on the hrc4 sources
+.PHONY: hrc4-signoff-ci hrc4-test
+hrc4-signoff-ci: $(HRC4_BUILD)/design.json
+	$(SIGNOFF) run signoff/hrc4.toml --only lock,design,bench --out $(BUILD)/signoff-hrc4-ci
+
+# Everything CI runs on hrc4: the flow at full size to the routed layout after the ECO, its
+# checks and equivalence, sign-off's early and function checks, the bench and the own checks
+hrc4-test: hrc4-place-check hrc4-early hrc4-route-check hrc4-power-sources-check hrc4-equivalence hrc4-checks \
+    hrc4-bench check-hrc4-bench-case hrc4-signoff-ci
