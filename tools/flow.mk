@@ -35,7 +35,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/files.f tools/synth.tcl constraints/hrc_func.sdc 
 # with -o to take the netlist as it stands, which also keeps it from noticing a new one,
 # so any change of the netlist, scripts or settings empties the flow's folder first.
 REPORT_SCRIPTS := flow/export.tcl flow/timing_report.tcl flow/clock_report.tcl flow/handoff.tcl flow/flow_checks.tcl \
-    flow/eco.tcl flow/functional_eco.tcl flow/spare_eco.tcl flow/slack_table.tcl
+    flow/eco.tcl flow/functional_eco.tcl flow/spare_eco.tcl flow/slack_table.tcl flow/path_slack.tcl
 LAYOUT_INPUTS := $(filter-out $(REPORT_SCRIPTS),$(wildcard flow/*.tcl flow/*.cfg)) flow/config.mk \
     constraints/hrc_func.sdc constraints/hrc_shift.sdc
 LAYOUT_MAKE = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -122,3 +122,25 @@ $(foreach source,flow signoff,$(foreach mode,func shift,$(foreach corner,slow fa
     $(eval $(call hrc4_slack_table,$(source),$(mode),$(corner))))))
 HRC4_GAP_TABLES := $(foreach mode,func shift,$(foreach corner,slow fast,\
     $(HRC4_GAP)/flow_$(mode)_$(corner).tsv $(HRC4_GAP)/signoff_$(mode)_$(corner).tsv))
+
+# Worst setup paths of the review's rows D2 and D3 on the placed and the routed database:
+# the sideband buffer's read register and the front end's sample register after it, and
+# the unregistered clearing flag into the input's clock-gate enables
+HRC4_PATHS := $(HRC4_BUILD)/paths
+HRC4_PATH_read := THROUGH='u_front_end.u_sideband_ram.u_macro/A_DOUT*'
+HRC4_PATH_sample := TO='u_front_end.sample*/D'
+HRC4_PATH_clearing := FROM='u_control.clearing*/Q' TO='u_input.*/GATE'
+
+define hrc4_path_report
+$(HRC4_PATHS)/$(1)_place.txt: $(HRC4_RESULTS)/3_place.odb flow/path_slack.tcl
+	mkdir -p $$(@D)
+	$(HRC4_MAKE) run RUN_SCRIPT=$(abspath flow/path_slack.tcl) DATABASE=3_place.odb SDC=3_place.sdc \
+	    $(HRC4_PATH_$(1)) REPORT=$$@ > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
+
+$(HRC4_PATHS)/$(1)_route.txt: $(HRC4_ECO_RESULTS)/6_final.odb flow/path_slack.tcl
+	mkdir -p $$(@D)
+	$(HRC4_ECO_MAKE) run RUN_SCRIPT=$(abspath flow/path_slack.tcl) DATABASE=6_final.odb SDC=6_final.sdc \
+	    $(HRC4_PATH_$(1)) REPORT=$$@ > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
+endef
+$(foreach path,read sample clearing,$(eval $(call hrc4_path_report,$(path))))
+HRC4_PATH_REPORTS := $(foreach path,read sample clearing,$(HRC4_PATHS)/$(path)_place.txt $(HRC4_PATHS)/$(path)_route.txt)
