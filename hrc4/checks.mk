@@ -45,4 +45,10 @@ hrc4-signoff-ci: $(HRC4_BUILD)/design.json
 # Everything CI runs on hrc4: the flow at full size to the routed layout after the ECO, its
 # checks and equivalence, sign-off's early and function checks, the bench and the own checks
 hrc4-test: hrc4-place-check hrc4-early hrc4-route-check hrc4-power-sources-check hrc4-equivalence hrc4-checks \
-    hrc4-bench check-hrc4-bench-case hrc4-signoff-ci
+    hrc4-bench check-hrc4-bench-case hrc4-signoff-ci hrc4-paths
+
+# The paths that the review's rows D2 and D3 name, placed and routed
+.PHONY: hrc4-paths
+hrc4-paths: $(HRC4_PATH_REPORTS)
+	@for report in $^; do printf '%-16s %s\n' $$(basename $$report .txt) \
+	    "$$(grep -m1 'slack (' $$report) $$(grep -m1 '^Endpoint' $$report)"; done
