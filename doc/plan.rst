@@ -1348,7 +1348,9 @@ free sites. In ``hrc4`` they are part of the placement. The planner runs on
 the detailed placement, before the clock tree, and the clusters are placed
 there and locked, so that the tree, the repairs and the router work around
 them. ``hrc``'s 78 clusters served 2.31 mm2 of rows, so about 45 are expected
-over the 1.34 mm2 of ``hrc4``'s rows.
+over the 1.34 mm2 of ``hrc4``'s rows. Run 16 placed 46.
+
+The two blocks side by side:
 
 =========================  ====================  ====================
 Figure                     hrc4                  hrc
@@ -1364,3 +1366,15 @@ Die area                   2.33 mm2              4.10 mm2
 Frame                      4 passes of 48        8 passes of 24
                            cycles, 192           cycles, 192
 =========================  ====================  ====================
+
+Closure margins
+---------------
+
+The repairs of the clock-tree stage, global route and the timing ECO aim at
+a setup margin of 0.02 ns and a hold margin of 0.06 ns in ``hrc4``
+(``hrc``: 0 and 0.1 ns). They come from the first routed layout (run 16),
+timed endpoint by endpoint on the flow's extraction and on sign-off's
+parasitics: sign-off read setup at the slow corner up to 19 ps worse than
+the flow at some endpoints, and hold at the fast corner up to 41 ps worse,
+while the worst figures agreed within 2 ps. ``make hrc4-slack-gap`` repeats
+that comparison after each sign-off (``runs/r15_hrc4_first_pass.rst``).

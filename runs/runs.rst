@@ -58,3 +58,22 @@ with 1.2's area.
 Run 13 is release 1.3, the adapt reset built in the metal and via layers of
 run 10's routed database, with no cell added, removed, resized or moved and
 only the 12 changed nets routed incrementally.
+
+hrc4
+====
+
+The four-channel derivative ``hrc4`` (``doc/plan.rst``, "Four-channel
+derivative") has runs of its own, with the same columns. Area is standard
+cells without fill, spares included.
+
+====  ======================  =======  =============  ======  =====  ======  ========  ====  =====
+Run   Record                  Commit   Stage reached  WNS     TNS    Hold    Overflow  DRC   Area
+====  ======================  =======  =============  ======  =====  ======  ========  ====  =====
+15    r15_hrc4_first_pass     ae851c1  synthesis      n/a     n/a    n/a     n/a       n/a   0.551
+16    r15_hrc4_first_pass     10ed4e4  sign-off fail  +0.161  0.000  +0.113  0         0     0.709
+17    r15_hrc4_first_pass     997b97d  sign-off fail  +0.194  0.000  +0.080  0         0     0.699
+====  ======================  =======  =============  ======  =====  ======  ========  ====  =====
+
+Runs 16 and 17 give the whole sign-off's figures; both failed on the mutants
+check, and run 16 also on the structure and record checks, which run 17 no
+longer fails. Run 17 differs from run 16 only in the closure margins.

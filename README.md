@@ -51,7 +51,7 @@ another run.
 ## Status
 
 Releases 1.0, 1.1, 1.2 and 1.3 are signed off. Each gave SIGNOFF PASS against
-the limits above, and `signoff/pending` is empty. The RTL of release 1.0 has
+the limits above. `signoff/pending` holds only a row of `hrc4`, below. The RTL of release 1.0 has
 been frozen since commit b7ebaeb, and each later release changes it only
 through its patch in `eco/`. What was left out or is thin:
 
@@ -68,6 +68,29 @@ through its patch in `eco/`. What was left out or is thin:
 - The unserved-tag drop cannot occur at four lanes, so it is tested in the
   two- and three-lane builds only.
 - Power leaves out glitches, as its activity comes from a zero-delay simulation.
+
+## hrc4, the four-channel derivative
+
+`hrc4` is release 1.3's function at two lanes (four channels, five macros) as
+a block of its own, on a 1805 x 1290 um L, with its sources, settings and
+checks in `hrc4/` and its sign-off in `signoff/hrc4.toml`. It is in progress
+and **not signed off**: its first passes (runs 16 and 17,
+`runs/r15_hrc4_first_pass.rst`) end with SIGNOFF FAIL on the mutants check
+alone, 25 of 30 caught, which stands in `signoff/pending`. Its hand-off views
+are not built yet.
+
+![Routed layout of hrc4, run 17](doc/layout_hrc4.png)
+
+| Figure, run 17 (commit 997b97d) | Limit | Measured |
+|---|---|---|
+| Cells at the first synthesis (run 15) | 78,000 | 35,470 |
+| Setup, func, slow corner | 0 or more | +0.194 ns |
+| Hold, fast corner, func and shift | 0 or more | +0.080 ns |
+| `frame_cycles` at two lanes | at most 200 | 192 |
+| Utilization over the L | 62% | 61.8% |
+| Static drop, four-channel workload | within 3% | 0.111% at 57.1 mW |
+| Flops behind stall clock gates | at least 85% | 94.09% |
+| Mutants | 26 of 30 | 25 of 30 (open) |
 
 ## Releases
 
@@ -117,12 +140,13 @@ The hand-off views are described in `doc/integration.rst`. Those of releases
 ## Using the repository
 
 `make test` is the test command, and CI runs it through `.ci/run` for all
-four releases: model and bench runs, sign-off's function checks and early
+four releases and `hrc4`: model and bench runs, sign-off's function checks and early
 run, the flow at full size through detailed routing, the equivalence proof,
-the 1.1, 1.2 and 1.3 layouts and the own checks of each, in 28 minutes on a
-machine running only one other two-core job (run 13, commit a9c79cc). `make signoff` rebuilds the four releases from a clean checkout,
-signs them off and checks their views (84 minutes, run 13, beside other
-runs). After it, `make adapt-changed-paths` times the paths that release 1.3
+the 1.1, 1.2 and 1.3 layouts, the `hrc4` layout and the own checks of each.
+`make signoff` rebuilds the four releases and `hrc4` from a clean checkout,
+signs them off and checks the releases' views (84 minutes for the releases
+in run 13, beside other runs), and then times `hrc4` against its sign-off
+(`make hrc4-slack-gap`). After it, `make adapt-changed-paths` times the paths that release 1.3
 changed on sign-off's parasitics of the 1.2 and 1.3 layouts.
 `make handoff` builds and checks the views of all four releases, and `make
 handoff-commit`, `make sat-handoff-commit`, `make spare-handoff-commit` and
@@ -145,6 +169,7 @@ needs:
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | floorplan, pins, power grid, scan, clock and report scripts, flow settings |
 | `eco/` | patches and scripts of the ECO releases |
+| `hrc4/` | patches, outline, settings, spare placement and checks of `hrc4` |
 | `tools/` | everything that names the flow's tools |
 | `signoff/` | sign-off configuration, locked limits, feed points, open items |
 | `runs/` | table of runs and a record of each run that decided something |
