@@ -145,6 +145,23 @@ frame_cycles             192               192
 Sign-off                 FAIL (3 checks)   FAIL (mutants)
 =======================  ================  ================
 
+The end of the sign-off report of run 17 (``--record``, so the record
+check did not apply):
+
+.. code-block:: text
+
+    PASS  slack        42 of 42 items passed, 143 s
+    PASS  corners      12 of 12 items passed, 144 s
+    PASS  coverage     3 of 3 items passed, 203 s
+    PASS  gatesim      24 of 24 items passed, 260 s
+    FAIL  mutants      1 of 2 items passed, 335 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+    PASS  ir           2 of 2 items passed, 428 s
+            note: static, with ideal supplies: VDD at the 124 points of power.sources; VSS at the 117 points of power.sources
+    PASS  lvs          10 of 10 items passed, 434 s
+    PASS  drc          3 of 3 items passed, 454 s
+    SIGNOFF FAIL hrc4 (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults, record
+
 Global route ended without overflow again. Its tightest area moved to the
 corridor's strip beside lane 1, at (1066, 360), 98% of what detailed routing
 can fill, which is where the review expected lane 1 to spread. On run 17's
