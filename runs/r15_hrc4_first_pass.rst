@@ -194,7 +194,25 @@ Open
 ====
 
 - mutants: 25 of 30 caught, which stands in ``signoff/pending`` with the
-  survivors.
+  survivors. Each survivor was planted by hand in a copy of the RTL and run
+  through the 12 runs with the outputs traced on every edge. For 7
+  (``ready_upper_q`` without reset), 13 (the phase accumulator's capture
+  enable inverted), 17 (the request synchronizer's first stage without
+  reset) and 30 (``held_write`` loaded without ``start``) the port traces
+  equal the clean design's, and 11 (``acknowledge_q``) moves only the
+  number of APB wait states, which the specification leaves open. These are
+  probe runs, not a proof. The same work gave the bench a check that
+  ``pready`` and ``pslverr`` stay low for the three ``pclk`` edges of the
+  APB half's reset synchronizer, which catches survivor 106 of the control
+  draw (that draw already passed, 19 of 20).
+- ``duplicates --change`` against the start of this work lists seven pairs.
+  The spare placement repeats release 1.2's cell and tie creation, the
+  slack-table script repeats the layout loading of release 1.3's
+  changed-paths script and of the hand-off scripts, ``tools/hrc4.mk``'s ECO
+  rule has the shape of ``hrc``'s, ``hrc4/outline.tcl``'s regions have the
+  shape of ``hrc``'s, and the hrc4 source rule that of release 1.3. The
+  ``hrc`` side of each belongs to a release whose scripts stay as they are,
+  so they are kept apart.
 - No hand-off views of ``hrc4`` are built yet, and the die-area goal is not
   in its locked limits yet.
 - The kit deck's extra and density rules were not run on ``hrc4``.
