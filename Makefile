@@ -62,7 +62,7 @@ signoff: flow-ci checks
 	$(MAKE) -j4 adapt-handoff-checks
 	$(MAKE) hrc4-final hrc4-checks hrc4-route-check hrc4-power-sources-check
 	$(SIGNOFF) run signoff/hrc4.toml
-	$(MAKE) hrc4-slack-gap
+	$(MAKE) hrc4-slack-gap check-slack-gap-case
 
 # The kit deck's extra rules and its density rules on release 1.0's layout, which the whole
 # sign-off leaves out at this size; run after make signoff. Its extra rules took 3 h 14 min

@@ -52,3 +52,12 @@ hrc4-test: hrc4-place-check hrc4-early hrc4-route-check hrc4-power-sources-check
 hrc4-paths: $(HRC4_PATH_REPORTS)
 	@for report in $^; do printf '%-16s %s\n' $$(basename $$report .txt) \
 	    "$$(grep -m1 'slack (' $$report) $$(grep -m1 '^Endpoint' $$report)"; done
+
+# The gap table must fail on a table with a line that does not parse
+.PHONY: check-slack-gap-case
+check-slack-gap-case: $(HRC4_GAP_TABLES) flow/slack_gap.py
+	mkdir -p $(HRC4_BUILD)/cases
+	sed '5s/\t/ /g' $(HRC4_GAP)/flow_func_slow.tsv > $(HRC4_BUILD)/cases/flow_func_slow.tsv
+	! $(PYTHON) flow/slack_gap.py $(HRC4_BUILD)/cases/flow_func_slow.tsv $(HRC4_GAP)/signoff_func_slow.tsv \
+	    > $(HRC4_BUILD)/cases/slack_gap.log 2>&1
+	grep "flow_func_slow.tsv:5: cannot read" $(HRC4_BUILD)/cases/slack_gap.log

@@ -142,8 +142,9 @@ The hand-off views are described in `doc/integration.rst`. Those of releases
 `make test` is the test command, and CI runs it through `.ci/run` for all
 four releases and `hrc4`: model and bench runs, sign-off's function checks and early
 run, the flow at full size through detailed routing, the equivalence proof,
-the 1.1, 1.2 and 1.3 layouts, the `hrc4` layout and the own checks of each.
-`make signoff` rebuilds the four releases and `hrc4` from a clean checkout,
+the 1.1, 1.2 and 1.3 layouts, the `hrc4` layout and the own checks of each,
+in 33 minutes on a clean clone of commit 54f546b, beside a four-core bench
+job (run 17). `make signoff` rebuilds the four releases and `hrc4` from a clean checkout,
 signs them off and checks the releases' views (84 minutes for the releases
 in run 13, beside other runs), and then times `hrc4` against its sign-off
 (`make hrc4-slack-gap`). After it, `make adapt-changed-paths` times the paths that release 1.3
