@@ -1125,6 +1125,11 @@ flip-flops behind stall clock gates, a scan shift through every chain, and a
 four-state simulation after reset. The block is one flat level, so flat
 timing across a hierarchy does not apply.
 
+``hrc4`` is signed off on its own with ``signoff/hrc4.toml``, which
+includes its locked limits and its own feed points, with the same modes and
+corners. The same own checks run on it (``hrc4/checks.mk``), with its outline
+in ``hrc4/outline.tcl``.
+
 Four-channel derivative (hrc4)
 ==============================
 

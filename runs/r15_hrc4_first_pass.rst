@@ -190,6 +190,16 @@ clock gating 94.09% of functional flops (93.14% with the spares); the
 routed netlist equal to the RTL; the feed points, 124 for ``VDD`` and 117
 for ``VSS``, equal to ``signoff/hrc4_power.toml``.
 
+CI
+==
+
+``.ci/run`` on a clean clone of commit 54f546b with an empty HOME passed in
+32 min 52 s, beside a four-core bench job and a sign-off run of the bench
+checks. It now also builds the ``hrc4`` flow at full size to the routed
+layout after the ECO and runs ``hrc4``'s checks, its equivalence proof,
+sign-off's early run on its placement and ``--only lock,design,bench``.
+About 8 minutes of it are ``hrc4``'s.
+
 Open
 ====
 
