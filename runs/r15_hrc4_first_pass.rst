@@ -200,6 +200,13 @@ layout after the ECO and runs ``hrc4``'s checks, its equivalence proof,
 sign-off's early run on its placement and ``--only lock,design,bench``.
 About 8 minutes of it are ``hrc4``'s.
 
+``make signoff`` on a clean clone of commit 4612795 with an empty HOME took
+95 min: SIGNOFF PASS for ``hrc``, ``hrc-sat``, ``hrc-spare`` and
+``hrc-adapt`` with the DEFs of runs 8, 10 and 13 (``dc7c54b7``,
+``7fc11c4c``, ``679d6f5b``, ``d87aebba``), every hand-off check passing, and
+``SIGNOFF OPEN hrc4 (not signed off): 28 passed; open: mutants`` on run 17's
+DEF (``9e1cfbef``), with the same slack gap as run 17.
+
 Open
 ====
 

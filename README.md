@@ -145,9 +145,11 @@ run, the flow at full size through detailed routing, the equivalence proof,
 the 1.1, 1.2 and 1.3 layouts, the `hrc4` layout and the own checks of each,
 in 33 minutes on a clean clone of commit 54f546b, beside a four-core bench
 job (run 17). `make signoff` rebuilds the four releases and `hrc4` from a clean checkout,
-signs them off and checks the releases' views (84 minutes for the releases
-in run 13, beside other runs), and then times `hrc4` against its sign-off
-(`make hrc4-slack-gap`). After it, `make adapt-changed-paths` times the paths that release 1.3
+signs them off, checks the releases' views and then times `hrc4` against its
+sign-off (`make hrc4-slack-gap`). On a clean clone of commit 4612795 with an
+empty HOME it took 95 minutes: SIGNOFF PASS for the four releases with their
+run 13 DEFs, and SIGNOFF OPEN for `hrc4` with run 17's DEF, open on the
+mutants row alone. After it, `make adapt-changed-paths` times the paths that release 1.3
 changed on sign-off's parasitics of the 1.2 and 1.3 layouts.
 `make handoff` builds and checks the views of all four releases, and `make
 handoff-commit`, `make sat-handoff-commit`, `make spare-handoff-commit` and
