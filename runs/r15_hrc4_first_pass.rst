@@ -199,6 +199,8 @@ checks. It now also builds the ``hrc4`` flow at full size to the routed
 layout after the ECO and runs ``hrc4``'s checks, its equivalence proof,
 sign-off's early run on its placement and ``--only lock,design,bench``.
 About 8 minutes of it are ``hrc4``'s.
+On commit 3987561, with the bench check of the APB half's reset, it passed
+in 28 min 36 s on an otherwise idle machine.
 
 ``make signoff`` on a clean clone of commit 4612795 with an empty HOME took
 95 min: SIGNOFF PASS for ``hrc``, ``hrc-sat``, ``hrc-spare`` and

@@ -143,8 +143,8 @@ The hand-off views are described in `doc/integration.rst`. Those of releases
 four releases and `hrc4`: model and bench runs, sign-off's function checks and early
 run, the flow at full size through detailed routing, the equivalence proof,
 the 1.1, 1.2 and 1.3 layouts, the `hrc4` layout and the own checks of each,
-in 33 minutes on a clean clone of commit 54f546b, beside a four-core bench
-job (run 17). `make signoff` rebuilds the four releases and `hrc4` from a clean checkout,
+in 28 minutes on a clean clone of commit 3987561 on an otherwise idle
+machine (run 17). `make signoff` rebuilds the four releases and `hrc4` from a clean checkout,
 signs them off, checks the releases' views and then times `hrc4` against its
 sign-off (`make hrc4-slack-gap`). On a clean clone of commit 4612795 with an
 empty HOME it took 95 minutes: SIGNOFF PASS for the four releases with their
