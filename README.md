@@ -144,7 +144,8 @@ four releases and `hrc4`: model and bench runs, sign-off's function checks and e
 run, the flow at full size through detailed routing, the equivalence proof,
 the 1.1, 1.2 and 1.3 layouts, the `hrc4` layout and the own checks of each,
 in 28 minutes on a clean clone of commit 3987561 on an otherwise idle
-machine (run 17). `make signoff` rebuilds the four releases and `hrc4` from a clean checkout,
+machine (run 17). The build takes about 14 GB, and `.ci/run` stops at the
+start when `build/` has less than 20 GB free. `make signoff` rebuilds the four releases and `hrc4` from a clean checkout,
 signs them off, checks the releases' views and then times `hrc4` against its
 sign-off (`make hrc4-slack-gap`). On a clean clone of commit 4612795 with an
 empty HOME it took 95 minutes: SIGNOFF PASS for the four releases with their
