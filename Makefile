@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 BUILD := build
 
-.PHONY: all test model-test unit-test bench-lanes signoff-ci signoff decks-extra decks-extra-sat decks-extra-spare decks-extra-adapt clean
+.PHONY: all test model-test unit-test bench-lanes signoff-ci signoff decks-extra decks-extra-sat decks-extra-spare decks-extra-adapt hrc4-decks-extra clean
 
 all: test
 
@@ -79,6 +79,10 @@ decks-extra-sat decks-extra-spare: decks-extra-%:
 decks-extra-adapt:
 	$(SIGNOFF) run signoff/hrc_decks_eco.toml -D layout=adapt -D sources=adapt --only drc \
 	    --out $(BUILD)/signoff-decks-adapt
+
+# and on hrc4's layout
+hrc4-decks-extra:
+	$(SIGNOFF) run signoff/hrc4_decks.toml --only drc --out $(BUILD)/signoff-hrc4-decks
 
 clean:
 	rm -rf $(BUILD)/*
