@@ -1376,10 +1376,11 @@ Closure margins
 ---------------
 
 The repairs of the clock-tree stage, global route and the timing ECO aim at
-a setup margin of 0.02 ns and a hold margin of 0.06 ns in ``hrc4``
-(``hrc``: 0 and 0.1 ns). They come from the first routed layout (run 16),
-timed endpoint by endpoint on the flow's extraction and on sign-off's
-parasitics: sign-off read setup at the slow corner up to 19 ps worse than
-the flow at some endpoints, and hold at the fast corner up to 41 ps worse,
-while the worst figures agreed within 2 ps. ``make hrc4-slack-gap`` repeats
-that comparison after each sign-off (``runs/r15_hrc4_first_pass.rst``).
+a setup margin of 0.03 ns and a hold margin of 0.06 ns in ``hrc4``
+(``hrc``: 0 and 0.1 ns). They come from the first routed layouts (runs 16
+and 17), timed endpoint by endpoint on the flow's extraction and on
+sign-off's parasitics: sign-off read setup at the slow corner up to 22 ps
+worse than the flow at some endpoints, and hold at the fast corner up to
+42 ps worse, while the worst figures agreed within 2 ps. ``make
+hrc4-slack-gap`` repeats that comparison after each sign-off
+(``runs/r15_hrc4_first_pass.rst``, ``runs/r16_hrc4_margin.rst``).

@@ -14,7 +14,7 @@ export DESIGN_NICKNAME = hrc4
 export POST_DETAIL_PLACE_TCL = $(HRC4_DIR)/spares_place.tcl
 
 # Closure margins
-# On hrc4's first routed layout sign-off's parasitics read hold up to 41 ps and setup up to
-# 19 ps worse than the flow's extraction at some endpoints, so the repairs aim above both.
-export SETUP_SLACK_MARGIN = 0.02
+# On hrc4's first routed layouts sign-off's parasitics read hold up to 42 ps and setup up to
+# 22 ps worse than the flow's extraction at some endpoints, so the repairs aim above both.
+export SETUP_SLACK_MARGIN = 0.03
 export HOLD_SLACK_MARGIN = 0.06
