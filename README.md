@@ -68,27 +68,34 @@ through its patch in `eco/`. What was left out or is thin:
 - The unserved-tag drop cannot occur at four lanes, so it is tested in the
   two- and three-lane builds only.
 - Power leaves out glitches, as its activity comes from a zero-delay simulation.
+- The APB bridge of every release and of `hrc4` carries out an access twice
+  in the core when its access phase begins within the two `pclk` edges of
+  the `presetn` synchronizer: the request is raised while the bus side is
+  still held in reset, and raised again once it leaves. Reads have no side
+  effect and the repeated write lands within the same access, so no port
+  shows it, but the plan's claim that no access is repeated does not hold
+  there (a probe bench in run 18's record). The released RTL stays as it is.
 
 ## hrc4, the four-channel derivative
 
 `hrc4` is release 1.3's function at two lanes (four channels, five macros) as
 a block of its own, on a 1805 x 1290 um L, with its sources, settings and
 checks in `hrc4/` and its sign-off in `signoff/hrc4.toml`. It is in progress
-and **not signed off**: its first passes (runs 16 and 17,
-`runs/r15_hrc4_first_pass.rst`) end with SIGNOFF FAIL on the mutants check
-alone, 25 of 30 caught, which stands in `signoff/pending`. Its hand-off views
-are not built yet.
+and **not signed off**: its passes (runs 16 to 18,
+`runs/r15_hrc4_first_pass.rst` and `runs/r16_hrc4_margin.rst`) end on the
+mutants check alone, 25 of 30 caught, which stands in `signoff/pending`, so
+run 18 gives SIGNOFF OPEN. Its hand-off views are not built yet.
 
-![Routed layout of hrc4, run 17](doc/layout_hrc4.png)
+![Routed layout of hrc4, run 18](doc/layout_hrc4.png)
 
-| Figure, run 17 (commit 997b97d) | Limit | Measured |
+| Figure, run 18 (commit ca690c4) | Limit | Measured |
 |---|---|---|
 | Cells at the first synthesis (run 15) | 78,000 | 35,470 |
-| Setup, func, slow corner | 0 or more | +0.194 ns |
-| Hold, fast corner, func and shift | 0 or more | +0.080 ns |
+| Setup, func, slow corner | 0 or more | +0.226 ns |
+| Hold, fast corner, func and shift | 0 or more | +0.078 ns |
 | `frame_cycles` at two lanes | at most 200 | 192 |
 | Utilization over the L | 62% | 61.8% |
-| Static drop, four-channel workload | within 3% | 0.111% at 57.1 mW |
+| Static drop, four-channel workload | within 3% | 0.110% at 57.1 mW |
 | Flops behind stall clock gates | at least 85% | 94.09% |
 | Mutants | 26 of 30 | 25 of 30 (open) |
 
