@@ -1,6 +1,6 @@
-=======================================================
-Run 18: hrc4 with a setup margin above the sign-off gap
-=======================================================
+================================================================
+Runs 18 and 19: hrc4 with a setup margin above the sign-off gap
+================================================================
 
 Run 17 set ``hrc4``'s closure margins from run 16's gap between the flow's
 timing and sign-off's, but on run 17's own parasitics sign-off read setup at
@@ -145,4 +145,55 @@ build takes about 14 GB. ``.ci/run`` now stops at the start with less than
 20 GB free in ``build/``, which was seen to fail on a 200 MB file system.
 With the disk cleared, ``.ci/run`` on a clean clone of commit 2d02e4a with
 an empty HOME passed in 35 min 31 s, beside the deck run below and the
-mutant probe.
+mutant probe, and on commit a2ce91c in 27 min 40 s beside the deck run
+alone. That clone rebuilt run 18's DEF (``8a690eef``) and release 1.0's
+(``dc7c54b7``).
+
+Run 19: the kit deck's extra and density rules
+==============================================
+
+The whole sign-off of ``hrc4`` leaves out the kit deck's extra rules and its
+density rules, as ``hrc``'s does. ``make hrc4-decks-extra`` runs them on run
+18's GDS (``signoff/hrc4_decks.toml``, ``--only drc``), on one core beside
+the other jobs. It took 5,614 s:
+
+=================================  ==========================
+Part                               ``hrc4``, run 18's layout
+=================================  ==========================
+Density rules                      63 markers, 368 s
+Wells                              0, 187 s
+Extra rules (the kit's maximal     0, 4,529 s
+set)
+Main rules, back end and front     0, 189 s and 221 s
+end
+Sign-off's DRC check               5,614 s, FAIL
+=================================  ==========================
+
+Every latch-up rule gives no error::
+
+    Rule LU.a: 0 error(s)
+    Rule LU.c: 0 error(s)
+    Rule LU.c1: 0 error(s)
+    Rule LU.d: 0 error(s)
+    Rule LU.d1: 0 error(s)
+    Number of DRC errors for maximum rule set: 0
+
+The 14 failing items are the minimum-density rules, global and per
+800 x 800 um window, on ``Activ`` and ``Metal1`` to ``Metal5``, as on
+releases 1.0 to 1.3, because fill is left to the chip::
+
+    FAIL  drc          3 of 17 items passed, 5614 s
+            fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (902.50, 645.00) in hrc4
+            fail rule/M2Fil.h: 12 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio ...
+    SIGNOFF FAIL hrc4-decks (not signed off): 0 passed; failed: drc; ...
+
+Open
+====
+
+- mutants: 25 of 30 caught, in ``signoff/pending`` with the probe's reasons.
+- The APB bridge's double execution after ``presetn`` (above), in every
+  release and in ``hrc4``.
+- No hand-off views of ``hrc4`` are built yet, and the die-area goal is not
+  in its locked limits yet.
+- The same 13 spare clusters have no free low tie slot.
+- The density markers wait for the chip's fill.

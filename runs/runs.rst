@@ -73,6 +73,7 @@ Run   Record                  Commit   Stage reached  WNS     TNS    Hold    Ove
 16    r15_hrc4_first_pass     10ed4e4  sign-off fail  +0.161  0.000  +0.113  0         0     0.709
 17    r15_hrc4_first_pass     997b97d  sign-off fail  +0.194  0.000  +0.080  0         0     0.699
 18    r16_hrc4_margin         ca690c4  sign-off open  +0.226  0.000  +0.078  0         0     0.699
+19    r16_hrc4_margin         ca690c4  extra DRC      n/a     n/a    n/a     n/a       63    0.699
 ====  ======================  =======  =============  ======  =====  ======  ========  ====  =====
 
 Runs 16 to 18 give the whole sign-off's figures. Runs 16 and 17 failed on
@@ -80,3 +81,6 @@ the mutants check, and run 16 also on the structure and record checks, which
 run 17 no longer fails. Run 17 differs from run 16 only in the closure
 margins, and run 18 from run 17 only in the setup margin; it ends open on the
 mutants row of ``signoff/pending``.
+Run 19 built no layout: it ran the kit deck's extra and density rules on run
+18's layout (``make hrc4-decks-extra``). The extra rules, latch-up included,
+gave no marker, and its DRC figure counts the density markers.

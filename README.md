@@ -84,7 +84,10 @@ checks in `hrc4/` and its sign-off in `signoff/hrc4.toml`. It is in progress
 and **not signed off**: its passes (runs 16 to 18,
 `runs/r15_hrc4_first_pass.rst` and `runs/r16_hrc4_margin.rst`) end on the
 mutants check alone, 25 of 30 caught, which stands in `signoff/pending`, so
-run 18 gives SIGNOFF OPEN. Its hand-off views are not built yet.
+run 18 gives SIGNOFF OPEN. The kit deck's extra rules, which the whole
+sign-off leaves out, gave no marker on run 18's layout (`make
+hrc4-decks-extra`, run 19), and its density rules 63 markers, as fill is left
+to the chip. Its hand-off views are not built yet.
 
 ![Routed layout of hrc4, run 18](doc/layout_hrc4.png)
 
@@ -150,8 +153,8 @@ The hand-off views are described in `doc/integration.rst`. Those of releases
 four releases and `hrc4`: model and bench runs, sign-off's function checks and early
 run, the flow at full size through detailed routing, the equivalence proof,
 the 1.1, 1.2 and 1.3 layouts, the `hrc4` layout and the own checks of each,
-in 28 minutes on a clean clone of commit 3987561 on an otherwise idle
-machine (run 17). The build takes about 14 GB, and `.ci/run` stops at the
+in 28 minutes on a clean clone of commit a2ce91c beside a one-core deck
+run (run 18). The build takes about 14 GB, and `.ci/run` stops at the
 start when `build/` has less than 20 GB free. `make signoff` rebuilds the four releases and `hrc4` from a clean checkout,
 signs them off, checks the releases' views and then times `hrc4` against its
 sign-off (`make hrc4-slack-gap`). On a clean clone of commit 4612795 with an
