@@ -19,9 +19,12 @@ PINNED := taskset -c 0-$(shell expr $(FLOW_THREADS) - 1)
 RTL_FILES := $(shell $(PYTHON) flow/design_files.py design.json | grep -v '^+incdir')
 
 # Synthesis
+# The file list is rewritten only when its content changes, so that an edit of the bench's
+# part of design.json leaves the netlist and the layout as they are.
 $(SYNTH_DIR)/files.f: design.json flow/design_files.py
 	mkdir -p $(SYNTH_DIR)
-	$(PYTHON) flow/design_files.py design.json > $@
+	$(PYTHON) flow/design_files.py design.json > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/files.f tools/synth.tcl constraints/hrc_func.sdc $(RTL_FILES)
 	$(PINNED) gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR)/files.f $(SYNTH_DIR) $(FLOW_THREADS) \
