@@ -65,7 +65,7 @@
     "plusargs": [
       "+test=workload",
       "+test=vectors",
-      "+test=saturate",
+      "+test=saturate,satflags",
       "+test=stall",
       "+test=core_reset",
       "+test=apb_reset",
@@ -73,7 +73,7 @@
       "+test=registers,drops",
       "+test=repeat",
       "+test=phase,capture",
-      "+test=settings",
+      "+test=settings,adapt_reset",
       "+test=random"
     ],
     "timescale": "1ns/1ps"

@@ -52,10 +52,14 @@ export POST_PDN_TCL = $(HRC_FLOW)/notch_keepout.tcl
 export PLACE_DENSITY = 0.66
 export MACRO_PLACE_HALO = 10 10
 export POST_GLOBAL_PLACE_TCL = $(HRC_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(HRC_FLOW)/spares_place.tcl
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.1
+# Sign-off's parasitics read single setup endpoints up to 22 ps worse than the flow's
+# extraction (hrc4's runs), so the repairs aim 30 ps above zero.
+export SETUP_SLACK_MARGIN = 0.03
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
 export PRE_CTS_TCL = $(HRC_FLOW)/clock_trunk.tcl
 export POST_CTS_TCL = $(HRC_FLOW)/cts_post.tcl

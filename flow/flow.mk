@@ -9,7 +9,7 @@ FLOW_THREADS ?= 8
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place cts grt route eco final place-check place-picture grt-check route-check check-floorplan-case check-shape-case check-channel-case check-eco-case power-sources-check early-check final-equivalence flow-ci
+.PHONY: synth floorplan place cts grt route eco final place-check place-picture grt-check route-check check-floorplan-case check-shape-case check-channel-case check-spare-case check-eco-case power-sources-check early-check final-equivalence flow-ci
 
 synth: $(SYNTH_NETLIST)
 
@@ -86,14 +86,21 @@ check-eco-case: $(ECO_RESULTS)/6_1_fill.odb
 	test $$(grep -c "^FAIL" $(FLOW_BUILD)/eco_case.log) -eq 1
 
 # Routed layout after the ECO: the flow's own checks, its timing and clock reports, and the
-# floorplan and scan targets on the routed DEF
+# floorplan and scan targets on the routed DEF, spare clusters included
 route-check: final
 	$(MAKE) --no-print-directory $(FINAL_DIR)/flow_checks.txt $(FINAL_DIR)/timing.txt $(FINAL_DIR)/clock.txt
 	head -5 $(FINAL_DIR)/timing.txt
 	grep -A4 "^Registered ready" $(FINAL_DIR)/clock.txt
 	$(PYTHON) flow/flow_ci.py $(FINAL_DIR)/flow_checks.txt $(FINAL_DIR)/flow_checks.log $(ROUTE_DRC)
-	$(PYTHON) flow/check_floorplan.py $(FINAL_DIR)/hrc.def > $(FINAL_DIR)/check.txt; \
-	    status=$$?; grep -v "^PASS" $(FINAL_DIR)/check.txt; exit $$status
+	$(PYTHON) flow/check_floorplan.py $(FINAL_DIR)/hrc.def --spares > $(FINAL_DIR)/check.txt; \
+	    status=$$?; grep -v "^PASS" $(FINAL_DIR)/check.txt; grep "^PASS spare" $(FINAL_DIR)/check.txt; exit $$status
+
+# The floorplan check must fail on the routed DEF with one spare cluster left out
+check-spare-case: final tests/cases/spare_cluster_case.py
+	mkdir -p $(FLOW_BUILD)/cases
+	$(PYTHON) tests/cases/spare_cluster_case.py $(FINAL_DIR)/hrc.def $(FLOW_BUILD)/cases/spare_case.def
+	! $(PYTHON) flow/check_floorplan.py $(FLOW_BUILD)/cases/spare_case.def --spares > $(FLOW_BUILD)/cases/spare_case.txt
+	grep "^FAIL spare" $(FLOW_BUILD)/cases/spare_case.txt
 
 # Sign-off's early checks of the constraints on the placed layout
 early-check: place
@@ -104,4 +111,4 @@ early-check: place
 final-equivalence: final
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(FINAL_RESULTS)/6_final.v
 
-flow-ci: synth place-check check-floorplan-case check-shape-case check-channel-case route-check check-eco-case power-sources-check early-check final-equivalence
+flow-ci: synth place-check check-floorplan-case check-shape-case check-channel-case route-check check-spare-case check-eco-case power-sources-check early-check final-equivalence

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Places the spare clusters of release 1.2 on the free sites of a routed hrc DEF.
+"""Places the spare clusters on the free sites of a placed or routed DEF.
 
 usage: spare_plan.py LAYOUT.def --tcl SPARES.tcl --report PLAN.txt [--step 20]
 """

@@ -10,9 +10,6 @@ include $(HRC4_DIR)/../flow/config.mk
 export DESIGN_NAME = hrc4
 export DESIGN_NICKNAME = hrc4
 
-# Placement
-export POST_DETAIL_PLACE_TCL = $(HRC4_DIR)/spares_place.tcl
-
 # Closure margins
 # On hrc4's first routed layouts sign-off's parasitics read hold up to 42 ps and setup up to
 # 22 ps worse than the flow's extraction at some endpoints, so the repairs aim above both.

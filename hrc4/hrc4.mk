@@ -1,6 +1,6 @@
-# hrc4: the four-channel derivative, release 1.3's function at two lanes, as a block of its
-# own. Its sources are a copy of release 1.3's patched sources with hrc4/top.patch, which
-# names the top hrc4 with LANES at 2, and hrc4/bench.patch. The tool rules are in
+# hrc4: the four-channel derivative, hrc's function at two lanes, as a block of its own.
+# Its sources are a copy of hrc's with hrc4/top.patch, which names the top hrc4 with LANES
+# at 2, and hrc4/bench.patch. The tool rules are in
 # tools/hrc4.mk.
 
 HRC4_BUILD := $(abspath $(BUILD))/hrc4
@@ -13,14 +13,15 @@ include tools/hrc4.mk
 .PHONY: hrc4-sources hrc4-synth
 
 # Sources
-$(HRC4_BUILD)/design.json: $(HRC4_PATCHES) $(ADAPT_BUILD)/design.json eco/design_copy.py $(shell find tests/scan -type f)
+HRC4_COPIED := rtl model tb tests design.json
+
+$(HRC4_BUILD)/design.json: $(HRC4_PATCHES) flow/design_copy.py $(shell find $(HRC4_COPIED) -type f)
 	rm -rf $(HRC4_SOURCES) && mkdir -p $(HRC4_SOURCES)
-	cd $(ADAPT_SOURCES) && cp -r --parents rtl model tb tests design.json $(HRC4_SOURCES)
-	cp -r --parents tests/scan $(HRC4_SOURCES)
+	cp -r --parents $(HRC4_COPIED) $(HRC4_SOURCES)
 	mv $(HRC4_SOURCES)/rtl/hrc.sv $(HRC4_SOURCES)/rtl/hrc4.sv
 	for file in $(HRC4_PATCHES); do \
 	    patch -d $(HRC4_SOURCES) -p1 --quiet --no-backup-if-mismatch < $$file || exit 1; done
-	$(PYTHON) eco/design_copy.py $(HRC4_SOURCES)/design.json $(patsubst $(CURDIR)/%,%,$(HRC4_SOURCES)) > $@
+	$(PYTHON) flow/design_copy.py $(HRC4_SOURCES)/design.json $(patsubst $(CURDIR)/%,%,$(HRC4_SOURCES)) > $@
 
 # Synthesis follows the content of the sources, not the dates of the fresh copy
 $(HRC4_BUILD)/rtl.sha: $(HRC4_BUILD)/design.json
@@ -68,11 +69,11 @@ HRC4_CASES := $(HRC4_BUILD)/cases
 hrc4-bench: $(HRC4_BUILD)/design.json
 	hrc4/run_bench.sh $< $(HRC4_BENCH)
 
-# Release 1.3's four-lane top under the name hrc4 serves tags 4 to 7, so the unserved run
-# must fail on their outputs
+# hrc's four-lane top under the name hrc4 serves tags 4 to 7, so the unserved run must
+# fail on their outputs
 check-hrc4-bench-case: $(HRC4_BUILD)/design.json
 	rm -rf $(HRC4_CASES)/bench && mkdir -p $(HRC4_CASES)/bench
-	sed 's/^module hrc #(/module hrc4 #(/' $(ADAPT_SOURCES)/rtl/hrc.sv > $(HRC4_CASES)/bench/hrc4.sv
+	sed 's/^module hrc #(/module hrc4 #(/' rtl/hrc.sv > $(HRC4_CASES)/bench/hrc4.sv
 	grep -q '^module hrc4 #(' $(HRC4_CASES)/bench/hrc4.sv
 	! hrc4/run_bench.sh -r $(HRC4_CASES)/bench/hrc4.sv -p +test=unserved $< $(HRC4_CASES)/bench/run \
 	    > $(HRC4_CASES)/bench/check.log 2>&1 || { echo "check-hrc4-bench-case: FAIL (the four-lane top passed)"; exit 1; }

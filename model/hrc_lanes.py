@@ -81,7 +81,8 @@ class LaneChannels:
         self.lanes = Lanes(lanes, **maps)
         self.channels = [model.Channel() for _ in range(2 * lanes)]
 
-    def step(self, channel, i, q, step=10, adapt=True, freeze=False):
+    def step(self, channel, i, q, step=model.RESET_STEP, adapt=model.RESET_ADAPT,
+             freeze=model.RESET_FREEZE):
         state = self.channels[channel]
         replica = state.front_end(i, q)
         delayed = state.composite[state.count % model.DELAY]

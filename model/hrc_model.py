@@ -22,6 +22,12 @@ STEP_MIN = 6
 STEP_MAX = 14
 POWER_SHIFT = 6
 
+# CTRL after reset: step 2^-10, adapt off, not frozen
+RESET_STEP = 10
+RESET_ADAPT = False
+RESET_FREEZE = False
+RESET_SETTINGS = (RESET_STEP, RESET_ADAPT, RESET_FREEZE)
+
 
 def wrap(value, bits):
     value &= (1 << bits) - 1
@@ -89,13 +95,22 @@ def filter_sum(coefficients, history):
     return total_i, total_q
 
 
-def subtract(composite, lane_sum):
-    """Residual: d[n-D] minus the filter sum, rounded once, saturated once."""
+def rounded_residual(composite, lane_sum):
+    """d[n-D] minus the filter sum, rounded once, before the saturation."""
     di, dq = composite
     yi, yq = lane_sum
-    ei = saturate(round_shift((di << 15) - yi, 15))
-    eq = saturate(round_shift((dq << 15) - yq, 15))
-    return ei, eq
+    return round_shift((di << 15) - yi, 15), round_shift((dq << 15) - yq, 15)
+
+
+def subtract(composite, lane_sum):
+    """Residual: d[n-D] minus the filter sum, rounded once, saturated once."""
+    ri, rq = rounded_residual(composite, lane_sum)
+    return saturate(ri), saturate(rq)
+
+
+def clipped(composite, lane_sum):
+    """True when the subtractor clips the residual in I, in Q or in both."""
+    return any(value != saturate(value) for value in rounded_residual(composite, lane_sum))
 
 
 def update_tap(weight, error, replica, step):
@@ -129,6 +144,7 @@ class Channel:
         self.error = (0, 0)
         self.power = 0
         self.count = 0
+        self.clipped = False
 
     def front_end(self, i, q):
         phase = cordic_vector(i, q)
@@ -139,7 +155,7 @@ class Channel:
         self.phase = (self.phase + smoothed) & 0xFFFFFF
         return cordic_rotate(self.phase >> 8)
 
-    def step(self, i, q, step=10, adapt=True, freeze=False):
+    def step(self, i, q, step=RESET_STEP, adapt=RESET_ADAPT, freeze=RESET_FREEZE):
         """One composite sample in, one residual out."""
         replica = self.front_end(i, q)
         self.replica = [replica] + self.replica[:-1]
@@ -159,9 +175,38 @@ class Channel:
             ]
 
         residual = subtract(delayed, lane_sum)
+        self.clipped = clipped(delayed, lane_sum)
         self.error = residual
         self.power = power_update(self.power, residual)
         return residual
+
+
+class SaturationFlags:
+    """STATUS bits 31:24, one sticky flag per served channel.
+
+    edge() is one clk edge. A clipped residual that POWER takes on that edge
+    sets its channel's flag, and a STATUS write clears the flags written as 1.
+    The set wins when both meet on one edge.
+    """
+
+    SHIFT = 24
+
+    def __init__(self, lanes=4):
+        self.served = (1 << (2 * lanes)) - 1
+        self.flags = 0
+
+    def edge(self, saturated=None, write=None):
+        if write is not None:
+            self.flags &= ~(write >> self.SHIFT)
+        if saturated is not None:
+            self.flags |= 1 << saturated
+        self.flags &= self.served
+
+    def reset(self):
+        self.flags = 0
+
+    def read(self):
+        return self.flags << self.SHIFT
 
 
 def filter_sum_real(history):
@@ -169,11 +214,15 @@ def filter_sum_real(history):
 
 
 def run(samples, channels=8, settings=None):
-    """Residuals for a stream of (channel, i, q); settings[c] = (step, adapt, freeze)."""
+    """Residuals for a stream of (channel, i, q); settings[c] = (step, adapt, freeze).
+
+    A channel missing from settings keeps its CTRL reset value, which has adapt
+    off, so its residual is d[n-32].
+    """
     state = [Channel() for _ in range(channels)]
     settings = settings or {}
     outputs = []
     for channel, i, q in samples:
-        step, adapt, freeze = settings.get(channel, (10, True, False))
+        step, adapt, freeze = settings.get(channel, RESET_SETTINGS)
         outputs.append((channel,) + state[channel].step(i, q, step, adapt, freeze))
     return outputs, state

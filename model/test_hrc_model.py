@@ -50,6 +50,81 @@ class Subtractor(unittest.TestCase):
         self.assertEqual(model.subtract((29491, 0), (-(29491 << 15), 0))[0], 32767)
 
 
+class SaturationFlag(unittest.TestCase):
+    def test_full_scale_is_not_clipped(self):
+        self.assertEqual(model.subtract((32767, -32768), (0, 0)), (32767, -32768))
+        self.assertFalse(model.clipped((32767, -32768), (0, 0)))
+
+    def test_rounding_boundary(self):
+        half = 1 << 14
+        # 32767.5 rounds away from zero to 32768, which clips to the same 32767
+        self.assertEqual(model.subtract((32767, 0), (-half, 0)), (32767, 0))
+        self.assertTrue(model.clipped((32767, 0), (-half, 0)))
+        self.assertFalse(model.clipped((32767, 0), (-half + 1, 0)))
+        self.assertEqual(model.subtract((0, -32768), (0, half)), (0, -32768))
+        self.assertTrue(model.clipped((0, -32768), (0, half)))
+        self.assertFalse(model.clipped((0, -32768), (0, half - 1)))
+
+    def test_either_component(self):
+        large = 1 << 30
+        self.assertTrue(model.clipped((0, -32768), (0, large)))
+        self.assertTrue(model.clipped((-32768, 0), (large, 0)))
+        self.assertTrue(model.clipped((-32768, 32767), (large, -large)))
+        self.assertFalse(model.clipped((-16384, 16383), (large // 2, -large // 2)))
+
+    def test_divergent_step(self):
+        clips = {}
+        for step in (6, 7):
+            state = model.Channel()
+            clips[step] = []
+            for n in range(260):
+                residual = state.step(24000, 0, step, adapt=True)
+                if state.clipped:
+                    clips[step].append(n)
+                    self.assertIn(residual[0], (32767, -32768))
+        self.assertEqual(clips[6][0], 108)
+        self.assertEqual(clips[7], [])
+
+    def test_bypass_never_clips(self):
+        state = model.Channel()
+        for n in range(40):
+            residual = state.step(32767, -32768, adapt=False)
+            self.assertFalse(state.clipped)
+        self.assertEqual(residual, (32767, -32768))
+
+
+class StatusFlags(unittest.TestCase):
+    def test_sticky_and_cleared_by_one(self):
+        flags = model.SaturationFlags()
+        flags.edge(saturated=2)
+        flags.edge(saturated=7)
+        flags.edge()
+        self.assertEqual(flags.read(), 0x8400_0000)
+        flags.edge(write=0x0000_0007)
+        flags.edge(write=0x0400_0000)
+        self.assertEqual(flags.read(), 0x8000_0000)
+
+    def test_set_wins_over_clear(self):
+        flags = model.SaturationFlags()
+        flags.edge(saturated=3)
+        flags.edge(saturated=3, write=0xFF00_0000)
+        self.assertEqual(flags.read(), 0x0800_0000)
+        flags.edge(saturated=1, write=0xFF00_0000)
+        self.assertEqual(flags.read(), 0x0200_0000)
+
+    def test_reset(self):
+        flags = model.SaturationFlags()
+        flags.edge(saturated=0)
+        flags.reset()
+        self.assertEqual(flags.read(), 0)
+
+    def test_unserved_tags(self):
+        flags = model.SaturationFlags(lanes=2)
+        flags.edge(saturated=5)
+        flags.edge(saturated=3)
+        self.assertEqual(flags.read(), 0x0800_0000)
+
+
 class CoefficientWrite(unittest.TestCase):
     def test_tie_on_the_sum(self):
         step = 6
@@ -135,6 +210,16 @@ class Loop(unittest.TestCase):
         # adapt 0: from the second sample on, the residual is d[n-32]
         self.assertEqual(residuals[40], (1000 + 8, -8))
         self.assertEqual(residuals[31], (0, 0))
+
+    def test_reset_settings_pass_the_composite(self):
+        stream = host_stream(8, 200, seed=5)
+        outputs, state = model.run(stream)
+        for channel in range(8):
+            inputs = [(i, q) for c, i, q in stream if c == channel]
+            residuals = [(i, q) for c, i, q in outputs if c == channel]
+            expected = [(0, 0)] * model.DELAY + inputs[:-model.DELAY]
+            self.assertEqual(residuals, expected, channel)
+            self.assertEqual(state[channel].weights, [(0, 0)] * model.TAPS)
 
 
 class MemoryMaps(unittest.TestCase):

@@ -84,6 +84,7 @@ module hrc #(
     logic [2:0]  residual_chan;
     logic [15:0] residual_i;
     logic [15:0] residual_q;
+    logic        residual_saturated;
 
     // Lanes
     logic [LANES-1:0]    lane_valid;
@@ -256,22 +257,23 @@ module hrc #(
     hrc_subtractor #(
         .LANES (LANES)
     ) u_subtractor (
-        .clk            (clk),
-        .rst_n          (core_rst_n),
-        .scan_en        (scan_en),
-        .stall          (stall_corner),
-        .launch         (launch),
-        .launch_chan    (launch_chan),
-        .launch_delayed (launch_delayed),
-        .lane_valid     (lane_valid),
-        .lane_sum_i     (lane_sum_i),
-        .lane_sum_q     (lane_sum_q),
-        .error_chan     (error_chan),
-        .error          (error),
-        .residual_valid (residual_valid),
-        .residual_chan  (residual_chan),
-        .residual_i     (residual_i),
-        .residual_q     (residual_q)
+        .clk                (clk),
+        .rst_n              (core_rst_n),
+        .scan_en            (scan_en),
+        .stall              (stall_corner),
+        .launch             (launch),
+        .launch_chan        (launch_chan),
+        .launch_delayed     (launch_delayed),
+        .lane_valid         (lane_valid),
+        .lane_sum_i         (lane_sum_i),
+        .lane_sum_q         (lane_sum_q),
+        .error_chan         (error_chan),
+        .error              (error),
+        .residual_valid     (residual_valid),
+        .residual_chan      (residual_chan),
+        .residual_i         (residual_i),
+        .residual_q         (residual_q),
+        .residual_saturated (residual_saturated)
     );
 
     hrc_output u_output (
@@ -318,27 +320,28 @@ module hrc #(
     hrc_registers #(
         .LANES (LANES)
     ) u_registers (
-        .clk            (clk),
-        .rst_n          (core_rst_n),
-        .scan_en        (scan_en),
-        .reg_request    (reg_request),
-        .reg_write      (reg_write),
-        .reg_address    (reg_address),
-        .reg_write_data (reg_write_data),
-        .reg_read_data  (reg_read_data),
-        .reg_error      (reg_error),
-        .drop_overflow  (drop_overflow),
-        .drop_clearing  (drop_clearing),
-        .drop_unserved  (drop_unserved),
-        .clearing       (clearing),
-        .stall          (stall_corner),
-        .residual_valid (residual_valid),
-        .residual_chan  (residual_chan),
-        .residual_i     (residual_i),
-        .residual_q     (residual_q),
-        .step           (step),
-        .adapt          (adapt),
-        .freeze         (freeze)
+        .clk                (clk),
+        .rst_n              (core_rst_n),
+        .scan_en            (scan_en),
+        .reg_request        (reg_request),
+        .reg_write          (reg_write),
+        .reg_address        (reg_address),
+        .reg_write_data     (reg_write_data),
+        .reg_read_data      (reg_read_data),
+        .reg_error          (reg_error),
+        .drop_overflow      (drop_overflow),
+        .drop_clearing      (drop_clearing),
+        .drop_unserved      (drop_unserved),
+        .clearing           (clearing),
+        .stall              (stall_corner),
+        .residual_valid     (residual_valid),
+        .residual_chan      (residual_chan),
+        .residual_i         (residual_i),
+        .residual_q         (residual_q),
+        .residual_saturated (residual_saturated),
+        .step               (step),
+        .adapt              (adapt),
+        .freeze             (freeze)
     );
 
 endmodule

@@ -27,6 +27,7 @@ module hrc_registers #(
     input  logic [2:0]       residual_chan,
     input  logic [15:0]      residual_i,
     input  logic [15:0]      residual_q,
+    input  logic             residual_saturated,
 
     output logic [8*4-1:0]   step,
     output logic [7:0]       adapt,
@@ -56,6 +57,7 @@ module hrc_registers #(
     logic [2:0]  drop_flags;
     logic [2:0]  drop_pulses;
     logic [2:0]  flag_clear;
+    logic [7:0]  saturation_flags;
 
     logic        capture;
     logic        capture_clk;
@@ -109,6 +111,7 @@ module hrc_registers #(
             reg_read_data[2:0] = drop_flags;
             reg_read_data[8] = clearing;
             reg_read_data[18:16] = 3'(LANES);
+            reg_read_data[31:24] = saturation_flags;
         end
     end
 
@@ -130,7 +133,7 @@ module hrc_registers #(
             always_ff @(posedge settings_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     step_q <= STEP_RESET;
-                    adapt_q <= 1'b1;
+                    adapt_q <= 1'b0;
                     freeze_q <= 1'b0;
                 end else begin
                     step_q <= reg_write_data[3:0];
@@ -144,7 +147,7 @@ module hrc_registers #(
             assign freeze_value[c] = freeze_q;
         end else begin : g_unserved
             assign step_value[c] = STEP_RESET;
-            assign adapt_value[c] = 1'b1;
+            assign adapt_value[c] = 1'b0;
             assign freeze_value[c] = 1'b0;
         end
 
@@ -162,6 +165,27 @@ module hrc_registers #(
             drop_flags <= '0;
         end else begin
             drop_flags <= drop_pulses | (drop_flags & ~flag_clear);
+        end
+    end
+
+    // Sticky saturation flags, set on the edge that takes the residual for the
+    // power. A saturation in the cycle of the clearing write wins.
+    for (genvar c = 0; c < 8; c++) begin : g_saturation
+        if (c < CHANNELS) begin : g_served
+            logic flag_q;
+
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    flag_q <= 1'b0;
+                end else begin
+                    flag_q <= (capture && residual_saturated && (residual_chan == 3'(c)))
+                        || (flag_q && !(status_write && reg_write_data[24 + c]));
+                end
+            end
+
+            assign saturation_flags[c] = flag_q;
+        end else begin : g_unserved
+            assign saturation_flags[c] = 1'b0;
         end
     end
 

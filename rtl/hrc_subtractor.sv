@@ -26,7 +26,8 @@ module hrc_subtractor #(
     output logic                 residual_valid,
     output logic [2:0]           residual_chan,
     output logic [15:0]          residual_i,
-    output logic [15:0]          residual_q
+    output logic [15:0]          residual_q,
+    output logic                 residual_saturated
 );
 
     localparam int CHANNELS = 2 * LANES;
@@ -80,6 +81,18 @@ module hrc_subtractor #(
         end else begin
             round_residual = rounded[15:0];
         end
+    endfunction
+
+    // A residual clips when its rounded value lies outside the 16-bit range
+    function automatic logic clips(input logic signed [40:0] difference);
+        logic signed [25:0] whole;
+        logic               round_up;
+        logic signed [25:0] rounded;
+
+        whole = difference[40:15];
+        round_up = difference[14] & ((|difference[13:0]) | ~difference[40]);
+        rounded = whole + 26'(round_up);
+        clips = (rounded > 26'sd32767) || (rounded < -26'sd32768);
     endfunction
 
     // Clock gates
@@ -235,6 +248,7 @@ module hrc_subtractor #(
         residual_chan <= difference_chan;
         residual_i <= round_residual(difference_i);
         residual_q <= round_residual(difference_q);
+        residual_saturated <= clips(difference_i) || clips(difference_q);
     end
 
     // Error store, read by the channel's next pass

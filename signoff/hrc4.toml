@@ -1,4 +1,4 @@
-# hrc4, the four-channel derivative: release 1.3's function at two lanes on its own outline
+# hrc4, the four-channel derivative: hrc's function at two lanes on its own outline
 include = ["signoff/hrc4.limits.toml", "signoff/hrc4_power.toml"]
 design = "build/hrc4/design.json"
 patience = 4

@@ -167,6 +167,12 @@ package hrc_ref_pkg;
     longint power;
     int count;
 
+    // Last residual: clipped in I or Q, and the filter sums it came from
+    bit saturated;
+    int saturated_residuals;
+    longint filter_i;
+    longint filter_q;
+
     // Events seen at the two saturating roundings
     int subtract_ties;
     int subtract_saturations;
@@ -186,6 +192,10 @@ package hrc_ref_pkg;
       error_q = 0;
       power = 0;
       count = 0;
+      saturated = 1'b0;
+      saturated_residuals = 0;
+      filter_i = 0;
+      filter_q = 0;
       foreach (frequency[j])
         frequency[j] = 0;
       foreach (composite_i[j]) begin
@@ -228,7 +238,7 @@ package hrc_ref_pkg;
       cordic_rotate(phase >> 8, out_i, out_q);
     endfunction
 
-    function int subtract(int delayed, longint sum);
+    function int subtract(int delayed, longint sum, output bit clipped);
       longint difference;
       longint rounded;
       difference = (longint'(delayed) <<< 15) - sum;
@@ -237,7 +247,8 @@ package hrc_ref_pkg;
       if (sum > (longint'(1) <<< 30) || sum < -(longint'(1) <<< 30))
         large_sums++;
       rounded = round_shift(difference, 15);
-      if (rounded != saturate16(rounded))
+      clipped = rounded != saturate16(rounded);
+      if (clipped)
         subtract_saturations++;
       return saturate16(rounded);
     endfunction
@@ -266,6 +277,8 @@ package hrc_ref_pkg;
       longint product_i;
       longint product_q;
       longint energy;
+      bit clipped_i;
+      bit clipped_q;
 
       front_end(i, q, new_i, new_q);
       if (new_i > largest_replica)
@@ -308,12 +321,96 @@ package hrc_ref_pkg;
         end
       end
 
-      out_i = subtract(delayed_i, sum_i);
-      out_q = subtract(delayed_q, sum_q);
+      out_i = subtract(delayed_i, sum_i, clipped_i);
+      out_q = subtract(delayed_q, sum_q, clipped_q);
+      saturated = clipped_i || clipped_q;
+      saturated_residuals += int'(saturated);
+      filter_i = sum_i;
+      filter_q = sum_q;
       error_i = out_i;
       error_q = out_q;
       energy = longint'(out_i) * out_i + longint'(out_q) * out_q;
       power = power + round_shift(energy - power, POWER_SHIFT);
+    endfunction
+  endclass
+
+  // STATUS bits 31:24 as a testbench sees them. A set counts from the cycle
+  // of the edge that shows its word. A flag whose W1C write may have met its
+  // set is unknown until a read gives its value.
+  class hrc_saturation_flags;
+    bit flag[8];
+    bit known[8];
+    bit previous[8];
+    bit previous_known[8];
+    longint set_cycle[8];
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      for (int c = 0; c < 8; c++) begin
+        flag[c] = 1'b0;
+        known[c] = 1'b1;
+        previous[c] = 1'b0;
+        previous_known[c] = 1'b1;
+        set_cycle[c] = -1000;
+      end
+    endfunction
+
+    function void set(int channel, longint cycle);
+      previous[channel] = flag[channel];
+      previous_known[channel] = known[channel];
+      flag[channel] = 1'b1;
+      known[channel] = 1'b1;
+      set_cycle[channel] = cycle;
+    endfunction
+
+    // A set seen from the write's start on may have come before or after its clear
+    function void clear(logic [7:0] bits, longint start, bit took_effect);
+      for (int c = 0; c < 8; c++) begin
+        if (bits[c] && (!took_effect || set_cycle[c] >= start - 1)) begin
+          known[c] = 1'b0;
+        end else if (bits[c]) begin
+          flag[c] = 1'b0;
+          known[c] = 1'b1;
+        end
+      end
+    endfunction
+
+    // Empty when the read fits
+    function string check(logic [7:0] bits, longint start);
+      logic [7:0] expected;
+      logic [7:0] either;
+      expected = '0;
+      either = '0;
+      for (int c = 0; c < 8; c++) begin
+        if (set_cycle[c] >= start - 1) begin
+          // Read in the cycle of a set: old or new value
+          expected[c] = 1'b1;
+          either[c] = !previous_known[c] || !previous[c];
+        end else if (known[c]) begin
+          expected[c] = flag[c];
+        end else begin
+          either[c] = 1'b1;
+          flag[c] = bits[c];
+          known[c] = 1'b1;
+        end
+      end
+      if ((bits & ~either) != (expected & ~either))
+        return $sformatf("STATUS bits 31:24 read %02h, expected %02h (either way: %02h)", bits, expected, either);
+      return "";
+    endfunction
+
+    // A STATUS access cut by presetn may have written or not
+    function string access(bit write, bit completed, bit error, logic [7:0] bits, longint start);
+      if (error)
+        return "";
+      if (write)
+        clear(bits, start, completed);
+      else if (completed)
+        return check(bits, start);
+      return "";
     endfunction
   endclass
 

@@ -18,17 +18,20 @@ module hrc_tb;
   localparam int FRAME_CYCLES_LIMIT = 200;
   localparam int ERROR_LIMIT = 20;
   localparam int VECTOR_DEPTH = 1024;
+  localparam int COMPOSITE_DELAY = 32;
 
   // Register map
   localparam logic [11:0] POWER_BASE = 12'h040;
   localparam logic [11:0] STATUS_ADDRESS = 12'h080;
-  localparam logic [31:0] CTRL_RESET = 32'h0000_010A;
+  localparam logic [31:0] CTRL_RESET = 32'h0000_000A;
   localparam logic [31:0] CTRL_FIELDS = 32'h0000_030F;
   localparam int OVERFLOW_DROP = 0;
   localparam int CLEARING_DROP = 1;
   localparam int UNSERVED_DROP = 2;
   localparam int CLEARING = 8;
+  localparam int SATURATED = 24;
   localparam logic [31:0] STATUS_IDLE = 32'(LANES) << 16;
+  localparam logic [31:0] STATUS_LOW = 32'h00FF_FFFF;
 
   // Ports
   logic clk = 1'b0;
@@ -98,6 +101,7 @@ module hrc_tb;
   int setting_step[8];
   bit setting_adapt[8];
   bit setting_freeze[8];
+  bit ctrl_written[8];
 
   typedef struct {
     int channel;
@@ -116,6 +120,7 @@ module hrc_tb;
     int value_q;
     int frame;
     int index;
+    bit saturated;
   } expected_t;
 
   sample_t input_queue[$];
@@ -126,6 +131,16 @@ module hrc_tb;
   int received_count = 0;
   int file_mismatches = 0;
   longint first_output[int];
+
+  // Composite history of each channel since the last core reset, for the
+  // bypass check
+  bit bypass_check = 1'b0;
+  int history_i[8][$];
+  int history_q[8][$];
+  int output_index[8];
+  int bypass_end[8];
+  int bypass_checked[8];
+  int adapted_outputs[8];
 
   // Frame figure
   bit measure_frames = 1'b0;
@@ -145,6 +160,14 @@ module hrc_tb;
   logic [35:0] vector_input[VECTOR_DEPTH];
   logic [35:0] vector_output[VECTOR_DEPTH];
 
+  // Saturation flags as the bench expects them
+  hrc_saturation_flags saturation = new();
+  longint last_drive_cycle = 0;
+  longint last_access_start = 0;
+  longint last_access_end = 0;
+  longint last_load_cycle = 0;
+  realtime clk_rise_time = 0.0;
+
   // Errors and the end of a run
   function automatic void fail(string message);
     errors++;
@@ -162,6 +185,7 @@ module hrc_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    clk_rise_time = $realtime;
     if (watchdog_cycles > 0 && cycle - watchdog_start > watchdog_cycles) begin
       $display("ERROR: watchdog expired at cycle %0d with %0d outputs outstanding", cycle, expected.size());
       $display("BENCH FAIL: %s watchdog", test_name);
@@ -169,15 +193,35 @@ module hrc_tb;
     end
   end
 
+  // A clipped residual sets its flag on the edge that loads its word
+  function automatic void note_word_loaded(int channel);
+    last_load_cycle = cycle;
+    foreach (expected[k]) begin
+      if (expected[k].channel == channel) begin
+        if (expected[k].saturated)
+          saturation.set(channel, cycle);
+        return;
+      end
+    end
+  endfunction
+
   // Reference and settings
   function automatic void restart_references();
     accepted_count -= expected.size();
+    saturation.reset();
     for (int c = 0; c < 8; c++) begin
       reference[c] = new();
       setting_step[c] = 10;
-      setting_adapt[c] = 1'b1;
+      setting_adapt[c] = 1'b0;
       setting_freeze[c] = 1'b0;
+      ctrl_written[c] = 1'b0;
       sample_count[c] = 0;
+      history_i[c].delete();
+      history_q[c].delete();
+      output_index[c] = 0;
+      bypass_end[c] = 32'h7FFF_FFFF;
+      bypass_checked[c] = 0;
+      adapted_outputs[c] = 0;
     end
     expected.delete();
     first_output.delete();
@@ -204,6 +248,7 @@ module hrc_tb;
                      c, sample_count[c], entry.value_i, entry.value_q, sample.file_i, sample.file_q));
     end
     entry.channel = c;
+    entry.saturated = reference[c].saturated;
     entry.frame = sample.frame;
     entry.index = sample_count[c];
     sample_count[c]++;
@@ -220,9 +265,13 @@ module hrc_tb;
       in_chan = 3'(sample.channel);
       in_i = 16'(sample.value_i);
       in_q = 16'(sample.value_q);
+      last_drive_cycle = cycle;
       driven_count++;
-      if (sample.accepted && rst_n === 1'b1)
+      if (sample.accepted && rst_n === 1'b1) begin
         predict(sample);
+        history_i[sample.channel].push_back(sample.value_i);
+        history_q[sample.channel].push_back(sample.value_q);
+      end
     end else begin
       in_valid = 1'b0;
       in_chan = '0;
@@ -316,6 +365,35 @@ module hrc_tb;
     end
   endfunction
 
+  // A channel with adapt at 0 since the reset gives d[n-32]. After its
+  // bypass ends, outputs that differ from d[n-32] are counted.
+  function automatic void check_bypass(int channel, int value_i, int value_q);
+    int index;
+    int delayed_i;
+    int delayed_q;
+
+    index = output_index[channel];
+    output_index[channel]++;
+    if (index >= history_i[channel].size()) begin
+      fail($sformatf("bypass check: channel %0d sample %0d has no accepted input", channel, index));
+      return;
+    end
+    delayed_i = 0;
+    delayed_q = 0;
+    if (index >= COMPOSITE_DELAY) begin
+      delayed_i = history_i[channel][index - COMPOSITE_DELAY];
+      delayed_q = history_q[channel][index - COMPOSITE_DELAY];
+    end
+    if (index < bypass_end[channel]) begin
+      bypass_checked[channel]++;
+      if (value_i != delayed_i || value_q != delayed_q)
+        fail($sformatf("bypass: channel %0d sample %0d gives (%0d, %0d), d[n-32] is (%0d, %0d)", channel, index,
+                       value_i, value_q, delayed_i, delayed_q));
+    end else if (value_i != delayed_i || value_q != delayed_q) begin
+      adapted_outputs[channel]++;
+    end
+  endfunction
+
   logic held_valid = 1'b0;
   logic [34:0] held_word = '0;
 
@@ -344,8 +422,13 @@ module hrc_tb;
         fail("out_valid is unknown after reset");
       if (held_valid && pulse_edges == 0 && (out_valid !== 1'b1 || {out_chan, out_i, out_q} !== held_word))
         fail($sformatf("offered word %h changed before it was taken", held_word));
-      if (out_valid === 1'b1 && out_ready === 1'b1)
+      if (out_valid === 1'b1 && !held_valid)
+        note_word_loaded(int'(out_chan));
+      if (out_valid === 1'b1 && out_ready === 1'b1) begin
         take_output(int'(out_chan), int'($signed(out_i)), int'($signed(out_q)));
+        if (bypass_check)
+          check_bypass(int'(out_chan), int'($signed(out_i)), int'($signed(out_q)));
+      end
       held_valid <= out_valid === 1'b1 && out_ready !== 1'b1;
       held_word <= {out_chan, out_i, out_q};
     end
@@ -383,54 +466,78 @@ module hrc_tb;
   // apb_resets, which ends the access in flight without touching the bus.
   int apb_resets = 0;
 
+  // The bus cycles of one access. A class method is compiled once, where a
+  // task would be copied into every caller.
+  class apb_port;
+    task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                          input bit now, output logic [31:0] read_data, output bit error,
+                          output bit completed, output longint start);
+      int waited;
+      int resets;
+      resets = apb_resets;
+      read_data = '0;
+      error = 1'b0;
+      completed = 1'b0;
+      if (!now) begin
+        @(posedge pclk);
+        #1;
+      end
+      psel = 1'b1;
+      penable = 1'b0;
+      pwrite = write;
+      paddr = address;
+      pwdata = data;
+      start = cycle;
+      last_access_start = start;
+      @(posedge pclk);
+      #1;
+      if (presetn !== 1'b1 || apb_resets != resets)
+        return;
+      penable = 1'b1;
+      waited = 0;
+      forever begin
+        @(posedge pclk);
+        if (presetn !== 1'b1 || apb_resets != resets)
+          return;
+        if (pready === 1'b1) begin
+          completed = 1'b1;
+          read_data = prdata;
+          error = pslverr === 1'b1;
+          if ($isunknown(pslverr) || (!write && $isunknown(prdata)))
+            fail($sformatf("unknown pslverr or prdata from address %h", address));
+          last_access_end = cycle;
+          break;
+        end
+        if ($isunknown(pready))
+          fail($sformatf("pready unknown during an access to %h", address));
+        waited++;
+        if (waited > 400) begin
+          fail($sformatf("APB access to %h not completed after 400 pclk cycles", address));
+          break;
+        end
+      end
+      #1;
+      psel = 1'b0;
+      penable = 1'b0;
+      pwrite = 1'b0;
+    endtask
+  endclass
+
+  apb_port port = new();
+
+  // Every STATUS access also goes to the saturation flag model
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             input bit now, output logic [31:0] read_data, output bit error,
                             output bit completed);
-    int waited;
-    int resets;
-    resets = apb_resets;
-    read_data = '0;
-    error = 1'b0;
-    completed = 1'b0;
-    if (!now) begin
-      @(posedge pclk);
-      #1;
+    longint start;
+    string message;
+    port.access(write, address, data, now, read_data, error, completed, start);
+    if (address == STATUS_ADDRESS) begin
+      message = saturation.access(write, completed, error, write ? data[31:SATURATED] : read_data[31:SATURATED],
+                                  start);
+      if (message != "")
+        fail(message);
     end
-    psel = 1'b1;
-    penable = 1'b0;
-    pwrite = write;
-    paddr = address;
-    pwdata = data;
-    @(posedge pclk);
-    #1;
-    if (presetn !== 1'b1 || apb_resets != resets)
-      return;
-    penable = 1'b1;
-    waited = 0;
-    forever begin
-      @(posedge pclk);
-      if (presetn !== 1'b1 || apb_resets != resets)
-        return;
-      if (pready === 1'b1) begin
-        completed = 1'b1;
-        read_data = prdata;
-        error = pslverr === 1'b1;
-        if ($isunknown(pslverr) || (!write && $isunknown(prdata)))
-          fail($sformatf("unknown pslverr or prdata from address %h", address));
-        break;
-      end
-      if ($isunknown(pready))
-        fail($sformatf("pready unknown during an access to %h", address));
-      waited++;
-      if (waited > 400) begin
-        fail($sformatf("APB access to %h not completed after 400 pclk cycles", address));
-        break;
-      end
-    end
-    #1;
-    psel = 1'b0;
-    penable = 1'b0;
-    pwrite = 1'b0;
   endtask
 
   function automatic void note_ctrl_write(logic [11:0] address, logic [31:0] data);
@@ -440,6 +547,7 @@ module hrc_tb;
       setting_step[channel] = int'(data[3:0]);
       setting_adapt[channel] = data[8];
       setting_freeze[channel] = data[9];
+      ctrl_written[channel] = 1'b1;
     end
   endfunction
 
@@ -471,6 +579,11 @@ module hrc_tb;
       fail($sformatf("read of %h gave %h, expected %h (mask %h)", address, data, value, mask));
   endtask
 
+  // Bits 31:24 are held to the flag model by every STATUS read
+  task automatic check_status(logic [31:0] value, bit now = 1'b0);
+    check_read(STATUS_ADDRESS, value, STATUS_LOW, now);
+  endtask
+
   task automatic check_error_access(logic [11:0] address);
     logic [31:0] data;
     apb_read(address, data, 1'b1);
@@ -481,6 +594,15 @@ module hrc_tb;
 
   task automatic write_settings(int channel, int step, bit adapt, bit freeze);
     apb_write(12'(4 * channel), ctrl_word(step, adapt, freeze), 1'b0);
+  endtask
+
+  // Adapt resets to 0. Channels not written since the last core reset are
+  // set to step 10 with adapt on, the settings these runs were written for.
+  task automatic enable_adaptation();
+    for (int c = 0; c < SERVED; c++) begin
+      if (!ctrl_written[c])
+        write_settings(c, 10, 1'b1, 1'b0);
+    end
   endtask
 
   task automatic check_power(int channel);
@@ -536,7 +658,7 @@ module hrc_tb;
     wait_cycles(3 * PASS_CYCLES);
     if (accepted_count != received_count)
       fail($sformatf("%0d samples accepted but %0d outputs taken", accepted_count, received_count));
-    check_read(STATUS_ADDRESS, status_expected, '1);
+    check_status(status_expected);
     for (int c = 0; c < SERVED; c++)
       check_power(c);
     finish_run();
@@ -820,6 +942,7 @@ module hrc_tb;
     start_run();
     write_settings(1, 7, 1'b1, 1'b0);
     write_settings(2, 9, 1'b1, 1'b1);
+    enable_adaptation();
     use_fm_sources(18000.0, 30000.0, 1800.0);
 
     @(posedge clk);
@@ -903,7 +1026,8 @@ module hrc_tb;
     check_ctrl_all();
     for (int c = 0; c < SERVED; c++)
       check_read(POWER_BASE + 12'(4 * c), 32'h0, '1);
-    check_read(STATUS_ADDRESS, STATUS_IDLE, '1);
+    check_status(STATUS_IDLE);
+    enable_adaptation();
 
     // Fresh traffic after the reset
     @(posedge clk);
@@ -1076,12 +1200,13 @@ module hrc_tb;
       fail($sformatf("STATUS %h after the release", data));
     wait_clearing_done();
     apb_write(STATUS_ADDRESS, 32'h7, 1'b0);
-    check_read(STATUS_ADDRESS, STATUS_IDLE, '1);
+    check_status(STATUS_IDLE);
     if (registers) begin
       check_ctrl_all();
       for (int c = 0; c < SERVED; c++)
         check_read(POWER_BASE + 12'(4 * c), 32'h0, '1);
     end
+    enable_adaptation();
 
     @(posedge clk);
     queue_frame(frame % SERVED, frame);
@@ -1122,6 +1247,7 @@ module hrc_tb;
     watchdog_cycles = 200000;
     use_fm_sources(18000.0, 30000.0, 1800.0);
     start_run();
+    enable_adaptation();
     frame = 0;
 
     // Both resets from mid-traffic, released together or one 0.5 ns or one
@@ -1278,7 +1404,7 @@ module hrc_tb;
       else
         note_ctrl_write(12'(4 * target), data);
       check_read(12'(4 * other), value, '1, 1'b1);
-      check_read(STATUS_ADDRESS, STATUS_IDLE, '1, 1'b1);
+      check_status(STATUS_IDLE, 1'b1);
     end
 
     // Traffic with the last settings
@@ -1346,7 +1472,7 @@ module hrc_tb;
     if (data[CLEARING] !== 1'b1)
       fail($sformatf("STATUS %h does not show clearing", data));
     wait_clearing_done();
-    check_read(STATUS_ADDRESS, STATUS_IDLE | (32'h1 << CLEARING_DROP), '1);
+    check_status(STATUS_IDLE | (32'h1 << CLEARING_DROP));
 
     @(negedge clk);
     out_ready = 1'b0;
@@ -1363,7 +1489,7 @@ module hrc_tb;
     for (int c = 0; c < SERVED; c++) begin
       apb_write(12'(4 * c), ctrl_word(14 - c, 1'b1, 1'b0), 1'b0, 1'b1);
       check_read(12'(4 * c), ctrl_shadow(c), '1, 1'b1);
-      check_read(STATUS_ADDRESS, STATUS_IDLE | (32'h1 << CLEARING_DROP), '1, 1'b1);
+      check_status(STATUS_IDLE | (32'h1 << CLEARING_DROP), 1'b1);
     end
 
     // Undefined bits are dropped on write
@@ -1400,9 +1526,9 @@ module hrc_tb;
     // Drop flags clear on a written 1 only
     apb_write(STATUS_ADDRESS, 32'h0000_0000, 1'b0);
     apb_write(STATUS_ADDRESS, 32'h0000_0005, 1'b0);
-    check_read(STATUS_ADDRESS, STATUS_IDLE | (32'h1 << CLEARING_DROP), '1);
+    check_status(STATUS_IDLE | (32'h1 << CLEARING_DROP));
     apb_write(STATUS_ADDRESS, 32'hFFFF_FFFF, 1'b0);
-    check_read(STATUS_ADDRESS, STATUS_IDLE, '1);
+    check_status(STATUS_IDLE);
     @(negedge clk);
     out_ready = 1'b1;
 
@@ -1441,9 +1567,9 @@ module hrc_tb;
     for (int k = 0; k < 3; k++)
       queue_source(k % SERVED, 1'b0, 0);
     wait_clearing_done();
-    check_read(STATUS_ADDRESS, STATUS_IDLE | (32'h1 << CLEARING_DROP), '1);
+    check_status(STATUS_IDLE | (32'h1 << CLEARING_DROP));
     apb_write(STATUS_ADDRESS, 32'h1 << CLEARING_DROP, 1'b0);
-    check_read(STATUS_ADDRESS, STATUS_IDLE, '1);
+    check_status(STATUS_IDLE);
     for (int c = 0; c < SERVED; c++)
       write_settings(c, 8, 1'b1, 1'b0);
 
@@ -1454,7 +1580,7 @@ module hrc_tb;
       wait_until_cycle(start + longint'(frame + 1) * FRAME_PERIOD);
     end
     wait_drained(1000);
-    check_read(STATUS_ADDRESS, STATUS_IDLE, '1);
+    check_status(STATUS_IDLE);
 
     // Overflow: with the block stalled nothing leaves the FIFO, so of sixteen
     // samples in a row the first eight are kept
@@ -1467,9 +1593,9 @@ module hrc_tb;
     @(negedge clk);
     out_ready = 1'b1;
     wait_drained(2000);
-    check_read(STATUS_ADDRESS, STATUS_IDLE | (32'h1 << OVERFLOW_DROP), '1);
+    check_status(STATUS_IDLE | (32'h1 << OVERFLOW_DROP));
     apb_write(STATUS_ADDRESS, 32'h1 << OVERFLOW_DROP, 1'b0);
-    check_read(STATUS_ADDRESS, STATUS_IDLE, '1);
+    check_status(STATUS_IDLE);
 
     // Unserved tag
     if (SERVED < 8) begin
@@ -1481,13 +1607,13 @@ module hrc_tb;
         wait_until_cycle(start + longint'(frame + 1) * FRAME_PERIOD);
       end
       wait_drained(1000);
-      check_read(STATUS_ADDRESS, STATUS_IDLE | (32'h1 << UNSERVED_DROP), '1);
+      check_status(STATUS_IDLE | (32'h1 << UNSERVED_DROP));
       apb_write(STATUS_ADDRESS, 32'h1 << UNSERVED_DROP, 1'b0);
     end else begin
       // Every tag is served at LANES = 4, so no unserved-tag drop can be provoked
       $display("unserved-tag drop not reachable: LANES %0d serves every tag", LANES);
     end
-    check_read(STATUS_ADDRESS, STATUS_IDLE, '1);
+    check_status(STATUS_IDLE);
 
     @(posedge clk);
     start = cycle;
@@ -1570,6 +1696,7 @@ module hrc_tb;
 
     watchdog_cycles = 30000;
     start_run();
+    enable_adaptation();
     use_fm_sources(20000.0, 35000.0, 2500.0);
     for (int frame = 0; frame < 34; frame++) begin
       queue_frame(0, frame);
@@ -1632,6 +1759,483 @@ module hrc_tb;
     end_run(STATUS_IDLE);
   endtask
 
+  // Saturation flags. Channels low and high diverge at step 6 on a constant
+  // host on the I axis and are then frozen. The replica stays constant, so each
+  // later residual is its composite of 32 samples before minus a fixed filter
+  // sum, and the amplitude chooses whether it clips. Channel overload is
+  // converged on a host when an overloaded composite arrives.
+  localparam int AXIS_LEVEL = 24000;
+  localparam int LOW_FREEZE = 107;
+  localparam int HIGH_FREEZE = 110;
+  localparam int OVERLOAD_HOST = 20000;
+  localparam int OVERLOAD_FRAME = 80;
+  localparam int SATURATION_FRAMES = 118;
+  localparam int LOW_CLIP = 1024;
+  localparam int HIGH_CLIP = 32000;
+
+  function automatic logic [31:0] flag_bit(int channel);
+    return 32'h1 << (SATURATED + channel);
+  endfunction
+
+  // Composite amplitude whose residual rounds to target against a fixed filter sum
+  function automatic int amplitude_for(longint sum, int target);
+    int amplitude;
+    amplitude = int'(sum >>> 15) + target - 2;
+    while (round_shift((longint'(amplitude) <<< 15) - sum, 15) < longint'(target))
+      amplitude++;
+    return amplitude;
+  endfunction
+
+  // The sample is driven at the negedge at which cycle reads target. The task
+  // returns a quarter period later, once the driver has taken it.
+  task automatic drive_at(longint target, int channel, int value_i, int value_q);
+    @(negedge clk);
+    while (cycle < target - 1)
+      @(negedge clk);
+    #(period_ns / 4.0);
+    queue_sample(channel, value_i, value_q, 1'b1, 0);
+    @(negedge clk);
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic wait_pclk_phase(real low_ns, real high_ns, output longint edge_cycle);
+    real phase;
+    do begin
+      @(posedge pclk);
+      phase = $realtime - clk_rise_time;
+    end while (phase < low_ns || phase >= high_ns);
+    edge_cycle = cycle;
+  endtask
+
+  task automatic run_satflags();
+    int low;
+    int high;
+    int overload;
+    longint next_frame;
+    int low_exact;
+    int high_exact;
+    int low_sample;
+    int high_sample;
+    int overload_clips;
+    int amplitudes[6];
+    int axis_phase;
+    logic [31:0] data;
+    longint latency;
+    longint write_cycles;
+    longint write_start;
+    longint write_end;
+    longint phase_edge;
+    longint drive;
+    longint set_edge;
+    longint stall_edge;
+    longint release_edge;
+    longint clear_end;
+    int lead;
+    int base;
+    int trials;
+    bit outcome[$];
+    longint offset[$];
+    int first_set;
+    int waited;
+
+    low = 1;
+    high = SERVED - 2;
+    overload = SERVED - 1;
+    watchdog_cycles = 120000;
+    start_run();
+    for (int c = 0; c < SERVED; c++) begin
+      if (c == low || c == high)
+        write_settings(c, 6, 1'b1, 1'b0);
+      else if (c == overload)
+        write_settings(c, 9, 1'b1, 1'b0);
+      else
+        write_settings(c, 11, 1'b1, 1'b0);
+    end
+    use_fm_sources(8000.0, 20000.0, 800.0);
+
+    // Divergence, freeze and overload in frames
+    for (int frame = 0; frame < SATURATION_FRAMES; frame++) begin
+      if (frame == LOW_FREEZE || frame == HIGH_FREEZE) begin
+        wait_drained(2000);
+        write_settings(frame == LOW_FREEZE ? low : high, 6, 1'b1, 1'b1);
+      end
+      @(posedge clk);
+      next_frame = cycle + FRAME_PERIOD;
+      for (int c = 0; c < SERVED; c++) begin
+        if (c == low || c == high)
+          queue_sample(c, AXIS_LEVEL, 0, 1'b1, frame);
+        else if (c == overload && frame < OVERLOAD_FRAME)
+          queue_sample(c, OVERLOAD_HOST, 0, 1'b1, frame);
+        else if (c == overload)
+          queue_sample(c, -32768, -32768, 1'b1, frame);
+        else
+          queue_source(c, 1'b1, frame);
+      end
+      if (frame % 8 == 7)
+        check_status(STATUS_IDLE);
+      wait_until_cycle(next_frame);
+    end
+    wait_drained(2000);
+
+    if (reference[high].saturated_residuals == 0)
+      fail($sformatf("channel %0d did not clip at step 6", high));
+    if (reference[overload].saturated_residuals == 0)
+      fail($sformatf("channel %0d did not clip on the overloaded composite", overload));
+    for (int c = 0; c < SERVED; c++) begin
+      if (c != high && c != overload && reference[c].saturated_residuals != 0)
+        fail($sformatf("channel %0d clipped %0d residuals, none planned", c, reference[c].saturated_residuals));
+    end
+    $display("clipped residuals: channel %0d %0d at step 6, channel %0d %0d on the overloaded composite", high,
+             reference[high].saturated_residuals, overload, reference[overload].saturated_residuals);
+    check_read(STATUS_ADDRESS, STATUS_IDLE | flag_bit(high) | flag_bit(overload), '1);
+
+    // W1C: a 1 clears, a 0 leaves
+    apb_write(STATUS_ADDRESS, flag_bit(overload), 1'b0);
+    check_read(STATUS_ADDRESS, STATUS_IDLE | flag_bit(high), '1);
+    apb_write(STATUS_ADDRESS, STATUS_LOW, 1'b0);
+    check_read(STATUS_ADDRESS, STATUS_IDLE | flag_bit(high), '1);
+
+    // presetn alone keeps the flags, read in the first pclk cycle after it
+    @(posedge pclk);
+    #1;
+    assert_apb_reset();
+    repeat (2) @(posedge pclk);
+    #1;
+    presetn = 1'b1;
+    check_read(STATUS_ADDRESS, STATUS_IDLE | flag_bit(high), '1, 1'b1);
+    apb_write(STATUS_ADDRESS, 32'hFF00_0000, 1'b0);
+    check_read(STATUS_ADDRESS, STATUS_IDLE, '1);
+
+    // Residuals at full scale and one LSB beyond on the frozen channels, and
+    // the overload channel bypassed with full-scale composites
+    low_exact = amplitude_for(reference[low].filter_i, -32768);
+    high_exact = amplitude_for(reference[high].filter_i, 32767);
+    $display("frozen filter sums %0d and %0d: full-scale residuals from amplitudes %0d and %0d",
+             reference[low].filter_i, reference[high].filter_i, low_exact, high_exact);
+    // Each amplitude must keep the phase of AXIS_LEVEL, or the replica moves
+    amplitudes = '{low_exact, low_exact - 1, high_exact, high_exact + 1, LOW_CLIP, HIGH_CLIP};
+    axis_phase = cordic_vector(AXIS_LEVEL, 0);
+    foreach (amplitudes[k]) begin
+      if (amplitudes[k] <= 0 || amplitudes[k] > 32767 || cordic_vector(amplitudes[k], 0) != axis_phase)
+        fail($sformatf("amplitude %0d is off the I axis of the frozen channels", amplitudes[k]));
+    end
+    if (LOW_CLIP >= low_exact - 1 || HIGH_CLIP <= high_exact + 1)
+      fail("the clipping amplitudes do not clip on the frozen channels");
+    write_settings(overload, 9, 1'b0, 1'b0);
+    overload_clips = 0;
+    for (int k = 0; k < DELAY + 2; k++) begin
+      low_sample = (k == 0) ? low_exact : (k == 1) ? low_exact - 1 : LOW_CLIP;
+      high_sample = (k == 0) ? high_exact : (k == 1) ? high_exact + 1 : HIGH_CLIP;
+      queue_sample(low, low_sample, 0, 1'b1, k);
+      queue_sample(high, high_sample, 0, 1'b1, k);
+      queue_sample(overload, 32767, -32768, 1'b1, k);
+      wait_drained(2000);
+
+      // The first bypassed pass may still use the old coefficients
+      if (k == 0) begin
+        apb_write(STATUS_ADDRESS, flag_bit(overload), 1'b0);
+        overload_clips = reference[overload].saturated_residuals;
+      end
+      if (k == DELAY - 1) begin
+        apb_write(STATUS_ADDRESS, flag_bit(low) | flag_bit(high), 1'b0);
+        check_read(STATUS_ADDRESS, STATUS_IDLE, '1);
+      end
+      if (k == DELAY) begin
+        if (reference[low].error_i != -32768 || reference[low].saturated ||
+            reference[high].error_i != 32767 || reference[high].saturated)
+          fail("the full-scale residuals are not exact");
+        check_read(STATUS_ADDRESS, STATUS_IDLE, '1);
+      end
+      if (k == DELAY + 1) begin
+        if (reference[low].error_i != -32768 || !reference[low].saturated ||
+            reference[high].error_i != 32767 || !reference[high].saturated)
+          fail("the residuals one LSB beyond full scale did not clip");
+        check_read(STATUS_ADDRESS, STATUS_IDLE | flag_bit(low) | flag_bit(high), '1);
+      end
+    end
+    if (reference[overload].saturated_residuals != overload_clips)
+      fail($sformatf("bypassed channel %0d clipped after its first sample", overload));
+    if (reference[overload].error_i != 32767 || reference[overload].error_q != -32768)
+      fail($sformatf("bypassed channel %0d does not pass the full-scale composite", overload));
+
+    // From here on every residual of channel low clips
+    drive_at(cycle + 4, low, LOW_CLIP, 0);
+    wait_drained(1000);
+    latency = last_load_cycle - last_drive_cycle;
+    apb_write(STATUS_ADDRESS, flag_bit(low), 1'b0);
+    write_cycles = last_access_end - last_access_start;
+    check_status(STATUS_IDLE);
+
+    // A W1C write swept over the set of a new clipped residual, one cycle per
+    // trial. The write starts at a fixed phase to clk, so its clearing edge
+    // stands still while the set moves.
+    lead = int'($ceil((latency + 8) * period_ns / 20.0)) + 1;
+    base = int'($floor(lead * 20.0 / period_ns)) - int'(latency) - 4;
+    trials = int'(write_cycles) + 10;
+    for (int t = 0; t < trials; t++) begin
+      apb_write(STATUS_ADDRESS, flag_bit(low), 1'b0);
+      wait_pclk_phase(1.0, 1.3, phase_edge);
+      fork
+        begin
+          repeat (lead - 1) @(posedge pclk);
+          apb_write(STATUS_ADDRESS, flag_bit(low), 1'b0);
+          write_start = last_access_start;
+          write_end = last_access_end;
+        end
+        drive_at(phase_edge + base + t, low, LOW_CLIP, 0);
+      join
+      wait_drained(1000);
+      apb_read(STATUS_ADDRESS, data, 1'b0);
+      outcome.push_back(data[SATURATED + low]);
+      offset.push_back(last_load_cycle - 1 - write_start);
+    end
+    first_set = -1;
+    foreach (outcome[t]) begin
+      if (outcome[t] && first_set < 0)
+        first_set = t;
+      if (!outcome[t] && first_set >= 0)
+        fail($sformatf("W1C sweep: trial %0d clears the flag after trial %0d kept it", t, first_set));
+    end
+    if (first_set < 0)
+      fail("W1C sweep: the flag was cleared in every trial");
+    else if (first_set == 0)
+      fail("W1C sweep: the first trial's set did not come before the write");
+    else
+      $display("W1C sweep: %0d trials, a set %0d to %0d cycles after the write's start; the flag survives from %0d on",
+               trials, offset[0], offset[trials - 1], offset[first_set]);
+
+    // A clipped residual held by a stall, the stall starting s edges after
+    // the one that would take it. A W1C during the stall must leave the flag
+    // clear until the residual is taken.
+    waited = 0;
+    for (int s = -2; s <= 2; s++) begin
+      drive_at(cycle + 4, low, LOW_CLIP, 0);
+      wait_drained(1000);
+      check_status(STATUS_IDLE);
+      drive_at(cycle + 4, low, LOW_CLIP, 0);
+      drive = last_drive_cycle;
+      set_edge = drive + latency - 1;
+      while (cycle < set_edge + s - 1)
+        @(negedge clk);
+      out_ready = 1'b0;
+      stall_edge = cycle;
+      wait_cycles(4);
+      apb_write(STATUS_ADDRESS, flag_bit(low), 1'b0);
+      clear_end = last_access_end;
+      check_status(STATUS_IDLE);
+      @(negedge clk);
+      out_ready = 1'b1;
+      release_edge = cycle;
+      wait_drained(1000);
+      check_status(STATUS_IDLE);
+      if (s <= 0 && last_load_cycle != drive + latency + (release_edge - stall_edge))
+        fail($sformatf("stall from %0d: the residual was taken %0d cycles after the release", s,
+                       last_load_cycle - release_edge));
+      if (saturation.set_cycle[low] > clear_end)
+        waited++;
+    end
+    if (waited == 0)
+      fail("no clipped residual waited through a stall");
+    for (int c = 0; c < SERVED; c++)
+      check_power(c);
+
+    // rst_n while a clipped residual waits, with two flags set
+    drive_at(cycle + 4, low, LOW_CLIP, 0);
+    wait_drained(1000);
+    check_read(STATUS_ADDRESS, STATUS_IDLE | flag_bit(low) | flag_bit(high), '1);
+    drive_at(cycle + 4, low, LOW_CLIP, 0);
+    drive = last_drive_cycle;
+    while (cycle < drive + latency - 2)
+      @(negedge clk);
+    out_ready = 1'b0;
+    wait_cycles(6);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    assert_core_reset();
+    #2.4;
+    rst_n = 1'b1;
+    wait_cycles(40);
+    apb_read(STATUS_ADDRESS, data, 1'b0);
+    if (data[CLEARING] !== 1'b1 || data[31:SATURATED] !== '0)
+      fail($sformatf("STATUS %h after rst_n during a stall", data));
+    @(negedge clk);
+    out_ready = 1'b1;
+    wait_clearing_done();
+    check_read(STATUS_ADDRESS, STATUS_IDLE, '1);
+    for (int c = 0; c < SERVED; c++)
+      check_read(POWER_BASE + 12'(4 * c), 32'h0, '1);
+    enable_adaptation();
+
+    @(posedge clk);
+    queue_frame(0, 0);
+    end_run(STATUS_IDLE);
+  endtask
+
+  // Adapt resets to 0, so every channel gives d[n-32] from rst_n until its
+  // own CTRL write, and the reference from then on
+  localparam int BYPASS_FRAMES = 48;
+  localparam int ADAPT_FRAMES = 24;
+
+  task automatic drive_frames(int count, int first_frame);
+    longint start;
+    @(posedge clk);
+    start = cycle;
+    for (int frame = 0; frame < count; frame++) begin
+      queue_frame(frame % SERVED, first_frame + frame);
+      wait_until_cycle(start + longint'(frame + 1) * FRAME_PERIOD);
+    end
+    wait_drained(2000);
+  endtask
+
+  // Call with the channel idle, so that its next sample is the first with adapt on
+  task automatic start_adaptation(int channel, int step);
+    write_settings(channel, step, 1'b1, 1'b0);
+    bypass_end[channel] = history_i[channel].size();
+  endtask
+
+  // Reads of CTRL back to back from now on. A read within a few cycles of the
+  // rst_n release may be rejected, and the first one served must show the
+  // reset value.
+  task automatic check_first_ctrl_read(int channel);
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    int rejected;
+
+    rejected = 0;
+    do begin
+      apb_access(1'b0, 12'(4 * channel), '0, 1'b1, data, error, completed);
+      if (!completed) begin
+        fail($sformatf("read of CTRL %0d after rst_n did not complete", channel));
+        return;
+      end
+      if (error && data !== '0)
+        fail($sformatf("rejected read of CTRL %0d returned %h, not 0", channel, data));
+      rejected += int'(error);
+    end while (error && rejected < 20);
+    if (error)
+      fail($sformatf("no read of CTRL %0d served after rst_n", channel));
+    else if (data !== CTRL_RESET)
+      fail($sformatf("CTRL %0d reads %h in the first access served after rst_n, expected %h", channel, data,
+                     CTRL_RESET));
+    $display("CTRL %0d: first read served after rst_n reads %h, %0d rejected before it", channel, data, rejected);
+  endtask
+
+  task automatic check_ctrl_reset();
+    for (int c = 0; c < SERVED; c++)
+      check_read(12'(4 * c), CTRL_RESET, '1, 1'b1);
+  endtask
+
+  task automatic check_bypassed(string step, int count, bit written[8]);
+    for (int c = 0; c < SERVED; c++) begin
+      if (!written[c] && bypass_checked[c] != count)
+        fail($sformatf("%s: channel %0d has %0d outputs checked against d[n-32], expected %0d", step, c,
+                       bypass_checked[c], count));
+      if (written[c] && adapted_outputs[c] == 0)
+        fail($sformatf("%s: channel %0d still gives d[n-32] after adapt was written", step, c));
+    end
+  endtask
+
+  task automatic report_bypass(string step);
+    for (int c = 0; c < SERVED; c++)
+      $display("%s: channel %0d, %0d outputs equal to d[n-32], %0d adapted outputs after it", step, c,
+               bypass_checked[c], adapted_outputs[c]);
+  endtask
+
+  task automatic run_adapt_reset();
+    bit written[8];
+    bit stop_traffic;
+    longint start;
+    int in_flight;
+
+    watchdog_cycles = 80000;
+    use_fm_sources(20000.0, 35000.0, 2500.0);
+    reset_core_and_apb();
+    bypass_check = 1'b1;
+    foreach (written[c])
+      written[c] = 1'b0;
+
+    // Reset value right after the release and after clearing
+    check_first_ctrl_read(0);
+    wait_clearing_done();
+    check_ctrl_reset();
+
+    // No CTRL write: every channel bypassed from its first sample
+    drive_frames(BYPASS_FRAMES, 0);
+    check_bypassed("after rst_n and presetn", BYPASS_FRAMES, written);
+    report_bypass("after rst_n and presetn");
+
+    // Every channel adapting, then rst_n alone with passes in flight
+    for (int c = 0; c < SERVED; c++) begin
+      start_adaptation(c, 7 + c % 3);
+      written[c] = 1'b1;
+    end
+    @(posedge clk);
+    start = cycle;
+    stop_traffic = 1'b0;
+    in_flight = 0;
+    fork
+      begin
+        for (int frame = 0; !stop_traffic; frame++) begin
+          queue_frame(frame % SERVED, 100 + frame);
+          wait_until_cycle(start + longint'(frame + 1) * FRAME_PERIOD);
+        end
+      end
+      begin
+        wait_until_cycle(start + ADAPT_FRAMES * FRAME_PERIOD + 90);
+        #(period_ns * 0.37);
+        check_bypassed("adapting before rst_n", 0, written);
+        report_bypass("adapting before rst_n");
+        in_flight = expected.size();
+        if (presetn !== 1'b1)
+          fail("presetn is not high at the core reset");
+        assert_core_reset();
+        $display("rst_n asserted alone at cycle %0d with %0d samples in flight", cycle, in_flight);
+        if (in_flight == 0)
+          fail("no sample in flight at the core reset");
+        wait_until_cycle(cycle + FRAME_PERIOD);
+        stop_traffic = 1'b1;
+      end
+    join
+    wait_cycles(20);
+
+    // Release, with reads in the first pclk cycle after it
+    @(posedge pclk);
+    #1;
+    rst_n = 1'b1;
+    foreach (written[c])
+      written[c] = 1'b0;
+    check_first_ctrl_read(0);
+    wait_clearing_done();
+    check_ctrl_reset();
+    for (int c = 0; c < SERVED; c++)
+      check_read(POWER_BASE + 12'(4 * c), 32'h0, '1);
+
+    // Bypassed again until the CTRL writes
+    drive_frames(BYPASS_FRAMES, 200);
+    check_bypassed("after rst_n alone", BYPASS_FRAMES, written);
+
+    // Even channels adapt, odd channels stay bypassed
+    for (int c = 0; c < SERVED; c += 2) begin
+      start_adaptation(c, 8);
+      written[c] = 1'b1;
+    end
+    drive_frames(ADAPT_FRAMES, 300);
+    check_bypassed("even channels written", BYPASS_FRAMES + ADAPT_FRAMES, written);
+    report_bypass("even channels written");
+
+    // Then the odd channels
+    for (int c = 1; c < SERVED; c += 2) begin
+      start_adaptation(c, 9);
+      written[c] = 1'b1;
+    end
+    drive_frames(ADAPT_FRAMES / 2, 400);
+    check_bypassed("every channel written", 0, written);
+    report_bypass("every channel written");
+    end_run(STATUS_IDLE);
+    bypass_check = 1'b0;
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": run_workload();
@@ -1648,6 +2252,8 @@ module hrc_tb;
       "capture": run_capture();
       "settings": run_settings();
       "random": run_random();
+      "satflags": run_satflags();
+      "adapt_reset": run_adapt_reset();
       default: begin
         $display("BENCH FAIL: unknown test %s", name);
         $finish;

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes a copy of a release 1.2 DEF without the spare cluster that leaves a register farthest from the rest.
+"""Writes a copy of a routed DEF without the spare cluster that leaves a register farthest from the rest.
 
 usage: spare_cluster_case.py LAYOUT.def CASE.def
 """

@@ -11,6 +11,7 @@ module reset_x_tb;
     localparam int OUTPUT_TIMEOUT = 3000;
     localparam logic [11:0] STATUS_ADDRESS = 12'h080;
     localparam int CLEARING_BIT = 8;
+    localparam logic [31:0] CTRL_RESET = 32'h0000_000A;
 
     logic        clk = 1'b0;
     logic        pclk = 1'b0;
@@ -80,6 +81,7 @@ module reset_x_tb;
     reset_probe #(.NAME ("pready, pslverr"), .WIDTH (2)) probe_apb (.clk (pclk), .value ({pready, pslverr}));
 
     bit status_clearing = 1'b0;
+    int ctrl_wrong = 0;
     int outputs_seen = 0;
     int data_unknown = 0;
 
@@ -155,6 +157,17 @@ module reset_x_tb;
         $display("status reads until clearing ended: %0d, last %h", reads, status);
         status_clearing = status[CLEARING_BIT] !== 1'b0;
 
+        // Every channel leaves reset bypassed: adapt 0, step 10, freeze 0
+        for (int channel = 0; channel < 2 * LANES; channel++) begin
+            logic [31:0] ctrl;
+            apb_read(12'(4 * channel), ctrl, error);
+            if (error !== 1'b0 || ctrl !== CTRL_RESET) begin
+                ctrl_wrong++;
+                $display("adapt of channel %0d after reset reads %b (CTRL %h, pslverr %b, expected %h)",
+                         channel, ctrl[8], ctrl, error, CTRL_RESET);
+            end
+        end
+
         // A few frames of samples, all channels back to back, with one short stall
         for (int frame = 0; frame < FRAMES; frame++) begin
             for (int channel = 0; channel < 2 * LANES; channel++) begin
@@ -202,6 +215,10 @@ module reset_x_tb;
         end
         if (status_clearing) begin
             $display("memory clearing did not end");
+            failed++;
+        end
+        if (ctrl_wrong != 0) begin
+            $display("%0d channels leave reset with CTRL other than %h", ctrl_wrong, CTRL_RESET);
             failed++;
         end
         if (outputs_seen == 0) begin

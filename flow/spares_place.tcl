@@ -1,7 +1,7 @@
-# Spare clusters of hrc4, placed with the design after detailed placement
+# Spare clusters, placed with the design after detailed placement
 
-# The planner of hrc's release 1.2 chooses the clusters on the free sites of the detailed
-# placement, and they go in locked, so that the clock tree, the repairs and the router work
+# The planner chooses the clusters on the free sites of the detailed placement, and they
+# go in locked, so that the clock tree, the repairs and the router work
 # around them.
 set block [ord::get_db_block]
 set db [ord::get_db]
