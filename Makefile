@@ -33,7 +33,7 @@ include tests/checks.mk
 include hrc4/hrc4.mk
 
 # Everything CI runs
-test: model-test unit-test bench-lanes bench-four-state signoff-ci \
+test: model-test unit-test bench-lanes bench-four-state bridge-four-state check-bridge-four-state-case signoff-ci \
     flow-ci checks check-cases hrc4-test
 
 # The whole sign-off on a layout rebuilt from this checkout, with the hand-off views that it

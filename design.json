@@ -68,7 +68,7 @@
       "+test=saturate,satflags",
       "+test=stall",
       "+test=core_reset",
-      "+test=apb_reset",
+      "+test=apb_reset,apb_release",
       "+test=reset_edges",
       "+test=registers,drops",
       "+test=repeat",

@@ -45,7 +45,7 @@ reason = "bits of the APB write data that no register field holds; at two lanes 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bridge.u_pclk_half.request_q", "u_apb_bridge.u_core_half.acknowledge_q"]
+from = ["u_apb_bridge.u_pclk_half.request_line_q", "u_apb_bridge.u_core_half.acknowledge_q"]
 reason = "the four-phase request and acknowledge of the APB bridge"
 
 [[crossing]]

@@ -1145,6 +1145,40 @@ module hrc_tb;
     end_run(STATUS_IDLE);
   endtask
 
+  // presetn rises between two pclk edges P0 and P1, and a STATUS write starts at
+  // once: psel alone at P1, psel and penable from P2 on. The bus side leaves its
+  // reset only after P2, and the write must still complete without pslverr. The
+  // number of register accesses it causes is counted in the bridge's unit bench.
+  task automatic run_apb_release();
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    real offset_ns;
+    real clk_offset_ns;
+
+    watchdog_cycles = 20000;
+    start_run();
+    for (int k = 0; k < 20; k++) begin
+      offset_ns = 0.1 + 1.04 * k;
+      wait_cycles(k % 5);
+      @(posedge pclk);
+      #(1.0 + 0.31 * k);
+      assert_apb_reset();
+      repeat (1 + k % 2) @(posedge pclk);
+      #(offset_ns);
+      clk_offset_ns = $realtime - clk_rise_time;
+      presetn = 1'b1;
+      apb_access(1'b1, STATUS_ADDRESS, 32'h1, 1'b1, data, error, completed);
+      wait_cycles(40);
+      $display("presetn rose %0.2f ns after pclk and %0.2f ns after clk: completed %0d, pslverr %0d", offset_ns,
+               clk_offset_ns, completed, error);
+      if (!completed || error)
+        fail($sformatf("STATUS write right after presetn: completed %0d, pslverr %0d", completed, error));
+      check_status(STATUS_IDLE);
+    end
+    finish_run();
+  endtask
+
   // Short resets. A pulse of a few ns between two clock edges is the shortest
   // reset, because both are asserted asynchronously.
   task automatic assert_core_reset();
@@ -2244,6 +2278,7 @@ module hrc_tb;
       "stall": run_stall();
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
+      "apb_release": run_apb_release();
       "reset_edges": run_reset_edges();
       "registers": run_registers();
       "drops": run_drops();

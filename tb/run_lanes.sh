@@ -17,7 +17,7 @@ fi
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 models="$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/models/sg13g2_slgcp_1.v"
 bench="tb/hrc_ref_pkg.sv tb/hrc_tb.sv"
-tests="workload vectors saturate,satflags stall core_reset apb_reset reset_edges registers,drops repeat phase,capture settings random adapt_reset"
+tests="workload vectors saturate,satflags stall core_reset apb_reset,apb_release reset_edges registers,drops repeat phase,capture settings random adapt_reset"
 
 failed=0
 for lanes in $lanes_list; do

@@ -10,11 +10,11 @@ CHECK_LIBERTY := --liberty $(CHECK_VIEWS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow
 include tools/checks.mk
 
 .PHONY: checks check-cases scan-check reset-check reset-check-rtl reset-check-netlist gating-check \
-    scan-check-case reset-check-case gating-check-case
+    scan-check-case reset-check-case gating-check-case check-bridge-release-case
 
 checks: scan-check reset-check gating-check
 
-check-cases: scan-check-case reset-check-case gating-check-case
+check-cases: scan-check-case reset-check-case gating-check-case check-bridge-release-case
 
 # Netlists
 # The scan check takes the last stitched netlist that the flow wrote, from the one after
@@ -118,3 +118,31 @@ gating-check-case:
 	@grep -q "^share over functional registers: 25.00%" $(GATING_BUILD)/case.log \
 	    && echo "gating-check-case: PASS (two of eight registers counted, the case is rejected)" \
 	    || { echo "gating-check-case: FAIL (wrong count, see $(GATING_BUILD)/case.log)"; exit 1; }
+
+# The bridge bench on the bus side and synchronizer from before the presetn release fix
+# must fail on the count of register accesses. The build line is the unit benches' own,
+# with whole paths because the waivers match on them.
+BRIDGE_CASE := $(CHECKS_BUILD)/bridge_release_case
+BRIDGE_CASE_COMMIT := 86f3d6c
+BRIDGE_CASE_SOURCES := rtl/hrc_clock_gate.sv $(BRIDGE_CASE)/hrc_sync.sv rtl/hrc_reset_sync.sv \
+    $(BRIDGE_CASE)/hrc_apb_pclk_half.sv rtl/hrc_apb_core_half.sv rtl/hrc_apb_bridge.sv rtl/hrc_registers.sv
+
+check-bridge-release-case:
+	@rm -rf $(BRIDGE_CASE) && mkdir -p $(BRIDGE_CASE)
+	@git show $(BRIDGE_CASE_COMMIT):rtl/hrc_apb_pclk_half.sv > $(BRIDGE_CASE)/hrc_apb_pclk_half.sv \
+	    && git show $(BRIDGE_CASE_COMMIT):rtl/hrc_sync.sv > $(BRIDGE_CASE)/hrc_sync.sv \
+	    || { echo "check-bridge-release-case: FAIL (no files of $(BRIDGE_CASE_COMMIT))"; exit 1; }
+	@verilator --binary --timing --no-sched-zero-delay --assert --timescale 1ns/1ps \
+	    -DFUNCTIONAL --top-module tb_hrc_apb_bridge --Mdir $(BRIDGE_CASE) -o tb_hrc_apb_bridge --build-jobs 4 \
+	    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	    $(abspath tests/unit/waivers.vlt tb/models/sg13g2_slgcp_1.v $(BRIDGE_CASE_SOURCES) tests/unit/tb_hrc_apb_bridge.sv) \
+	    > $(BRIDGE_CASE)/build.log 2>&1 || { echo "check-bridge-release-case: FAIL (build, see $(BRIDGE_CASE)/build.log)"; exit 1; }
+	@timeout 900 $(BRIDGE_CASE)/tb_hrc_apb_bridge > $(BRIDGE_CASE)/run.log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ] || grep -q "^PASS tb_hrc_apb_bridge" $(BRIDGE_CASE)/run.log; \
+	    then echo "check-bridge-release-case: FAIL (the old bridge passed)"; exit 1; fi; \
+	    if [ $$status -eq 124 ] || ! grep -q "tb_hrc_apb_bridge: [0-9]* errors" $(BRIDGE_CASE)/run.log; \
+	    then tail -5 $(BRIDGE_CASE)/run.log; echo "check-bridge-release-case: FAIL (the bench did not finish, status $$status)"; exit 1; fi
+	@grep -E "^FAIL .*reached the register file" $(BRIDGE_CASE)/run.log | head -3
+	@grep -qE "^FAIL .*STATUS write after presetn reached the register file [0-9]+ times" $(BRIDGE_CASE)/run.log \
+	    && echo "check-bridge-release-case: PASS (the old bridge is rejected for the access count)" \
+	    || { echo "check-bridge-release-case: FAIL (not rejected for the access count, see $(BRIDGE_CASE)/run.log)"; exit 1; }

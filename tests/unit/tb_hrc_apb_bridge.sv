@@ -3,6 +3,9 @@
 
 module tb_hrc_apb_bridge;
 
+    localparam logic [31:0] CTRL_RESET = 32'h0000_000A;
+    localparam realtime PCLK_PERIOD = 20.0;
+
     logic        clk;
     logic        pclk;
     logic        rst_n_port;
@@ -34,12 +37,16 @@ module tb_hrc_apb_bridge;
     int          errors;
     int          requests;
     logic        master_abort;
-    realtime     decision_time;
     realtime     reset_time;
+    realtime     request_time;
     realtime     clk_half;
+    realtime     clk_rise_time;
     int          cut_before_core;
     int          cut_after_core;
     int          core_refusals;
+    int          release_writes;
+    int          release_least;
+    int          release_most;
 
     initial begin
         clk_half = 3.111;
@@ -50,7 +57,7 @@ module tb_hrc_apb_bridge;
     initial begin
         pclk = 1'b0;
         #1.7;
-        forever #10 pclk = ~pclk;
+        forever #(PCLK_PERIOD / 2) pclk = ~pclk;
     end
 
     hrc_reset_sync u_core_reset (
@@ -69,7 +76,7 @@ module tb_hrc_apb_bridge;
 
     hrc_reset_sync u_core_ready (
         .clk         (pclk),
-        .async_rst_n (core_rst_n),
+        .async_rst_n (rst_n_port),
         .scan_mode   (1'b0),
         .rst_n       (core_ready_pclk)
     );
@@ -99,27 +106,28 @@ module tb_hrc_apb_bridge;
     hrc_registers #(
         .LANES (4)
     ) u_registers (
-        .clk            (clk),
-        .rst_n          (core_rst_n),
-        .scan_en        (1'b0),
-        .reg_request    (reg_request),
-        .reg_write      (reg_write),
-        .reg_address    (reg_address),
-        .reg_write_data (reg_write_data),
-        .reg_read_data  (reg_read_data),
-        .reg_error      (reg_error),
-        .drop_overflow  (1'b0),
-        .drop_clearing  (1'b0),
-        .drop_unserved  (1'b0),
-        .clearing       (1'b0),
-        .stall          (stall),
-        .residual_valid (1'b0),
-        .residual_chan  (3'd0),
-        .residual_i     (16'd0),
-        .residual_q     (16'd0),
-        .step           (step),
-        .adapt          (adapt),
-        .freeze         (freeze)
+        .clk                (clk),
+        .rst_n              (core_rst_n),
+        .scan_en            (1'b0),
+        .reg_request        (reg_request),
+        .reg_write          (reg_write),
+        .reg_address        (reg_address),
+        .reg_write_data     (reg_write_data),
+        .reg_read_data      (reg_read_data),
+        .reg_error          (reg_error),
+        .drop_overflow      (1'b0),
+        .drop_clearing      (1'b0),
+        .drop_unserved      (1'b0),
+        .clearing           (1'b0),
+        .stall              (stall),
+        .residual_valid     (1'b0),
+        .residual_chan      (3'd0),
+        .residual_i         (16'd0),
+        .residual_q         (16'd0),
+        .residual_saturated (1'b0),
+        .step               (step),
+        .adapt              (adapt),
+        .freeze             (freeze)
     );
 
     task automatic check(input bit condition, input string message);
@@ -129,10 +137,12 @@ module tb_hrc_apb_bridge;
         end
     endtask
 
-    // Core accesses
-    always @(negedge clk) begin
+    // Core accesses, on the edge that carries them out
+    always @(posedge clk) begin
+        clk_rise_time = $realtime;
         if (core_rst_n && reg_request) begin
             requests++;
+            request_time = $realtime;
         end
     end
 
@@ -187,7 +197,6 @@ module tb_hrc_apb_bridge;
             if (pready) begin
                 read_data = prdata;
                 fault = pslverr;
-                decision_time = $realtime - 10.0;
                 break;
             end
             cycles++;
@@ -272,17 +281,114 @@ module tb_hrc_apb_bridge;
         end
     endtask
 
+    // presetn rises between pclk edges P0 and P1 while the core runs, and a STATUS
+    // write starts at once: psel alone at P1, psel and penable from P2 on. The bus
+    // side leaves its reset only after P2, and the register file must still see
+    // the write exactly once. Each case waits for the pclk edge that puts the rise
+    // at its own phase of clk as well as of pclk.
+    task automatic presetn_release_sweep(input int cases);
+        realtime clk_period;
+        realtime pclk_offset;
+        realtime clk_target;
+        realtime clk_phase;
+        realtime distance;
+        realtime ahead;
+        int      count_before;
+        int      accesses;
+        int      cycles;
+        int      low_edges;
+        logic    fault;
+
+        clk_period = 2.0 * clk_half;
+        for (int k = 0; k < cases; k++) begin
+            pclk_offset = 0.5 + (PCLK_PERIOD - 1.0) * k / cases;
+            clk_target = clk_period * (((k * 7) % cases) + 0.5) / cases;
+            low_edges = 1 + k % 2;
+
+            // Edge on which presetn falls, chosen for the phase of the rise to clk
+            cycles = 0;
+            forever begin
+                @(posedge pclk);
+                ahead = $realtime + low_edges * PCLK_PERIOD + pclk_offset - clk_rise_time;
+                clk_phase = ahead - clk_period * $floor(ahead / clk_period);
+                distance = clk_phase > clk_target ? clk_phase - clk_target : clk_target - clk_phase;
+                cycles++;
+                if (distance <= clk_period / (2 * cases) || cycles > 2000) begin
+                    break;
+                end
+            end
+            check(cycles <= 2000, $sformatf("no pclk edge found for clk phase %0.3f ns", clk_target));
+
+            // presetn pulse, the core stays out of reset
+            #(2.0 + 4.0 * (k % 4));
+            presetn_port = 1'b0;
+            repeat (low_edges) @(posedge pclk);
+            #(pclk_offset);
+
+            // Write of 1 to STATUS from the moment presetn rises
+            clk_phase = $realtime - clk_rise_time;
+            count_before = requests;
+            presetn_port = 1'b1;
+            master_abort = 1'b0;
+            psel = 1'b1;
+            penable = 1'b0;
+            pwrite = 1'b1;
+            paddr = 12'h080;
+            pwdata = 32'h1;
+            @(posedge pclk);
+            #1;
+            penable = 1'b1;
+            fault = 1'b1;
+            cycles = 0;
+            forever begin
+                @(negedge pclk);
+                if (pready) begin
+                    fault = pslverr;
+                    break;
+                end
+                cycles++;
+                if (cycles > 200) begin
+                    check(1'b0, "STATUS write after presetn never completed");
+                    break;
+                end
+            end
+            @(posedge pclk);
+            #1;
+            psel = 1'b0;
+            penable = 1'b0;
+            wait_pclk(40);
+
+            accesses = requests - count_before;
+            $display("presetn rose %0.2f ns after pclk and %0.2f ns after clk: register accesses %0d, pslverr %0d",
+                     pclk_offset, clk_phase, accesses, fault);
+            check(!fault, $sformatf("STATUS write after presetn ended with pslverr, %0.2f ns after pclk", pclk_offset));
+            check(accesses == 1, $sformatf("STATUS write after presetn reached the register file %0d times, %0.2f ns after pclk and %0.2f ns after clk",
+                                           accesses, pclk_offset, clk_phase));
+            if (release_writes == 0 || accesses < release_least) begin
+                release_least = accesses;
+            end
+            if (release_writes == 0 || accesses > release_most) begin
+                release_most = accesses;
+            end
+            release_writes++;
+        end
+    endtask
+
     initial begin
         logic [31:0] read_data;
         logic        fault;
         logic        aborted;
         int          count_before;
+        bit          written_after;
 
         errors = 0;
         requests = 0;
         cut_before_core = 0;
         cut_after_core = 0;
         core_refusals = 0;
+        release_writes = 0;
+        release_least = 0;
+        release_most = 0;
         master_abort = 1'b0;
         stall = 1'b0;
         psel = 1'b0;
@@ -311,12 +417,15 @@ module tb_hrc_apb_bridge;
         expect_apb(1'b0, 12'h008, 32'd0, ctrl_word(8, 1, 0), 1'b0);
         expect_apb(1'b0, 12'h080, 32'd0, 32'h0004_0000, 1'b0);
         expect_apb(1'b1, 12'h00C, ctrl_word(15, 1, 0), 32'd0, 1'b1);
-        expect_apb(1'b0, 12'h00C, 32'd0, ctrl_word(10, 1, 0), 1'b0);
+        expect_apb(1'b0, 12'h00C, 32'd0, CTRL_RESET, 1'b0);
         expect_apb(1'b1, 12'h044, 32'd1, 32'd0, 1'b1);
         expect_apb(1'b0, 12'h044, 32'd0, 32'd0, 1'b0);
         expect_apb(1'b0, 12'h006, 32'd0, 32'd0, 1'b1);
         expect_apb(1'b0, 12'h200, 32'd0, 32'd0, 1'b1);
         check(requests == 9, $sformatf("%0d core accesses for 9 APB accesses", requests));
+
+        // Write in the first cycle after presetn
+        presetn_release_sweep(24);
 
         // Access while the core is in reset, after a read that left data in
         // the answer registers
@@ -335,7 +444,7 @@ module tb_hrc_apb_bridge;
         wait_pclk(4);
         if (fault) begin
             check(requests == count_before, "refused access reached the core");
-            expect_apb(1'b0, 12'h010, 32'd0, ctrl_word(10, 1, 0), 1'b0);
+            expect_apb(1'b0, 12'h010, 32'd0, CTRL_RESET, 1'b0);
         end else begin
             check(requests == count_before + 1, "first access after the core reset");
             expect_apb(1'b0, 12'h010, 32'd0, ctrl_word(13, 1, 0), 1'b0);
@@ -343,10 +452,12 @@ module tb_hrc_apb_bridge;
         $display("access in the first cycle after rst_n: pslverr %0d", fault);
 
         // Core reset in mid-handshake, at every phase of the handshake. A
-        // write decided before the reset is undone by it, and one decided
-        // after the release stays.
+        // write that the core carried out before the reset is undone by it,
+        // and may still complete without pslverr. One carried out after the
+        // release stays, and must complete without pslverr.
         for (int offset = 0; offset < 140; offset += 3) begin
             expect_apb(1'b1, 12'h004, ctrl_word(9, 1, 0), 32'd0, 1'b0);
+            count_before = requests;
             fork
                 apb(1'b1, 12'h004, ctrl_word(7, 1, 1), read_data, fault, aborted);
                 begin
@@ -358,15 +469,22 @@ module tb_hrc_apb_bridge;
                 end
             join
             check(!aborted, "access aborted by the core reset");
+            check(requests - count_before <= 1, $sformatf("write carried out %0d times, offset %0d",
+                                                          requests - count_before, offset));
+            check(fault || requests - count_before == 1,
+                  $sformatf("write completed without pslverr, not carried out, offset %0d", offset));
+            written_after = requests - count_before == 1 && request_time > reset_time;
+            check(!(fault && written_after),
+                  $sformatf("write ended with pslverr, carried out after the reset, offset %0d", offset));
             core_refusals += int'(fault);
             wait_pclk(6);
             count_before = requests;
             wait_pclk(20);
             check(requests == count_before, $sformatf("core access invented after rst_n, offset %0d", offset));
-            if (!fault && reset_time < decision_time) begin
+            if (written_after) begin
                 expect_apb(1'b0, 12'h004, 32'd0, ctrl_word(7, 1, 1), 1'b0);
             end else begin
-                expect_apb(1'b0, 12'h004, 32'd0, ctrl_word(10, 1, 0), 1'b0);
+                expect_apb(1'b0, 12'h004, 32'd0, CTRL_RESET, 1'b0);
             end
             expect_apb(1'b1, 12'h004, ctrl_word(11, 0, 0), 32'd0, 1'b0);
             expect_apb(1'b0, 12'h004, 32'd0, ctrl_word(11, 0, 0), 1'b0);
@@ -389,8 +507,8 @@ module tb_hrc_apb_bridge;
         if (errors != 0) begin
             $fatal(1, "tb_hrc_apb_bridge: %0d errors", errors);
         end
-        $display("PASS tb_hrc_apb_bridge: %0d refused by the core reset, presetn cut %0d accesses before the core took them and %0d after",
-                 core_refusals, cut_before_core, cut_after_core);
+        $display("PASS tb_hrc_apb_bridge: %0d refused by the core reset, presetn cut %0d accesses before the core took them and %0d after, %0d writes right after presetn with %0d to %0d register accesses each",
+                 core_refusals, cut_before_core, cut_after_core, release_writes, release_least, release_most);
         $finish;
     end
 
