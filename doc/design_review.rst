@@ -36,7 +36,12 @@ macro places and pin counts against the new outline, the broadcasts and the
 lane-sum reduction at 48 taps a lane, the memory maps at two lanes, the
 unserved-tag drop, the drop and the gating share, and found all but the rows
 below correct. Row D2 was found by reading the front end's RTL against the
-plan's first cut. The plan in
+plan's first cut. Rows B1 to B8 come from a review of the APB bridge's reset
+handling of release 1.4, with the requirements, the plan's Resets, Registers
+and Memory clearing sections and the interface's Access, Resets and requests
+that meet as the only input. It worked eight cases of resets that meet
+accesses through the plan edge by edge, recomputed every lag and wait it
+gives, and found the rows below. The plan in
 ``doc/plan.rst`` carries the fixes below, and later changes to the
 architecture get the same treatment.
 
@@ -565,3 +570,86 @@ recorded in ``runs/``. The status column says what has run so far.
      - 1.8%. The L becomes 1.894 mm2 and still rounds to 1805 x 1290 um.
      - The plan's outline arithmetic.
      - Fixed.
+   * - B1
+     - A ``presetn`` that falls in the setup window of the edge that raises
+       a request makes every holding register and both request flops decide
+       on their own: a write of ``CTRL`` 0 followed by a read of ``STATUS``
+       could be raised as a write of ``CTRL`` 0's data to ``STATUS``, a W1C
+       that no master asked for.
+     - serious
+     - The access is taken (owned, holding registers loaded) on one edge and
+       raised on the next only if it is still owned. A ``presetn`` at the
+       taking edge clears ``owned`` before the raise, so a torn capture is
+       never raised, and the raise itself is one decision on flops that
+       already hold the access.
+     - ``apb_reset,apb_release`` and the bridge's unit bench (``presetn``
+       pulses at every phase, one register access per write); run 20.
+     - Fixed in the plan and RTL.
+   * - B2
+     - The plan said that after ``presetn`` no request is raised until the
+       synchronized acknowledge reads low. With the old request still up and
+       its acknowledge not yet back, a new access would be taken and then
+       completed with the old answer.
+     - serious
+     - A new access is taken only when ``request_q`` is low and the
+       synchronized acknowledge reads low, as the RTL does. The plan now says
+       so.
+     - The bridge's unit bench, ``presetn`` cutting 94 accesses before and
+       after the core took them.
+     - Fixed in the plan.
+   * - B3
+     - The plan did not say that the core's answer registers keep their value
+       through ``rst_n``. Reset with the core, a read answered just before the
+       fall would complete with torn or zero data and no ``pslverr``.
+     - serious
+     - The answer registers have no reset and load only when the core
+       carries out an access; the plan states it.
+     - ``make bridge-four-state`` (an answer arriving at the edge where
+       ``rst_n`` falls, 100 seeds, prdata whole or 0).
+     - Fixed in the plan.
+   * - B4
+     - The plan claimed that every access that begins after the ``rst_n``
+       release is served. One whose setup phase begins on the first edge after
+       the release is refused when the release lands in a recovery window.
+     - moderate
+     - The plan and the interface give the edges: setup on the first edge
+       after the release is order free, later ones are served.
+     - The bridge's unit bench and ``make bridge-four-state``.
+     - Fixed in the documents.
+   * - B5
+     - With both resets low, ``rst_n`` released first and ``presetn`` later, an
+       access that began while ``rst_n`` was low is served, against the rule
+       that an access that starts in a core reset ends with ``pslverr``.
+     - moderate
+     - An access that begins while ``presetn`` holds the APB half is handled
+       as one that begins on the first edge after the APB half leaves reset.
+       The interface says so.
+     - ``apb_reset,apb_release``.
+     - Fixed in the documents.
+   * - B6
+     - The lags were one edge short: the view shows a fall from the second or
+       third edge after it, and an answer can complete on the third.
+     - minor
+     - The plan counts from the first edge after the fall, and the interface
+       gives the third edge as the bound.
+     - ``make bridge-four-state`` (pready with an answer on edges 1 to 3,
+       with ``pslverr`` by edge 4).
+     - Fixed in the documents.
+   * - B7
+     - The wait states of the interface left out the ``rst_n`` release and
+       the handshake after ``presetn``.
+     - minor
+     - The interface gives five wait states, six with a late synchronizer,
+       up to three more at the release and at most eleven after ``presetn``.
+     - Simulation of the bridge with the register file at the rated clocks,
+       outside the committed tests: five measured, up to nine after a cut
+       handshake. Eleven is the bound with every synchronizer late, by
+       reasoning only.
+     - Fixed in the documents.
+   * - B8
+     - The plan's register table gave ``STATUS`` a reset value of 0, while bit
+       8 reads 1 until clearing ends and bits 18:16 read ``LANES``.
+     - minor
+     - The table points to the text, which gives each field after reset.
+     - None needed.
+     - Fixed in the plan.

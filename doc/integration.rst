@@ -96,15 +96,14 @@ The block's static drop is judged with those crossings as its only feed
 points and must stay within 3% of the supply on each rail. That limit is the
 block's own share: the drop in the chip's grid down to the straps comes on
 top of it, so the chip's grid must hold the rest of the supply's budget by
-itself. The measured figures are those of sign-off's run 6
-(``runs/r06_outline_eco.rst``) on the sustained eight-channel workload.
+itself. The measured figures are those of sign-off's run 20
+(``runs/r17_bridge_reset.rst``) on the sustained eight-channel workload.
 
 ============================  ==============================================
 Figure                        Value
 ============================  ==============================================
-Power at the workload         111.9 mW at the typical corner (1.2 V, 25 C)
-Current on each rail          93 mA
-Static drop                   1.12 mV (0.093%) on ``VDD``, 1.29 mV (0.107%)
+Power at the workload         115.5 mW at the typical corner (1.2 V, 25 C)
+Static drop                   1.50 mV (0.125%) on ``VDD``, 1.54 mV (0.129%)
                               on ``VSS``
 ============================  ==============================================
 
@@ -120,13 +119,14 @@ clock pins, as measured on the routed layout:
 =========  ===================================  ===================================
 Clock      Slow corner, latest arrival (ns)      Fast corner, earliest arrival (ns)
 =========  ===================================  ===================================
-``clk``    mean 1.684 (1.564 to 1.804)          mean 0.688 (0.647 to 0.762)
-``pclk``   mean 1.856 (1.846 to 1.859)          mean 0.734 (0.733 to 0.735)
+``clk``    mean 1.763 (1.641 to 2.104)          mean 0.713 (0.680 to 0.818)
+``pclk``   mean 1.879 (1.871 to 1.886)          mean 0.729 (0.726 to 0.730)
 =========  ===================================  ===================================
 
 Every port budget of the specification counts from the mean arrival at the
 registers. Sign-off measured the spread of the port registers' arrivals at
-most 0.10 ns from that mean.
+most 0.335 ns from that mean for ``clk``, at the last flop of a scan chain,
+and 0.006 ns for ``pclk`` (run 20, slow corner).
 
 Resets and clearing
 ===================
@@ -135,7 +135,10 @@ Resets and clearing
 asynchronously and released through a two-flop synchronizer in their own
 domain. They are independent: ``presetn`` alone leaves all core state and the
 traffic in flight intact. While ``rst_n`` is low samples are ignored,
-``out_valid`` is low and APB accesses end with ``pslverr``.
+``out_valid`` is low and APB accesses that start end with ``pslverr``. At
+power-up ``rst_n`` must be asserted no later than ``presetn``, with both
+clocks running. ``doc/interface.rst`` (Resets) gives what an access sees
+when a reset meets it.
 
 After ``rst_n`` is released the block clears all nine macros, one address
 per cycle, 256 cycles in all, and only while the registered ready is high.
@@ -158,7 +161,7 @@ samples are dropped with the overflow flag.
 Scan
 ====
 
-Twelve chains of 775 or 776 flip-flops run from ``scan_in[k]`` to
+Twelve chains of 777 or 778 flip-flops run from ``scan_in[k]`` to
 ``scan_out[k]``. Shift is at 25 MHz with ``scan_mode`` and ``scan_en`` at 1,
 ``clk`` and ``pclk`` driven as one clock, and both resets high. Chain 0
 starts with the ``pclk`` flip-flops, followed by a lockup latch. In
@@ -168,88 +171,35 @@ input, and both macro enables are held low while ``scan_en`` is high.
 Capture is with ``scan_en`` at 0 and ``scan_mode`` at 1. In functional
 operation both are held at 0.
 
-Release 1.1
-===========
+Releases
+========
 
-Release 1.1 adds the saturation flags of ``STATUS`` bits 31:24. The firmware
-reads them to find a channel whose residual clips, lowers that channel's step
-or clears its adapt bit, and clears the flag by writing 1 to it. Nothing else
-changes for the chip: the outline, the pins and their order and the supply
-stripes are those of release 1.0, and so are the clocks and resets. The 1.1
-abstract equals the 1.0 one but for the antenna figures of ``pwdata[31:24]``,
-which are now read inside the block (``make check-lef-frozen``).
+Release 1.4 is a new layout of the whole design, built from the RTL with
+every earlier change in it, and with the APB bridge's reset handling
+corrected. Releases 1.1 to 1.3 were changes on the layout of release 1.0.
+What each changed for the chip:
 
-The flags are held in eight new ``clk`` flip-flops, and ``pwdata[31:24]`` in
-eight new ``pclk`` flip-flops of the bridge, so the scan chains hold 776 or 777
-flip-flops in release 1.1. The new ``pclk`` flip-flops open chain 0, ahead of
-its lockup latch.
-
-The figures that the chip budgets from move little. From sign-off's run 8
-(``runs/r08_saturation_eco.rst``):
-
-============================  ==============================================
-Figure                        Release 1.1
-============================  ==============================================
-Power at the workload         112.1 mW at the typical corner
-Static drop                   1.13 mV (0.094%) on ``VDD``, 1.28 mV (0.107%)
-                              on ``VSS``
-Port registers' clock skew    0.112 ns for ``clk`` and 0.024 ns for ``pclk``
-                              from their mean arrival, slow corner
-============================  ==============================================
-
-The timing models and constraints of release 1.1 are written from its own
-layout, so their clock arrivals and port figures are those of that layout;
-they differ from those of release 1.0 by a few ps.
-
-Release 1.2
-===========
-
-Release 1.2 adds spare cells to the layout of release 1.1, so that a later fix
-can be made in the metal and via layers alone. The function, the outline, the
-pins and their order, the supply stripes, the clocks and the resets are
-those of release 1.1. The 1.2 abstract equals the 1.1 one in outline, pins
-and obstructions (``make check-lef-spare``). Only the antenna figures of
-``in_i[14]`` differ, because the router moved part of that net's wire when it
-routed the spares' ties.
-
-The spares stand in 78 clusters between the functional cells, one within
-150 um of every register. Their inputs are tied low, except the flops'
-resets, which are tied high, and their outputs are open. They are not on
-the scan chains, so the chains keep 776 or 777 flip-flops. ``doc/plan.rst``
-(Spare cells) gives the mix and how a fix takes a spare. The figures below
-come from the cells' Liberty and sign-off's run 10
-(``runs/r10_spare_cells.rst``), and the timing models and constraints of
-release 1.2 are written from its own layout.
-
-============================  ==============================================
-Figure                        Release 1.2
-============================  ==============================================
-Spare cells                   1,312 logic cells and 461 tie cells
-Mix                           87 scan flip-flops, 9 clock gates, 156
-                              delay cells, 78 ``buf_4``, 156 inverters and
-                              826 other gates
-Area                          22,457 um2, 1.83% of the cell area
-Leakage of the spares         0.30 uW at 1.2 V, 25 C and 1.24 uW at
-                              1.08 V, 125 C, from the cells' Liberty
-Power at the workload         112.1 mW at the typical corner, as in 1.1
-Static drop                   1.13 mV (0.094%) on ``VDD``, 1.29 mV (0.107%)
-                              on ``VSS``
-Port registers' clock skew    0.112 ns for ``clk`` and 0.024 ns for ``pclk``
-                              from their mean arrival, slow corner
-============================  ==============================================
-
-Release 1.3
-===========
-
-Release 1.3 resets every channel's ``CTRL`` adapt bit to 0, so each channel
-leaves ``rst_n`` bypassed and passes its composite delayed by 32 samples
-(``d[n-32]``) bit for bit. Releases 1.0 to 1.2 reset adapt to 1, so there a
-channel starts adapting on its first sample, and a channel with no analog
-host then cancels part of its own digital sidebands (``doc/plan.rst``, Adapt
-reset). The change is made in the metal and via layers of the 1.2 layout
-alone. The outline, pins, pin order, supply stripes, clocks and resets are
-those of release 1.2, and the 1.3 abstract equals the 1.2 one byte for byte
-(``make check-lef-adapt``).
+=======  ==================================================================
+Release  Change for the chip
+=======  ==================================================================
+1.1      ``STATUS`` bits 31:24 hold a saturation flag for each channel. The
+         firmware reads them to find a channel whose residual clips, lowers
+         that channel's step or clears its adapt bit, and clears the flag by
+         writing 1 to it.
+1.2      Spare cells in the base layers, so that a later fix can be made in
+         the metal and via layers alone (``doc/plan.rst``, Spare cells).
+1.3      ``CTRL`` adapt resets to 0, so each channel leaves ``rst_n``
+         bypassed. New masks for ``Metal1`` to ``Metal5`` and ``Via1`` to
+         ``Via4`` only.
+1.4      A new layout, so every mask changes. The outline, the pins, their
+         order and the supply stripes are those of release 1.3, and the
+         abstract equals the 1.3 one in outline, pins and obstructions; the
+         antenna figures of 159 pins differ. An access now takes five wait
+         states, not four, and the bridge handles a reset that meets an
+         access as ``doc/interface.rst`` (Resets) gives, where earlier
+         releases could complete it without ``pslverr`` or carry it out
+         twice. The spare cells are placed anew (below).
+=======  ==================================================================
 
 After ``rst_n`` the firmware does, for each served channel:
 
@@ -265,53 +215,34 @@ After ``rst_n`` the firmware does, for each served channel:
    on the next sample, and the channel is bypassed.
 
 A firmware written for releases 1.0 to 1.2 that never writes adapt leaves
-every channel bypassed in release 1.3, with the output equal to the input
-delayed by 32 samples. It must add the write of step 3.
+every channel bypassed, with the output equal to the input delayed by 32
+samples. It must add the write of step 3.
 
-The chip needs new masks for ``Metal1`` to ``Metal5`` and ``Via1`` to
-``Via4`` only. The layer-by-layer comparison of the 1.2 and 1.3 GDS of run 13
-(``make adapt-mask-list``, ``runs/r13_adapt_reset.rst``) finds every other
-layer equal:
-
-=================================================  ========================
-Layers                                             1.3 against 1.2
-=================================================  ========================
-``Activ``, ``GatPoly``, ``Cont``, ``pSD``,         equal
-``NWell``
-``Metal1``, ``Via1``, ``Metal2``, ``Via2``,        changed
-``Metal3``, ``Via3``, ``Metal4``, ``Via4``,
-``Metal5``
-``TopVia1``, ``TopMetal1``                         equal
-=================================================  ========================
-
-The figures that the chip budgets from are those of release 1.2. From
-sign-off's run 13:
+The spares stand in 76 clusters between the functional cells,
+one within 150 um of every register. Their inputs are tied low, except the
+flops' resets, which are tied high, and their outputs are open. They are not
+on the scan chains. The figures below come from the cells' Liberty and
+sign-off's run 20.
 
 ============================  ==============================================
-Figure                        Release 1.3
+Figure                        Release 1.4
 ============================  ==============================================
-Power at the workload         112.1 mW at the typical corner, as in 1.2
-Static drop                   1.13 mV (0.094%) on ``VDD``, 1.29 mV (0.107%)
-                              on ``VSS``
-Port registers' clock skew    as in 1.2, the clock arrivals within 0.2 ps
-Spare cells                   all 1,312 logic cells unused, 705 tie slots
-                              free
+Spare cells                   1,276 logic cells and 448 tie cells
+Mix                           84 scan flip-flops, 8 clock gates, 152
+                              delay cells, 76 ``buf_4``, 152 inverters and
+                              804 other gates
+Area                          21,787 um2, 1.86% of the placed cell area
+Leakage of the spares         0.29 uW at 1.2 V, 25 C and 1.21 uW at
+                              1.08 V, 125 C, from the cells' Liberty
 ============================  ==============================================
 
-The timing models and constraints of release 1.3 are written from its own
-layout.
-
-
-``make handoff`` builds every view into ``build/flow/handoff/`` from the
-database after the timing ECO, and checks them against the layout. The LEF,
-both timing models and the four constraint files are also committed in
-``handoff/``, and sign-off holds them equal to the rebuilt ones. The views of
-release 1.0 come from commit 1a03158. ``make sat-handoff`` builds and checks
-the views of release 1.1 in ``build/sat/handoff/`` from the ECO's database,
-by the same rules; they are committed in ``handoff/1.1/``. ``make
-spare-handoff`` does the same for release 1.2 in ``build/spare/handoff/``,
-committed in ``handoff/1.2/``, and ``make adapt-handoff`` for release 1.3 in
-``build/adapt/handoff/``, committed in ``handoff/1.3/``.
+``make handoff`` builds every view of release 1.4 into
+``build/flow/handoff/`` from the database after the timing ECO, and checks
+them against the layout. The LEF, both timing models and the four constraint
+files are also committed in ``handoff/``, and sign-off holds them equal to
+the rebuilt ones. The views of releases 1.1 to 1.3 are committed in
+``handoff/1.1/`` to ``handoff/1.3/`` and are built at commit 86f3d6c, those
+of release 1.0 at commit 1a03158.
 
 =====================  ======================================================
 View                   Contents

@@ -364,10 +364,12 @@ Access
 ------
 
 The APB port follows APB3 with wait states. An access crosses into the
-``clk`` domain through a four-phase request and acknowledge bridge and back,
-so ``pready`` rises after a few wait states, a number that depends on the
-phase between the two clocks. ``pslverr`` is valid with ``pready``. On a read
-without error ``prdata`` carries the register, and otherwise it is 0.
+``clk`` domain through a four-phase request and acknowledge bridge and back.
+At the rated clocks ``pready`` rises after five wait states, or six where a
+synchronizer resolves late. The first access after ``presetn`` takes at most
+eleven, and an access that meets the ``rst_n`` release up to three more than
+usual. ``pslverr`` is valid with ``pready``. On a read without error
+``prdata`` carries the register, and otherwise it is 0.
 
 Addresses are byte addresses, one 32-bit word each. In the table ``c`` is the
 channel, 0 to ``2*LANES - 1``.
@@ -392,7 +394,7 @@ channel, 0 to ``2*LANES - 1``.
      -
      - 8
      - Adapt
-     - 0 (1 in releases 1.0 to 1.2)
+     - 0
      - RW
    * -
      -
@@ -439,28 +441,31 @@ channel, 0 to ``2*LANES - 1``.
    * -
      -
      - 31:24
-     - Residual saturated, channel c at bit 24 + c (release 1.1)
+     - Residual saturated, channel c at bit 24 + c
      - 0
      - W1C
 
 Bits that the table doesn't list read as 0, and writes to them are ignored.
 
-The step scales the coefficient update by ``2^-s``. With adapt at 1 and
+The step scales the coefficient update by ``2^-s``. At step 6 the delayed
+update is unstable on a narrowband host such as an FM carrier (96 taps at
+``2^-6`` give a loop gain of 1.5, above the limit of 1 for a one-sample
+delay), and the residual then clips. Steps 7 to 14 stay below that limit.
+With adapt at 1 and
 freeze at 1, the coefficients are held and the canceller keeps working. With
 adapt at 0, the coefficients are cleared and the canceller is bypassed, so
 the output is ``d[n-32]`` from the second such sample on. A channel's settings
 are taken once, at the start of each pass, and act on the whole update of that
 sample.
 
-From release 1.3 adapt resets to 0 in every channel, so each channel leaves
-``rst_n`` bypassed. Its coefficients are zero after memory clearing, so its
+Adapt resets to 0 in every channel, so each channel leaves ``rst_n``
+bypassed. Its coefficients are zero after memory clearing, so its
 output is ``d[n-32]`` bit for bit from its first sample (zero for the first 32
 samples, as the sideband buffer is cleared too), until the firmware writes
 ``CTRL`` with adapt at 1. The first sample whose pass starts after that write
-is the first one adapted, and from then on the channel follows the model as
-in the earlier releases. A read of ``CTRL`` in the first cycle in which the
-core accepts an access after ``rst_n`` returns 0x0000000A (step 10, adapt 0,
-freeze 0). Releases 1.0 to 1.2 reset adapt to 1 and read 0x0000010A.
+is the first one adapted, and from then on the channel follows the model. A
+read of ``CTRL`` in the first cycle in which the core accepts an access after
+``rst_n`` returns 0x0000000A (step 10, adapt 0, freeze 0).
 
 ``POWER`` follows the residual energy ``E = ei^2 + eq^2`` of its channel as
 ``P <= P + round((E - P) / 64)``, with rounding to nearest and ties away from
@@ -471,7 +476,7 @@ stall is counted once.
 The three drop flags are sticky. Writing 1 to a flag clears it, and writing 0
 leaves it as it is. A write to ``STATUS`` gives no error.
 
-From release 1.1 ``STATUS`` also holds one saturation flag for each channel.
+``STATUS`` also holds one saturation flag for each channel.
 Bit 24 + c is set when a residual of channel c is clipped at the subtractor,
 in I, in Q or in both. A residual is clipped when its rounded value lies above
 32767 or below -32768 and leaves as 0x7fff or 0x8000. A residual that comes
@@ -490,8 +495,7 @@ clears it, writing 0 leaves it, and a saturation in the cycle of the clearing
 write leaves the flag set. Bits of tags that the build does not serve read 0
 and ignore writes. With adapt at 0 the residual is ``d[n-32]``, which always
 fits, so a bypassed channel sets its flag at most for the first sample after
-the change, whose pass may still use the old coefficients. Release 1.0 reads
-these bits as 0.
+the change, whose pass may still use the old coefficients.
 
 The accesses below end with ``pslverr`` and change nothing. Reads among them
 return 0.
@@ -501,7 +505,7 @@ return 0.
 * ``CTRL`` or ``POWER`` of a channel ``c`` of ``2*LANES`` or more.
 * A write to ``POWER``.
 * Any address not in the table, including one with ``paddr[1:0]`` not 0.
-* Any access while the core domain is in reset.
+* Any access that starts while the core domain is in reset.
 
 Resets
 ======
@@ -509,7 +513,9 @@ Resets
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer on the clock of its domain. In ``scan_mode`` the synchronizers
 are bypassed. No port accepts a transfer while the logic behind it is in
-reset.
+reset. Each reset must stay low for at least one cycle of its own clock. At
+power-up ``rst_n`` must be asserted no later than ``presetn``, with both
+clocks running.
 
 .. list-table::
    :header-rows: 1
@@ -522,7 +528,7 @@ reset.
      - Pipeline, FIFO, output, registers and the core half of the APB bridge
      - The APB half of the bridge
      - Samples are ignored without a flag, ``out_valid`` is low, APB accesses
-       end with ``pslverr`` and have no effect
+       that start end with ``pslverr`` and have no effect
    * - ``presetn`` alone
      - The APB half of the bridge
      - All core state, including settings, ``POWER``, the drop flags and the
@@ -532,13 +538,20 @@ reset.
 After ``rst_n`` is released, the registers hold their reset values, memory
 clearing starts, and each channel begins from the model's initial state
 (sample index 0, with zero coefficients, error, replica history, phase and
-power). From release 1.3 that state is bypassed, with adapt at 0.
+power), bypassed with adapt at 0.
 
-After ``presetn`` is released, the bridge raises no new request until the
-synchronized acknowledge reads low. A handshake that the reset cut short is
-therefore finished first, and an access that starts right after the reset is
-served with a few more wait states. An access in flight on the APB side when
-``rst_n`` falls ends with ``pslverr``.
+After ``presetn`` is released, the bridge takes no new access until its
+request from before the reset is low and the synchronized acknowledge reads
+low, so a handshake that the reset cut short is finished first. An access
+that starts while ``presetn`` or its synchronizer holds the APB half waits
+and is then handled as one that starts on the first ``pclk`` edge after the
+APB half leaves reset. The master must end an access that ``presetn`` meets.
+One that it still holds after ``presetn`` is taken as a new access.
+
+An access that ``rst_n`` meets ends with ``pslverr`` and has no effect. One
+that the core had already answered may instead complete with that answer,
+with its ``pready`` already high or rising by the third ``pclk`` edge after
+the fall.
 
 Memory clearing
 ===============
@@ -546,7 +559,9 @@ Memory clearing
 When ``rst_n`` is released, the block writes zero into each word of all nine
 macros, one address per non-stalled cycle, 256 cycles in all. Clearing
 advances only while the registered ready is high, like any other macro
-access. A sink that holds ``out_ready`` low after reset therefore holds the
+access. Clearing counts the non-stalled ``clk`` edges from the fourth edge
+after ``rst_n`` rises and ends on the 256th. A sample registered on that edge
+or later is accepted, and ``STATUS`` bit 8 reads 0 from then on. A sink that holds ``out_ready`` low after reset therefore holds the
 block in clearing, and it must raise ready even though no word is offered.
 
 During clearing ``STATUS`` bit 8 reads 1, samples are dropped with the
@@ -568,10 +583,11 @@ testbench must accept both.
      - Outcome
    * - APB access while the core domain is in reset
      - Ends with ``pslverr`` and has no effect. Reads return 0.
-   * - APB access that starts within a few cycles of the ``rst_n`` release
+   * - APB access whose setup phase begins on the first ``pclk`` edge after
+       the ``rst_n`` release
      - Order free. It either ends with ``pslverr`` and no effect, or is
        served normally, depending on when the release crosses the
-       synchronizers.
+       synchronizers. A later access is served normally.
    * - Sample in the first cycles after the ``rst_n`` release
      - Order free. It is either ignored without a flag or dropped with the
        clearing flag. It is not processed.
@@ -638,8 +654,10 @@ testbench must accept both.
      - Order free. The read returns the old or the new value, not a mix of
        the two.
    * - ``rst_n`` while an APB access is in flight
-     - The access ends with ``pslverr``. Whether a write took effect is
-       undefined, and the core's registers are reset in any case.
+     - The access ends with ``pslverr`` and has no effect. One that the core
+       had already answered may instead complete with that answer, with its
+       ``pready`` already high or rising by the third ``pclk`` edge after the
+       fall.
    * - ``presetn`` while an APB access is in flight
      - The access is abandoned on the bus. Its handshake with the core runs to
        its end, so a write takes effect once or not at all, depending on how

@@ -316,17 +316,90 @@ Resets
 ``rst_n`` resets the core domain: the pipeline, the FIFO, the output, the
 registers and the core half of the APB bridge. It is asserted asynchronously
 and released through a two-flop synchronizer on ``clk``. Clearing starts
-when it ends. While the core domain is in reset, an APB access completes with
-``pslverr`` and has no effect, and samples on ``in_*`` are ignored. After the
-release, the registers hold their reset values.
+when it ends. Samples on ``in_*`` are ignored while it is asserted, and after
+the release the registers hold their reset values.
 
 ``presetn`` resets the APB half of the bridge only, through its own
-synchronizer on ``pclk``. The core's settings stay as they are. After
-``presetn`` the bridge raises no new request until the synchronized
-acknowledge reads low, so a half-finished handshake neither repeats nor
-invents an access. The bridge's holding registers for address, direction and
-write data have no reset and load only while the handshake is idle, so a
-reset in mid-access can't tear them while the core reads them.
+synchronizer on ``pclk``. The core's settings stay as they are.
+
+Bridge and resets
+-----------------
+
+An access is taken on the first ``pclk`` edge of its access phase: the bus
+side owns it, and its address, direction and write data go into the holding
+registers. The request is raised on the next edge, if the access is still
+owned then. The core half synchronizes the request, carries out the access
+on its rising edge and raises the acknowledge. The core's answer (read data
+and error) is held in registers that have no reset and load only on that
+edge, so they stay whole until the bus side has taken them, whatever resets
+come in between. Once the synchronized acknowledge is high, the bus side
+completes the access on the bus and lowers the request, and the core lowers
+the acknowledge. A new access is taken only when the request is low and the
+synchronized acknowledge reads low.
+
+The APB half sees the core reset through a second reset synchronizer on
+``pclk``, ``u_core_ready_sync``. It catches any ``rst_n`` pulse, even one
+shorter than a ``pclk`` cycle, but its output falls at any moment relative to
+``pclk``. The bus-side flops (``owned``, ``pready_q``, ``pslverr_q``,
+``prdata_q`` and the wait count) and the handshake flop ``request_q`` must
+therefore never read it directly, or each of them could take its own view of a
+fall that lands in a setup window, and an access could complete without
+``pslverr`` that the core never answered. They read a view of it,
+``core_ready``, that passes a two-flop synchronizer on ``pclk`` and so changes
+only on ``pclk`` edges. Every decision of the bus side (take, raise, answer,
+refusal, abort, error) is taken from that view, the synchronized acknowledge
+and the bus side's own flops. ``request_q`` is cleared on any edge on which
+the view shows the core in reset (a synchronous clear), not by ``rst_n``.
+
+Counted from ``F``, the first ``pclk`` edge after ``rst_n`` falls, the
+decisions at ``F`` and ``F+1`` still see the core as ready, and so does the
+decision at ``F+2`` when the fall lands in the setup window of ``F``. In
+those edges the bus side can still raise a request, while the core has
+already been reset and may even have left a short reset. That request must
+never reach the core. The core's synchronizer therefore reads a copy of the
+request, ``request_line_q``, which takes the same next state as ``request_q``
+but is held clear by ``u_core_ready_sync`` from the fall of ``rst_n`` until
+two edges after its release. A fall in the setup window of ``F`` implies a
+release after ``F``, because ``rst_n`` stays low for a ``clk`` cycle at
+least, so in every case the view has shown the reset and cleared the request
+by the time the copy is free again. The bus side aborts such an access with
+``pslverr`` on ``F+2`` or ``F+3``, and the core never sees it.
+
+An owned access whose answer has not arrived is aborted with ``pslverr`` on
+the first edge on which the view shows the reset. An answer that arrived
+before that completes the access normally, with the answer that the core
+gave before the fall, on ``F+2`` at the latest. If the answer and the fall
+are seen on the same edge, the abort wins.
+
+Counted from ``R``, the first ``pclk`` edge after ``rst_n`` rises, the view
+shows the core out of reset from the decision at ``R+4`` on (``R+5`` when the
+release lands in a recovery window). A new access that finds the view low
+therefore waits: it is refused with ``pslverr`` on the fourth edge of its
+access phase if the view is still low then, with no effect, and served
+otherwise. An access whose setup phase begins on ``R+1`` or later is served,
+one whose setup phase begins on ``R`` is served unless a synchronizer resolves
+late, and one whose setup phase begins before ``R`` is refused. The wait
+states of an access that meets a release are therefore up to three more than
+usual.
+
+The bus side takes and raises an access only while it is out of its own
+reset, so an access whose access phase begins while the ``presetn``
+synchronizer still holds the bus side waits and is carried out once. An
+access that begins while ``presetn`` holds the bus side is handled as one
+that begins on the first edge after the bus side leaves reset. After
+``presetn`` the bridge takes no new access until the request from before the
+reset is low and the synchronized acknowledge reads low, so a half-finished
+handshake neither repeats nor invents an access. A ``presetn`` that falls in
+the setup window of the edge that takes an access can tear the holding
+registers, but it also clears ``owned`` before the next edge, so that access
+is never raised. The master must end an access that ``presetn`` meets. One
+that it still holds after ``presetn`` is taken as a new access.
+
+The synchronizers of the view and of the acknowledge, and ``request_q``,
+have no reset. Three ``pclk`` edges after ``rst_n`` falls they are defined
+(the view low, the acknowledge low, ``request_q`` cleared), which is before
+the bus side can leave a ``presetn`` that began no later. At power-up
+``rst_n`` must therefore be asserted no later than ``presetn``.
 
 In ``scan_mode`` the reset synchronizers are bypassed.
 
@@ -342,15 +415,16 @@ Address         Name        Fields                                     Reset    
 ==============  ==========  =========================================  ==============  =========
 0x000 + 4c      CTRL c      [3:0] step ``s``, [8] adapt, [9] freeze    s 10, adapt 0   RW
 0x040 + 4c      POWER c     [31:0] residual power ``P``                0               RO
-0x080           STATUS      [0] overflow drop, [1] clearing drop,      0               W1C, RO
+0x080           STATUS      [0] overflow drop, [1] clearing drop,      see below       W1C, RO
                             [2] unserved-tag drop, [8] clearing,
                             [18:16] ``LANES``, [31:24] saturation
-                            flags (release 1.1)
+                            flags
 ==============  ==========  =========================================  ==============  =========
 
-Releases 1.0 to 1.2 reset adapt to 1 (see Adapt reset below). A write of
-CTRL with ``s`` outside 6 to 14 is rejected with ``pslverr`` and
-changes nothing. CTRL and POWER of an unserved channel (``c >= 2*LANES``), a
+Adapt resets to 0 (see Adapt reset below). After ``rst_n`` the flags of
+``STATUS`` read 0, bit 8 reads 1 until memory clearing ends, and bits 18:16
+read ``LANES``. A write of CTRL with ``s`` outside 6 to 14 is rejected with
+``pslverr`` and changes nothing. CTRL and POWER of an unserved channel (``c >= 2*LANES``), a
 write to POWER, and any other address give ``pslverr`` with read data 0. The
 three drop flags are sticky and each is cleared by writing 1 to it; a drop in
 the same cycle as the clearing write leaves the flag set.
@@ -648,14 +722,13 @@ untouched. The stage writes each added and resized cell and the slacks before
 and after into ``eco_changes.txt`` beside its database. ``flow/eco.tcl`` is the
 script; sign-off, the flow's checks and the hand-off views read its database.
 
-Saturation flags (release 1.1)
-==============================
+Saturation flags
+================
 
-Release 1.1 adds one sticky flag for each channel in ``STATUS`` bits 31:24,
-set when a residual of the channel is clipped at the subtractor. The firmware
-reads it to lower the channel's step or to clear its adapt bit. The bits are
-specified in ``doc/interface.rst``. Release 1.0 stays as it is and is still
-built by the flow, and 1.1 is a functional ECO on its routed database.
+``STATUS`` bits 31:24 hold one sticky flag for each channel, set when a
+residual of the channel is clipped at the subtractor. The firmware reads it
+to lower the channel's step or to clear its adapt bit. The bits are
+specified in ``doc/interface.rst``.
 
 The subtractor registers one more bit beside the residual, behind the same
 clock gate: the OR of the I and Q clipping, taken from the rounded value that
@@ -667,88 +740,30 @@ is 1. A W1C write clears the flag unless it is set in the same cycle, as for
 the drop flags. The flags are plain flip-flops on ``clk`` with ``rst_n``,
 like the drop flags, because the register file is never stalled. The read
 path ORs them into bits 31:24 of ``STATUS``, which the core half of the bridge
-already holds for ``POWER``. The pipeline, its latency and its clock gating do
-not change.
+already holds for ``POWER``. The pipeline's latency and clock gating are
+the same with and without the flags.
 
-==========================================  ========================================
-Registers                                   Change
-==========================================  ========================================
-``u_subtractor.residual_saturated``         new, one flop behind the residual's gate
-``u_registers`` saturation flags            new, one flop for each served channel
-``u_apb_bridge.u_core_half``                read data bits 31:24 take the flags
-``answer_read_data_q[31:24]``
-``u_apb_bridge.u_pclk_half``                new, the held write data bits 31:24, which
-``held_write_data[31:24]``                  the 1.0 synthesis removed as never read
-==========================================  ========================================
+Spare cells
+===========
 
-The ECO works on the routed database of release 1.0 after its timing ECO.
-The patched RTL is synthesized with the same script, and the fan-in cones of
-the new and changed registers are copied from that netlist into the database,
-up to the registers and ports that both share (register names match, gate and
-net names do not). The old cones that then drive nothing are removed. A new
-load on an existing net is taken from a leaf of that net's buffer tree that
-has room under the fanout limit of 8, and a new flop's clock from a leaf of
-its clock's tree. The new flops become scan flops. Each new ``clk`` flop
-goes into one of the shortest chains, the one whose last flop is nearest,
-just ahead of that last flop. The last flop then keeps its place at
-``scan_out`` and the clock arrival that the port budgets count from. The
-ends of the 1.0 chains lie past chain 0's lockup latch and on no
-synchronizer's first stage, so both rules hold, and the twelve chains stay
-within one flop of each other.
-Only the new cells are placed, with every other cell locked, the changed nets
-are routed incrementally, and the timing ECO stage, fill and the GDS follow
-as in release 1.0. The fillers are removed before the new cells are placed and put back
-after routing, and the ECO always writes its own database, so the 1.1 layout
-never falls back to a 1.0 file. Pins, pin order and the outline are kept, and
-so is every cell's place except for the cells that the timing repair resizes
-and the gates of the old read-data cones, which are removed.
-
-The RTL, model and testbench changes are one patch,
-``eco/sat_flags.patch``, which make applies to a copy of the sources under
-``build/sat``: the subtractor and register file with the top's wiring, the
-model's clip result and flags, the bench's reference, its STATUS
-expectations and the directed run ``satflags``, and the register file's unit
-bench. The 1.0 sources stay as they are, so the flow still builds release 1.0.
-
-The W1C needs ``pwdata[31:24]``, which the 1.0 bridge held in flops that
-synthesis removed, so the patch brings 8 ``pclk`` flops back. A chain may
-change clock only through a lockup latch, so they go to the head of chain 0,
-ahead of its latch with the other ``pclk`` flops. To keep chain 0's length,
-its last 8 ``clk`` flops leave its tail and go into other chains like the
-new ``clk`` flops.
-
-The synthesized patch has 17 new flops (9 on ``clk``, 8 on ``pclk``) and 8
-changed ones. Copying their cones takes 275 gates, about 130 for the clipping
-test and the flags and the rest for the read-data bits, whose multiplexers
-are copied whole; 24 further gates are found in the routed netlist with the
-same function on the same signals and are used as they are. The old
-read-data cones that then drive nothing are removed. With buffers for the
-nets that are already at the fanout limit and for the long wires to the chain
-ends, and the hold buffers of the timing ECO, we set the goals of
-``signoff/hrc_sat.toml`` before the layout run at 600 cells added, 60 moved
-and 1,500 nets routed again.
-
-Spare cells (release 1.2)
-=========================
-
-Releases 1.0 and 1.1 have no spare cells, so a fault found after the base
-layers are made would cost a full-layer respin. Release 1.2 adds a set of
-spare cells to the routed database of release 1.1 so that a later fix can be
-made by metal and via edits alone. The spares change no function: their
-inputs are tied, their outputs are open, and no start cell moves.
+Without spare cells a fault found after the base layers are made would cost
+a full-layer respin. The block therefore carries a set of spare cells, so
+that a later fix can be made by metal and via edits alone. The spares change
+no function: their inputs are tied and their outputs are open.
 
 Mix
 ---
 
-The mix follows the fixes that this block can need. The 1.1 ECO is the one
-measured case: its 275 copied gates were mostly AND-OR gates for the read
+The mix follows the fixes that this block can need. The ECO that added the
+saturation flags to the first layout is the one measured case: its 275
+copied gates were mostly AND-OR gates for the read
 multiplexer (``a22oi``, ``a221oi``, ``and3``), two-input NAND and NOR gates,
 inverters, XOR gates for the clipping test, and 17 scan flops. A cluster
 therefore holds inverters and two-input gates for polarity and missing-term
 fixes, a multiplexer and AND-OR gates for selection, a scan flop of the kind
 that the chains use (``sg13g2_sdfrbpq_1``), a strong buffer for a long ECO
 wire, and two of the delay cells that the hold repair uses most (486 of the
-976 delay cells in release 1.0 are ``sg13g2_dlygate4sd3_1``). Two are needed
+976 delay cells of the first layout are ``sg13g2_dlygate4sd3_1``). Two are needed
 because a hold fix on a scan path behind a distant spare flop can take 0.3 to
 0.4 ns at the fast corner, and one delay cell gives about 0.2 ns.
 
@@ -808,47 +823,49 @@ centre. The planner therefore also reports, for each kind of cell, the worst
 distance from a register to the nearest cell of that kind, and a fix is
 planned with those figures.
 
-A cluster may only take sites that fillers hold in the standard-cell rows,
-never a site under a macro, within its 10 um halo, under the soft blockage
-between lane 1 and lane 2's delay lines, or in the notch. Only the fillers
-under a cluster's cells are removed. At 1.23 mm2 of cells the rows are about
-half full, but the detailed placer spreads the gaps thinly: inside the lanes'
-arrays the nearest free run that can take a scan flop (35 sites, 16.8 um)
-can lie 80 um from a register. A regular grid is therefore not kept. A
-diamond lattice with a covering radius of 145 um would need about 55
-clusters over the 2.31 mm2 of rows outside the keep-outs, but moved to the
-nearest free room and completed it needed 91. The clusters are chosen instead from candidate sites on a 20 um
-grid, wherever a cluster of the kind that the registers within 75 um ask for
-fits in a window of six rows by 48 um. A greedy cover takes the site that
-serves the most registers not yet served, and a local search then clears the
-sites within 200 to 400 um of one site and covers that area again, keeping
-the result when it needs no more clusters. The seed and the 1,500 rounds are
-fixed, so the plan repeats exactly. ``flow/spare_plan.py`` does this on the
-routed DEF of release 1.1 and writes every spare's name, cell, place and tie.
+A cluster may only take free sites of the detailed placement in the
+standard-cell rows, never a site under a macro, within its 10 um halo, under
+the soft blockage between lane 1 and lane 2's delay lines, or in the notch. At
+about 1.2 mm2 of cells the rows are about half full, but the detailed placer
+spreads the gaps thinly: inside the lanes' arrays the nearest free run that
+can take a scan flop (35 sites, 16.8 um) can lie 80 um from a register. A
+regular grid is therefore not kept. A diamond lattice with a covering radius
+of 145 um would need about 55 clusters over the 2.31 mm2 of rows outside the
+keep-outs, but moved to the nearest free room and completed it needed 91. The
+clusters are chosen instead from candidate sites on a 20 um grid, wherever a
+cluster of the kind that the registers within 75 um ask for fits in a window
+of six rows by 48 um. A greedy cover takes the site that serves the most
+registers not yet served, and a local search then clears the sites within 200
+to 400 um of one site and covers that area again, keeping the result when it
+needs no more clusters. The seed and the 1,500 rounds are fixed, so the plan
+repeats exactly. ``flow/spare_plan.py`` does this on the detailed placement
+and writes every spare's name, cell, place and tie.
 
-On the 1.1 layout the greedy cover needed 102 clusters and the local search
-78. The worst distance is 145.0 um, from ``u_control.pass_index[2]`` to
-cluster 50, for 9,321 registers. The clusters are denser where the registers
-are: 26 in the upper arm, 45 in the bottom arm and 7 in the corner corridor,
-and the cluster kind makes the spare cells denser again around the
-multiply-accumulate arrays and the control logic.
+On the placement of release 1.4 (run 20) the greedy cover needed 102
+clusters and the local search 76. The worst distance is 144.8 um, from
+``g_lane[2].u_lane.u_delay_ram.a_read_q[6]`` to cluster 35, for 9,326
+registers, and 145.1 um on the routed layout. The clusters are denser where
+the registers are: 27 in the upper arm, 42 in the bottom arm and 7 in the
+corner corridor, and the cluster kind makes the spare cells denser again
+around the multiply-accumulate arrays and the control logic.
 
 =========================  ===================================================
-Figure                     Planned, from the 1.1 layout
+Figure                     Planned on the placement of run 20
 =========================  ===================================================
-Clusters                   78: 16 base, 53 lane, 9 control
-Spare cells                1,312 logic cells and 461 tie cells, 1,773 in all
-Scan flops, clock gates    87, 9
-Area                       22,457 um2, 1.83% of the 1.230 mm2 of routed cells
-Tie nets                   461
-Worst register distance    145.0 um (limit 150 um)
+Clusters                   76: 16 base, 52 lane, 8 control
+Spare cells                1,276 logic cells and 448 tie cells, 1,724 in all
+Scan flops, clock gates    84, 8
+Area                       21,787 um2, 1.86% of the 1.171 mm2 of placed cells
+Tie nets                   448
+Worst register distance    144.8 um (limit 150 um)
 =========================  ===================================================
 
 The spare flops serve fixes of a few bits in one place. A new pipeline stage
 on a bus that crosses the inner corner, such as the 32-bit error broadcast to
 lane 1, would need some 32 flops within a few hundred microns of the path and
-as many free leaves of the lane's gated clock. The set holds 7 spare flops on
-the shortest paths of that crossing and 27 within a detour of 300 um. A bank
+as many free leaves of the lane's gated clock. On the first layout with
+spares the set held 7 spare flops on the shortest paths of that crossing and
+27 within a detour of 300 um. A bank
 of about 40 flops at each of the four crossings would add about 10,000 um2,
 0.8% of the cell area, and take the set past 2%, so no bank is added, and a
 bus-wide stage needs a base-layer change.
@@ -866,31 +883,24 @@ cluster. ``spare_c17_nand2_1`` is the second NAND gate of cluster 17, and
 ``spare_c17_*`` selects the whole cluster, so an ECO script finds spares by a
 name query. The planner's report lists each cluster's kind and centre.
 
-Building release 1.2
---------------------
+Placement
+---------
 
-The ECO works on the routed database of release 1.1 after its timing ECO.
-It removes only the fillers under the planned cells, creates the spares and
-their ties at the planned sites with every start cell locked, and routes only
-the tie nets incrementally. The timing ECO stage then runs as in the other
-releases, followed by fill, the supply connections and the GDS. No
-functional net changes and no cell moves, so setup and hold in both modes at
-both corners must stay within 5 ps of release 1.1's. The 1.0 and 1.1
-sources, patch, scripts and sign-off configurations stay as they are.
-
-The goals of ``signoff/hrc_spare.toml`` come from the plan's counts and were
-set before the first layout run: at most 1,800 cells added (the 1,773 spares
-and ties, and a small allowance for the timing stage, which is expected to
-add nothing), none moved, and at most 1,000 nets routed again. The 1.1 ECO
-routed 1.75 nets again for each net that it touched, because the router also
-moves neighbouring wires, and 1.75 times the 461 tie nets is 807.
+The spares are placed in the flow, right after detailed placement
+(``flow/spares_place.tcl``): the planner runs on the placed design, the cells
+and their ties go in at the planned sites with a locked place, and the tie
+nets are made then. Every spare and tie cell and every tie net is
+``dont_touch``, except the spare flops and clock gates, which the clock tree
+builder must be free to pass over. The clock tree, the repairs and the router
+then work around the clusters like around any locked cell, and the tie nets
+are routed with the design.
 
 Using a spare
 -------------
 
 A later fix may change ``Metal1`` to ``Metal5`` and ``Via1`` to ``Via4``
 only. The base layers (active, poly, implants and contacts) stay, and so do
-``TopMetal1`` and ``TopMetal2`` with the supply grid. Such a release keeps
+``TopMetal1`` and ``TopMetal2`` with the supply grid. Such a change keeps
 ``base_layers`` in its ``[frozen]`` table.
 
 - A gate is taken by cutting its inputs off the tie net, that is, removing
@@ -909,35 +919,25 @@ only. The base layers (active, poly, implants and contacts) stay, and so do
 - A ``clk`` flop joins a chain between the two consecutive ``clk`` flops of
   any chain that give the least added scan wire, never in chain 0's ``pclk``
   head or across its lockup latch: the earlier flop's ``Q`` net goes to the
-  spare's ``SCD``, and the spare's ``Q`` to the later flop's ``SCD``. On the
-  1.1 layout that adds a median of 26 um and at most 97 um of scan wire for
-  the first flop of each cluster, where the end of the nearest shortest chain
-  would add a median of 676 um. If the chain is then two flops longer than the
-  shortest, one flop moves to another chain where the two pass each other, as
-  in release 1.1, so the chains stay within one flop. A ``pclk`` flop joins
+  spare's ``SCD``, and the spare's ``Q`` to the later flop's ``SCD``. On an
+  earlier layout of the block that added a median of 26 um and at most 97 um
+  of scan wire for the first flop of each cluster, where the end of the
+  nearest shortest chain would have added a median of 676 um. If the chain is
+  then two flops longer than the shortest, one flop moves to another chain
+  where the two pass each other, so the chains stay within one flop. A ``pclk`` flop joins
   the head of chain 0 ahead of its lockup latch.
 - Unused spares stay tied, and the scan and four-state checks treat any flop
   named ``spare_*`` whose clock is tied as a spare outside the chains.
 
-Spares used
------------
+Adapt reset
+===========
 
-Release 1.3 (Adapt reset below) takes no spare gate or flop. It uses nine
-free tie slots, for the inputs of the nine inverters that it leaves without a
-use: six of ``spare_c29_tiehi_0``, two of ``spare_c29_tielo_4`` and one of
-``spare_c21_tielo_3``. All 1,312 spare logic cells remain in 78 complete
-clusters, and 705 of the 714 free tie slots remain. Cluster 29 has no free
-tie slot left.
-
-Adapt reset (release 1.3)
-=========================
-
-Releases 1.0 to 1.2 reset every channel's adapt bit to 1, so a channel
-starts adapting as soon as samples arrive. A channel that carries no analog
+A channel whose adapt bit resets to 1 starts adapting as soon as samples
+arrive. A channel that carries no analog
 host (an all-digital station, or a background slot that nothing is tuned to
 yet) then builds its replica from the phase of its own sidebands and noise,
 and the filter learns to cancel the digital signal that the demodulator
-needs. From release 1.3 adapt resets to 0 in every channel. The firmware
+needs. Adapt therefore resets to 0 in every channel. The firmware
 sets it once it has found a host on the channel. Step (10) and freeze (0)
 keep their reset values.
 
@@ -966,161 +966,16 @@ signal itself. Bypassed, the output is ``d[n-32]`` bit for bit. The tones
 stand in for OFDM, with one seed and one level, so the figure shows the
 effect, not its exact size on air.
 
-The change in the netlist
--------------------------
-
-The RTL change is one reset value in ``hrc_registers``. Synthesis built each
-``adapt_q`` (reset 1) as an ``sg13g2_sdfrbpq_1`` that resets to 0 and holds
-the inverted bit, with an inverter on each side. In the 1.2 netlist the
-write data bit ``held_write_data[8]`` passes the hold cell ``hold22296`` and
-the inverter ``_067358_``, whose output feeds the ``D`` pins of channels 6
-and 7 and the buffer ``rebuffer15944``, which feeds the other six. Each
-flop's ``Q`` feeds one inverter, whose output goes to the two ``a22oi`` gates
-of the ``CTRL`` read multiplexer and the pass's adapt select, and the scan
-path, which stays as it is. The scan path is the next flop's ``SCD``, except
-in channels 2 and 5, where it passes the hold cells ``hold21507`` and
-``hold24818`` first.
-
-=======  ======================================  ============  ==========================
-Channel  Flop (lower-left corner, um)            Q inverter    Loads of the inverter
-=======  ======================================  ============  ==========================
-0        ``g_channel[0]...adapt_q`` (1565, 537)  ``_055205_``  ``_056109_``, ``_074834_``
-1        ``g_channel[1]...adapt_q`` (1572, 548)  ``_055206_``  ``_056109_``, ``_074834_``
-2        ``g_channel[2]...adapt_q`` (1571, 488)  ``_055207_``  ``_056110_``, ``_074835_``
-3        ``g_channel[3]...adapt_q`` (1571, 503)  ``_055208_``  ``_056110_``, ``_074835_``
-4        ``g_channel[4]...adapt_q`` (1571, 552)  ``_055209_``  ``_056111_``, ``_074836_``
-5        ``g_channel[5]...adapt_q`` (1571, 556)  ``_055210_``  ``_056111_``, ``_074836_``
-6        ``g_channel[6]...adapt_q`` (1577, 450)  ``_055211_``  ``_056112_``, ``_073259_``
-7        ``g_channel[7]...adapt_q`` (1575, 461)  ``_055212_``  ``_056112_``, ``_073259_``
-=======  ======================================  ============  ==========================
-
-The same flops then hold the bit itself if both inverters are taken out of
-the path. A reset then gives ``Q`` = 0, which is adapt 0, and a write of 1
-stores 1. No gate is needed, so the fix is made of wire alone:
-
-- The ``D`` pins of channels 6 and 7 and the input of ``rebuffer15944`` move
-  from the output of ``_067358_`` to the output of ``hold22296``, ahead of the
-  inverter. That net grows from 3 um to about 135 um.
-- In each channel the two ``a22oi`` inputs move from the inverter's output to
-  the flop's ``Q`` net, 23 to 64 um from the flop. ``Q`` keeps its scan
-  load, so the scan chains are unchanged.
-- The nine inverters are then without a use. Each keeps its place, its output
-  is left open, and its input moves to the nearest spare tie with a free slot.
-  That takes six of the eight slots of ``spare_c29_tiehi_0`` (channels 0 to
-  5, 36 to 79 um away), the last two slots of ``spare_c29_tielo_4`` (channels
-  6 and 7, 118 and 108 um) and one of the three free slots of
-  ``spare_c21_tielo_3`` (``_067358_``, 92 um). The inverters' outputs then
-  sit at a constant, so they draw no switching power. The tie nets are
-  ``dont_touch``, so the script lifts that for the one connection and sets
-  it again, and the nine inverters become ``dont_touch`` too.
-
-No spare gate is taken, so no tie branch is cut. The spares used are the
-nine tie slots, and every spare gate and flop stays for the next fix. Cluster
-29 is left with no free tie slot. A later fix in the register file that needs
-a constant 1 then finds the nearest free ``sg13g2_tiehi`` slots in clusters
-21 and 39, 165 to 200 um away, beyond the 150 um rule, and the floorplan
-check lists the clusters whose ties are full.
-
-The change also alters what these flops capture in a scan test: ``D`` now
-takes the write data bit itself and the two gates read ``Q`` directly. A
-pattern set made for release 1.2 is wrong for these eight flops,
-``answer_read_data_q[8]`` and ``pass_adapt``, so test patterns must be
-generated from the 1.3 netlist. The shift itself is unchanged.
-
-Nets and layers
----------------
-
-Twenty-one nets change: the eight ``Q`` nets, the net of ``hold22296``'s
-output, the three tie nets, and the nine inverter outputs, which lose every
-load and are removed with their wires. The other twelve lose their wires and
-are routed again, incrementally, on ``Metal1`` to ``Metal5`` with ``Via1`` to
-``Via4``. Every other wire is held, except where the router must move a
-neighbouring wire to clear a spacing rule, which the sign-off figure
-``nets_rerouted`` counts. No cell is added, removed, resized or moved, and
-the fill stays, so the timing ECO stage of the earlier releases cannot run
-here. The script instead fails if, after its routing, any scene misses setup
-or has less hold slack than the flow's margin. An antenna repair would add a
-diode, so an antenna violation fails the script too.
-
-Its ``[frozen]`` table keeps ``base_layers``, the pins, their order, the
-outline, the placement and the clock tree against the 1.2 DEF, and names
-``TopVia1``, ``TopMetal1``, ``TopVia2`` and ``TopMetal2`` as layers that must
-keep their wires, since sign-off reads that list as the layers left alone. The
-change may then touch ``Metal1`` to ``Metal5`` and ``Via1`` to ``Via4``.
-
-The goals of ``signoff/hrc_adapt.toml`` were set from these counts before
-the first layout run: no cell added, removed, resized or moved, and at most
-50 nets routed again. Releases 1.1 and 1.2 routed 1.75 and 1.6 nets again
-for each net that they routed, and 12 times 1.75 is 21. Those were short
-nets (the 461 tie nets of release 1.2 averaged 34 um), while here the write
-data net grows to about 135 um and two tie branches run over 100 um through
-the dense register file, so the ceiling allows about four for each routed
-net.
-
-Timing of the changed paths
----------------------------
-
-The paths through the nine inverters in the 1.2 layout, extracted as the
-timing ECO does (capacitance 12% up at the slow corner and 12% down at the
-fast corner), and what we expect once the inverters are out:
-
-===============================================  ==========  ========  ===============
-Path, worst over the channels                    Scene       1.2       Expected in 1.3
-===============================================  ==========  ========  ===============
-``adapt_q`` to ``answer_read_data_q[8]``, setup  func slow   4.209 ns  about 4.2 ns
-``adapt_q`` to ``pass_adapt``, hold              func fast   0.232 ns  0.20 to 0.23 ns
-``adapt_q`` to ``pass_adapt``, hold              shift fast  0.232 ns  0.20 to 0.23 ns
-``held_write_data[8]`` to ``adapt_q``, setup     func slow   4.375 ns  about 4.4 ns
-``held_write_data[8]`` to ``adapt_q``, hold      shift fast  0.454 ns  about 0.43 ns
-``adapt_q`` to the next ``SCD``, hold            shift fast  0.170 ns  0.17 ns or more
-===============================================  ==========  ========  ===============
-
-Taking an inverter out gives up its delay, about 20 ps at the fast corner, so
-hold keeps at least 0.2 ns on every changed path. ``Q`` now drives a longer
-wire, which only slows the ``SCD`` path and adds to its hold. The write data
-path from ``pclk`` is bounded at one core period and has no hold check in
-``func``. No path needs a spare delay cell or buffer. Outside these paths
-setup and hold in both modes at both corners must stay within 5 ps of
-release 1.2's.
-
-Run 13 (``runs/r13_adapt_reset.rst``) gives the slacks measured after the
-change, from the script's extraction and from sign-off's parasitics (``make
-adapt-changed-paths``). On the latter the hold into ``pass_adapt`` reads
-0.183 ns at the fast corner, below the range above: the script's extraction
-gives this hold 34 to 35 ps more slack, in release 1.2 as in 1.3.
-
-Checks of release 1.3
----------------------
-
-The patch ``eco/adapt_reset.patch`` holds the RTL change, the model's reset
-settings with its new test and ``model/no_host.py``, the top bench's reset
-values and its new run ``+test=adapt_reset`` (with the existing runs writing
-adapt before their traffic), the register file's unit bench and the reset
-check's read of every ``CTRL``. Sign-off of ``signoff/hrc_adapt.toml`` runs
-the bench on the patched RTL and on the 1.3 netlist, and proves the 1.3
-netlist equal to a synthesis of the patched RTL, which is what shows the 16
-moved gate inputs and the moved ``D`` pins right.
-The four-state reset check reads every channel's adapt as 0 after reset, on
-the patched RTL and on the 1.3 netlist. The scan check shifts through the
-twelve unchanged chains. The floorplan check reads which spares the layout
-uses, and reports the clusters left incomplete and the worst distance from a
-register to a complete cluster. A layer-by-layer comparison of the 1.2 and
-1.3 GDS lists the masks that change and shows every base layer equal.
-
 Sign-off
 ========
 
 The block is signed off by the sign-off command with ``signoff/hrc.toml``, at
-both modes and the slow, typical and fast corners. Release 1.1 has its own
-configuration, ``signoff/hrc_sat.toml``, with the same locked limits, the
-patched sources, a ``[frozen]`` table against the 1.0 layout and goals on the
-ECO's figures, and release 1.2 has ``signoff/hrc_spare.toml``, with a
-``[frozen]`` table against the 1.1 layout. The project's own checks
+both modes and the slow, typical and fast corners. The project's own checks
 cover what it does not measure: utilization over the L, the outline's shape,
 macro sites and orientation, the macro halos, the free notch and corridor,
 pin edges and order, routing layers in the settings and the layout, the
-scan chains and, in release 1.2, the spare clusters' mix, places, ties and
-reach (``flow/check_floorplan.py``), the share of
+scan chains, the spare clusters' mix, places, ties and reach
+(``flow/check_floorplan.py``), the share of
 flip-flops behind stall clock gates, a scan shift through every chain, and a
 four-state simulation after reset. The block is one flat level, so flat
 timing across a hierarchy does not apply.
@@ -1139,20 +994,18 @@ Why
 A lower-cost head unit carries one listened station on two antennas and two
 background stations for data services: four channels, not eight. ``hrc4`` is
 the block for it, a second hard block built from the same design at
-``LANES = 2``. It carries the function of release 1.3, so that both head
-units run the same firmware against the same registers, and it is its own
+``LANES = 2``. It carries ``hrc``'s function, so that both head units run
+the same firmware against the same registers, and it is its own
 level: sign-off configuration ``signoff/hrc4.toml``, locked limits
 ``signoff/hrc4.limits.toml``, and top cell ``hrc4`` in the netlist, GDS, LEF
 and Liberty, so that both blocks can sit in one chip library. Ports, clocks,
 modes, port prefixes, pin edges, the twelve scan chains and every target are
-those of ``hrc``. Releases 1.0 to 1.3 of ``hrc`` are not touched by it.
+those of ``hrc``.
 
 Sources
 -------
 
-The sources are release 1.3's: release 1.0's RTL with
-``eco/sat_flags.patch`` and ``eco/adapt_reset.patch``, as make already builds
-them under ``build/adapt``. Make copies them to ``build/hrc4`` and applies
+The sources are ``hrc``'s. Make copies them to ``build/hrc4`` and applies
 ``hrc4/top.patch``, which turns ``hrc.sv`` into ``hrc4.sv``: the module is
 named ``hrc4`` and ``LANES`` defaults to 2. Nothing else in the RTL changes,
 so instance names inside the block are those of ``hrc`` and every script that
@@ -1161,7 +1014,7 @@ with 48 taps a lane, drops tags 4 to 7 with the unserved-tag flag, and
 ``STATUS`` bits 18:16 read 2. It has five macros: the coefficient and
 delay-line macros of lanes 0 and 1, and the sideband buffer.
 
-The bench is release 1.3's with ``hrc4/bench.patch``, which makes ``hrc4``
+The bench is ``hrc``'s with ``hrc4/bench.patch``, which makes ``hrc4``
 at two lanes its device under test and checks every output's tag. At two
 lanes the unserved-tag drop is the product's normal case, so its new test
 ``unserved`` drops every tag from 4 to 7 before, between and after the
