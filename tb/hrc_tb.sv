@@ -35,7 +35,7 @@ module hrc_tb;
 
   // Ports
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic in_valid = 1'b0;
   logic [2:0] in_chan = '0;
   logic [15:0] in_i = '0;
@@ -46,7 +46,7 @@ module hrc_tb;
   logic [15:0] out_i;
   logic [15:0] out_q;
   logic pclk = 1'b0;
-  logic presetn = 1'b0;
+  logic presetn = 1'b1;
   logic psel = 1'b0;
   logic penable = 1'b0;
   logic pwrite = 1'b0;
@@ -78,12 +78,23 @@ module hrc_tb;
     end
   end
 
+  localparam real PCLK_PERIOD_NS = 20.0;
+
   initial begin
     #3.7;
     forever begin
-      #10.0;
+      #(PCLK_PERIOD_NS / 2.0);
       pclk = ~pclk;
     end
+  end
+
+  // Power-up. Both resets fall at 0.1 ns instead of starting low, because a
+  // flop takes its asynchronous reset only from an edge, and with random start
+  // values the core would otherwise run until the first clk edge.
+  initial begin
+    #0.1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
   end
 
   // Run state
@@ -466,6 +477,119 @@ module hrc_tb;
   // apb_resets, which ends the access in flight without touching the bus.
   int apb_resets = 0;
 
+  // Wait states at the rated clocks, checked by what the bench knows of each
+  // access. One that rst_n may meet and that ends with pslverr has no bound
+  // and is only counted.
+  typedef enum int {
+    ORDINARY_ACCESS,
+    APB_RESET_ACCESS,
+    CORE_RELEASE_ACCESS,
+    CORE_RESET_ACCESS,
+    SKIPPED_ACCESS
+  } access_kind_t;
+
+  localparam real RATED_PERIOD_NS = 6.221;
+  localparam int ORDINARY_WAITS_MIN = 5;
+  localparam int ORDINARY_WAITS_MAX = 6;
+  localparam int APB_RESET_WAITS_MAX = 11;
+  localparam int CORE_RELEASE_WAITS_MAX = ORDINARY_WAITS_MAX + 3;
+  localparam int CORE_RESET_WAITS = 4;
+
+  realtime core_fall_time = 0.0;
+  realtime core_rise_time = 0.0;
+  bit apb_released = 1'b0;
+  int access_count[SKIPPED_ACCESS + 1];
+  int fewest_waits[SKIPPED_ACCESS + 1];
+  int most_waits[SKIPPED_ACCESS + 1];
+  int abandoned_accesses = 0;
+
+  always @(negedge rst_n)
+    core_fall_time = $realtime;
+
+  always @(posedge rst_n)
+    core_rise_time = $realtime;
+
+  always @(posedge presetn)
+    apb_released = 1'b1;
+
+  function automatic bit rated_clocks();
+    return period_ns > RATED_PERIOD_NS - 0.0005 && period_ns < RATED_PERIOD_NS + 0.0005;
+  endfunction
+
+  // The bus side sees rst_n up to three pclk edges late, so a fall within three
+  // periods before the setup edge may still meet the access. Such an access
+  // that ends without pslverr was answered before the fall or taken after the
+  // release, and is held to the release bound.
+  function automatic void check_wait_states(logic [11:0] address, int waits, realtime setup_time,
+                                            bit after_apb_reset, bit error);
+    access_kind_t kind;
+    bit core_fall_near;
+    bit broken;
+    string rule;
+
+    core_fall_near = core_fall_time > setup_time - 3.0 * PCLK_PERIOD_NS;
+    if (!rated_clocks() || (core_fall_near && error))
+      kind = SKIPPED_ACCESS;
+    else if (after_apb_reset)
+      kind = APB_RESET_ACCESS;
+    else if (core_fall_near)
+      kind = CORE_RELEASE_ACCESS;
+    else if (rst_n !== 1'b1)
+      kind = CORE_RESET_ACCESS;
+    else if (core_rise_time > setup_time - 6.0 * PCLK_PERIOD_NS)
+      kind = CORE_RELEASE_ACCESS;
+    else
+      kind = ORDINARY_ACCESS;
+
+    if (access_count[kind] == 0 || waits < fewest_waits[kind])
+      fewest_waits[kind] = waits;
+    if (access_count[kind] == 0 || waits > most_waits[kind])
+      most_waits[kind] = waits;
+    access_count[kind]++;
+
+    case (kind)
+      ORDINARY_ACCESS: begin
+        broken = waits < ORDINARY_WAITS_MIN || waits > ORDINARY_WAITS_MAX;
+        rule = $sformatf("an ordinary access takes %0d to %0d", ORDINARY_WAITS_MIN, ORDINARY_WAITS_MAX);
+      end
+      APB_RESET_ACCESS: begin
+        broken = waits > APB_RESET_WAITS_MAX;
+        rule = $sformatf("the first access after presetn takes at most %0d", APB_RESET_WAITS_MAX);
+      end
+      CORE_RELEASE_ACCESS: begin
+        broken = waits > CORE_RELEASE_WAITS_MAX;
+        rule = $sformatf("an access that meets the rst_n release takes at most %0d", CORE_RELEASE_WAITS_MAX);
+      end
+      CORE_RESET_ACCESS: begin
+        broken = waits != CORE_RESET_WAITS;
+        rule = $sformatf("an access in the core reset is refused after %0d", CORE_RESET_WAITS);
+      end
+      default: begin
+        broken = 1'b0;
+        rule = "";
+      end
+    endcase
+    if (broken)
+      fail($sformatf("access to %h took %0d wait states, %s", address, waits, rule));
+  endfunction
+
+  function automatic string wait_range(access_kind_t kind);
+    if (access_count[kind] == 0)
+      return "0";
+    return $sformatf("%0d (%0d to %0d wait states)", access_count[kind], fewest_waits[kind], most_waits[kind]);
+  endfunction
+
+  function automatic void report_wait_states();
+    $display("APB accesses: ordinary %s, first after presetn %s, meeting the rst_n release %s, in the core reset %s",
+             wait_range(ORDINARY_ACCESS), wait_range(APB_RESET_ACCESS), wait_range(CORE_RELEASE_ACCESS),
+             wait_range(CORE_RESET_ACCESS));
+    $display("APB accesses with wait states unchecked: %0d skipped%s, %0d abandoned at presetn",
+             access_count[SKIPPED_ACCESS], rated_clocks() ? " (rst_n may meet them)" : " (clocks not rated)",
+             abandoned_accesses);
+    if (rated_clocks() && access_count[ORDINARY_ACCESS] == 0)
+      fail("no ordinary APB access had its wait states checked");
+  endfunction
+
   // The bus cycles of one access. A class method is compiled once, where a
   // task would be copied into every caller.
   class apb_port;
@@ -474,6 +598,8 @@ module hrc_tb;
                           output bit completed, output longint start);
       int waited;
       int resets;
+      bit after_apb_reset;
+      realtime setup_time;
       resets = apb_resets;
       read_data = '0;
       error = 1'b0;
@@ -490,15 +616,22 @@ module hrc_tb;
       start = cycle;
       last_access_start = start;
       @(posedge pclk);
+      setup_time = $realtime;
       #1;
-      if (presetn !== 1'b1 || apb_resets != resets)
+      if (presetn !== 1'b1 || apb_resets != resets) begin
+        abandoned_accesses++;
         return;
+      end
+      after_apb_reset = apb_released;
+      apb_released = 1'b0;
       penable = 1'b1;
       waited = 0;
       forever begin
         @(posedge pclk);
-        if (presetn !== 1'b1 || apb_resets != resets)
+        if (presetn !== 1'b1 || apb_resets != resets) begin
+          abandoned_accesses++;
           return;
+        end
         if (pready === 1'b1) begin
           completed = 1'b1;
           read_data = prdata;
@@ -506,6 +639,7 @@ module hrc_tb;
           if ($isunknown(pslverr) || (!write && $isunknown(prdata)))
             fail($sformatf("unknown pslverr or prdata from address %h", address));
           last_access_end = cycle;
+          check_wait_states(address, waited, setup_time, after_apb_reset, error);
           break;
         end
         if ($isunknown(pready))
@@ -614,7 +748,7 @@ module hrc_tb;
       check_read(12'(4 * c), ctrl_shadow(c), CTRL_FIELDS);
   endtask
 
-  // Both resets are low from time 0, released briefly and asserted again, so
+  // Both resets are low from power-up, released briefly and asserted again, so
   // that the synchronized resets inside see a falling edge. In a simulation
   // that starts at zero, a flop on a gated clock takes its asynchronous reset
   // only from that edge.
@@ -2320,6 +2454,7 @@ module hrc_tb;
     end
 
     test_name = test_list;
+    report_wait_states();
     if (errors == 0 && budget_broken == 1'b0)
       $display("BENCH PASS");
     else
