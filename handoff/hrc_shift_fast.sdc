@@ -27,36 +27,36 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Port delays
-# clk reaches u_front_end.u_lowpass.g_channel[7].history[7][3]$_DFF_PP0_/CLK, the register
-# nearest its mean arrival, at 0.6604 ns early and 0.7299 ns late.
+# clk reaches u_front_end.u_lowpass.g_channel[4].history[2][4]$_DFF_PP0_/CLK, the register
+# nearest its mean arrival, at 0.6846 ns early and 0.7567 ns late.
 # Input delays add the late arrival to the -max budget and the early one to the -min
 # budget, and output delays take them off.
 
 # Scan ports, a fifth of the period outside
-set_input_delay -clock clk -max 8.7299 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -min 0.6604 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -max 7.2701 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -0.6604 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max 8.7567 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -min 0.6846 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -max 7.2433 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -0.6846 [get_ports {scan_out[*]}]
 
 # Functional ports, held by the tester at the functional budgets
-set_input_delay -clock clk -max 3.8299 [get_ports {in_valid in_chan[*] in_i[*] in_q[*]}]
-set_input_delay -clock clk -min 0.6604 [get_ports {in_valid in_chan[*] in_i[*] in_q[*]}]
-set_input_delay -clock clk -max 3.2299 [get_ports out_ready]
-set_input_delay -clock clk -min 0.6604 [get_ports out_ready]
-set_output_delay -clock clk -max 1.7701 [get_ports {out_valid out_chan[*] out_i[*] out_q[*]}]
-set_output_delay -clock clk -min -0.6604 [get_ports {out_valid out_chan[*] out_i[*] out_q[*]}]
+set_input_delay -clock clk -max 3.8567 [get_ports {in_valid in_chan[*] in_i[*] in_q[*]}]
+set_input_delay -clock clk -min 0.6846 [get_ports {in_valid in_chan[*] in_i[*] in_q[*]}]
+set_input_delay -clock clk -max 3.2567 [get_ports out_ready]
+set_input_delay -clock clk -min 0.6846 [get_ports out_ready]
+set_output_delay -clock clk -max 1.7433 [get_ports {out_valid out_chan[*] out_i[*] out_q[*]}]
+set_output_delay -clock clk -min -0.6846 [get_ports {out_valid out_chan[*] out_i[*] out_q[*]}]
 
 # Resets
 # scan_mode bypasses the reset synchronizers, so the tester drives rst_n and presetn as
 # ordinary inputs on the shift clock.
-set_input_delay -clock clk -max 8.7299 [get_ports {rst_n presetn}]
-set_input_delay -clock clk -min 0.6604 [get_ports {rst_n presetn}]
+set_input_delay -clock clk -max 8.7567 [get_ports {rst_n presetn}]
+set_input_delay -clock clk -min 0.6846 [get_ports {rst_n presetn}]
 
 # APB
-# pclk reaches u_apb_bridge.u_pclk_half.held_address[11]$_DFFE_PP_/CLK, the register
-# nearest its mean arrival, at 0.7294 ns early and 0.8062 ns late.
-set_input_delay -clock pclk -max 9.8062 [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
-set_input_delay -clock pclk -min 0.7294 [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
-set_output_delay -clock pclk -max 8.1938 [get_ports {prdata[*] pready pslverr}]
-set_output_delay -clock pclk -min -0.7294 [get_ports {prdata[*] pready pslverr}]
+# pclk reaches u_apb_bridge.u_pclk_half.core_wait_q[0]$_DFF_PP0_/CLK, the register nearest
+# its mean arrival, at 0.7218 ns early and 0.7978 ns late.
+set_input_delay -clock pclk -max 9.7978 [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
+set_input_delay -clock pclk -min 0.7218 [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
+set_output_delay -clock pclk -max 8.2022 [get_ports {prdata[*] pready pslverr}]
+set_output_delay -clock pclk -min -0.7218 [get_ports {prdata[*] pready pslverr}]
 

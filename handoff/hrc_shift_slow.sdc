@@ -27,36 +27,36 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Port delays
-# clk reaches g_lane[2].u_lane.u_filter_multiply.result_q[6]$_DFF_P_/CLK, the register
-# nearest its mean arrival, at 1.5807 ns early and 1.7470 ns late.
+# clk reaches u_front_end.u_lowpass.previous_phase[4][9]$_DFF_PP0_/CLK, the register
+# nearest its mean arrival, at 1.6536 ns early and 1.8277 ns late.
 # Input delays add the late arrival to the -max budget and the early one to the -min
 # budget, and output delays take them off.
 
 # Scan ports, a fifth of the period outside
-set_input_delay -clock clk -max 9.7470 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -min 1.5807 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -max 6.2530 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -1.5807 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max 9.8277 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -min 1.6536 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -max 6.1723 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -1.6536 [get_ports {scan_out[*]}]
 
 # Functional ports, held by the tester at the functional budgets
-set_input_delay -clock clk -max 4.8470 [get_ports {in_valid in_chan[*] in_i[*] in_q[*]}]
-set_input_delay -clock clk -min 1.5807 [get_ports {in_valid in_chan[*] in_i[*] in_q[*]}]
-set_input_delay -clock clk -max 4.2470 [get_ports out_ready]
-set_input_delay -clock clk -min 1.5807 [get_ports out_ready]
-set_output_delay -clock clk -max 0.7530 [get_ports {out_valid out_chan[*] out_i[*] out_q[*]}]
-set_output_delay -clock clk -min -1.5807 [get_ports {out_valid out_chan[*] out_i[*] out_q[*]}]
+set_input_delay -clock clk -max 4.9277 [get_ports {in_valid in_chan[*] in_i[*] in_q[*]}]
+set_input_delay -clock clk -min 1.6536 [get_ports {in_valid in_chan[*] in_i[*] in_q[*]}]
+set_input_delay -clock clk -max 4.3277 [get_ports out_ready]
+set_input_delay -clock clk -min 1.6536 [get_ports out_ready]
+set_output_delay -clock clk -max 0.6723 [get_ports {out_valid out_chan[*] out_i[*] out_q[*]}]
+set_output_delay -clock clk -min -1.6536 [get_ports {out_valid out_chan[*] out_i[*] out_q[*]}]
 
 # Resets
 # scan_mode bypasses the reset synchronizers, so the tester drives rst_n and presetn as
 # ordinary inputs on the shift clock.
-set_input_delay -clock clk -max 9.7470 [get_ports {rst_n presetn}]
-set_input_delay -clock clk -min 1.5807 [get_ports {rst_n presetn}]
+set_input_delay -clock clk -max 9.8277 [get_ports {rst_n presetn}]
+set_input_delay -clock clk -min 1.6536 [get_ports {rst_n presetn}]
 
 # APB
-# pclk reaches u_apb_bridge.u_pclk_half.prdata_q[15]$_DFF_PP0_/CLK, the register nearest
-# its mean arrival, at 1.6935 ns early and 1.8718 ns late.
-set_input_delay -clock pclk -max 10.8718 [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
-set_input_delay -clock pclk -min 1.6935 [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
-set_output_delay -clock pclk -max 7.1282 [get_ports {prdata[*] pready pslverr}]
-set_output_delay -clock pclk -min -1.6935 [get_ports {prdata[*] pready pslverr}]
+# pclk reaches u_apb_bridge.u_pclk_half.prdata_q[7]$_DFF_PP0_/CLK, the register nearest
+# its mean arrival, at 1.7186 ns early and 1.8995 ns late.
+set_input_delay -clock pclk -max 10.8995 [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
+set_input_delay -clock pclk -min 1.7186 [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
+set_output_delay -clock pclk -max 7.1005 [get_ports {prdata[*] pready pslverr}]
+set_output_delay -clock pclk -min -1.7186 [get_ports {prdata[*] pready pslverr}]
 
