@@ -1,18 +1,18 @@
 name,figure,value
 hrc,bench_frame_cycles,192
-hrc,cell_area_um2,1.22523e+06
+hrc,cell_area_um2,1.26323e+06
 hrc,core_area_um2,3.7355e+06
 hrc,die_area_um2,4.09545e+06
-hrc,excepted_endpoints,276
+hrc,excepted_endpoints,292
 hrc,exceptions,12
-hrc,hold_slack_ns,0.10428
+hrc,hold_slack_ns,0.114389
 hrc,max_delays_ns,26.221
 hrc,period_ns,6.221
-hrc,power_mw,111.925
-hrc,setup_slack_ns,0.084455
-hrc,synth_cells,63794
-hrc,timed_endpoints,44275
-hrc,wire_length_um,3.3679e+06
+hrc,power_mw,115.485
+hrc,setup_slack_ns,0.114116
+hrc,synth_cells,64039
+hrc,timed_endpoints,44379
+hrc,wire_length_um,3.48989e+06
 hrc-adapt,bench_frame_cycles,192
 hrc-adapt,cell_area_um2,1.25218e+06
 hrc-adapt,core_area_um2,3.7355e+06
