@@ -28,6 +28,7 @@ Run   Record                  Commit   Stage reached  WNS     TNS    Hold    Ove
 12    r12_extra_decks_eco     c3b61c7  extra DRC      n/a     n/a    n/a     n/a       92    1.252
 13    r13_adapt_reset         74ebe1b  sign-off       +0.083  0.000  +0.105  n/a       0     1.252
 14    r14_extra_decks_adapt   bc6dd55  extra DRC      n/a     n/a    n/a     n/a       92    1.252
+20    r17_bridge_reset        7afbfe3  sign-off fail  +0.114  0.000  +0.114  45        0     1.263
 ====  ======================  =======  =============  ======  =====  ======  ========  ====  =====
 
 Run 2 placed at -0.096 ns (TNS -0.099) before the clock tree; its figures are
@@ -58,6 +59,10 @@ with 1.2's area.
 Run 13 is release 1.3, the adapt reset built in the metal and via layers of
 run 10's routed database, with no cell added, removed, resized or moved and
 only the 12 changed nets routed incrementally.
+Run 20 is release 1.4, a new layout of the whole design from the RTL with the
+APB bridge's reset handling fixed and the spare clusters placed by the flow.
+Its overflow is that of global route, which detailed routing resolved with
+no violation.
 
 hrc4
 ====
@@ -74,6 +79,7 @@ Run   Record                  Commit   Stage reached  WNS     TNS    Hold    Ove
 17    r15_hrc4_first_pass     997b97d  sign-off fail  +0.194  0.000  +0.080  0         0     0.699
 18    r16_hrc4_margin         ca690c4  sign-off open  +0.226  0.000  +0.078  0         0     0.699
 19    r16_hrc4_margin         ca690c4  extra DRC      n/a     n/a    n/a     n/a       63    0.699
+21    r17_bridge_reset        f053be3  sign-off open  +0.319  0.000  +0.080  12        0     0.703
 ====  ======================  =======  =============  ======  =====  ======  ========  ====  =====
 
 Runs 16 to 18 give the whole sign-off's figures. Runs 16 and 17 failed on
@@ -84,3 +90,5 @@ mutants row of ``signoff/pending``.
 Run 19 built no layout: it ran the kit deck's extra and density rules on run
 18's layout (``make hrc4-decks-extra``). The extra rules, latch-up included,
 gave no marker, and its DRC figure counts the density markers.
+Run 21 is ``hrc4`` rebuilt from the sources of release 1.4, with the fixed
+bridge and the bench's wait-state checks.

@@ -56,16 +56,16 @@ hrc-spare,synth_cells,64087
 hrc-spare,timed_endpoints,44359
 hrc-spare,wire_length_um,3.44305e+06
 hrc4,bench_frame_cycles,192
-hrc4,cell_area_um2,699244
+hrc4,cell_area_um2,702891
 hrc4,core_area_um2,2.31025e+06
 hrc4,die_area_um2,2.32845e+06
 hrc4,excepted_endpoints,228
 hrc4,exceptions,12
-hrc4,hold_slack_ns,0.078404
+hrc4,hold_slack_ns,0.079757
 hrc4,max_delays_ns,26.221
 hrc4,period_ns,6.221
-hrc4,power_mw,57.0979
-hrc4,setup_slack_ns,0.225531
-hrc4,synth_cells,35465
-hrc4,timed_endpoints,25345
-hrc4,wire_length_um,1.73675e+06
+hrc4,power_mw,58.2773
+hrc4,setup_slack_ns,0.318795
+hrc4,synth_cells,35761
+hrc4,timed_endpoints,25365
+hrc4,wire_length_um,1.75006e+06
