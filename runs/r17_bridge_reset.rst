@@ -1,6 +1,6 @@
-=====================================================================
+=======================================================================
 Runs 20 and 21: release 1.4 and hrc4 with the APB bridge's resets fixed
-=====================================================================
+=======================================================================
 
 Two faults sat in the APB half of the register bridge of every release and
 of ``hrc4``. The core reset's view on ``pclk`` (``u_core_ready_sync``, cleared
@@ -150,7 +150,7 @@ Power (mW)               112.1             115.5             58.3
 Static drop              0.107%            0.129%            0.111%
 Port skew, clk (ns)      0.112             0.335             0.065
 Spare clusters           78                76                43
-Mutants, all             26 of 30          25 of 30        25 of 30
+Mutants, all             26 of 30          25 of 30          25 of 30
 frame_cycles             192               192               192
 =======================  ================  ================  ================
 
@@ -171,5 +171,10 @@ flops, 93.98% with the spares; the feed points equal to
 whose LEF equals release 1.3's in outline, pins and obstructions. On run 21's
 layout: 42 passed, 12 chains, gating 94.00%, feed points equal.
 
-Not run: the kit deck's extra and density rules on either new layout, and
-``make hrc4-slack-gap``.
+CI
+==
+
+``.ci/run`` passed on a clean clone of commit f053be3 with an empty HOME in
+34 min 14 s, and rebuilt both DEFs byte for byte (SHA-256 ``bd6af00f...``
+for ``hrc``, ``ab4cba42...`` for ``hrc4``). Not run: the kit deck's extra
+and density rules on either new layout, and ``make hrc4-slack-gap``.

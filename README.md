@@ -140,7 +140,9 @@ unit and bench runs (the bench at two, three and four lanes, and in four
 states), the bridge's four-state run with its case on the old bridge,
 sign-off's function checks and early run, the flow at full size through
 detailed routing, the equivalence proof, the own checks with their failing
-cases, and the `hrc4` layout with its checks, CI_TIME. The build takes about
+cases, and the `hrc4` layout with its checks, in 34 minutes on a clean clone
+of commit f053be3 with an empty HOME, which rebuilt the DEFs of runs 20 and
+21 byte for byte (SHA-256 `bd6af00f...` and `ab4cba42...`). The build takes about
 8 GB, and `.ci/run` stops at the start when `build/` has less than 20 GB
 free. `make signoff` rebuilds `hrc` and `hrc4` from a clean checkout, signs
 them off, checks the views of `hrc` and then times `hrc4` against its
