@@ -94,7 +94,7 @@ extraction:
     1834 cells added, 81 resized, 0 removed
 
 After it: slow setup 0.042 ns, hold 0.115 ns at the fast corner in both
-modes. The routed netlist is equal to the RTL (eqcheck in ``final-equivalence``).
+modes. The routed netlist is proved equal to the RTL (``make final-equivalence``).
 An earlier layout of run 20's sources, before the take and raise edges were
 split, had given 0.187 ns of setup from the same flow.
 
