@@ -41,8 +41,9 @@ handling of release 1.4, with the requirements, the plan's Resets, Registers
 and Memory clearing sections and the interface's Access, Resets and requests
 that meet as the only input. It worked eight cases of resets that meet
 accesses through the plan edge by edge, recomputed every lag and wait it
-gives, and found the rows below. The plan in
-``doc/plan.rst`` carries the fixes below, and later changes to the
+gives, and found rows B1 to B8. Row B9 was found afterwards by reading the
+interface's Access against the plan's Bridge and resets, not by a review. The
+plan in ``doc/plan.rst`` carries the fixes below, and later changes to the
 architecture get the same treatment.
 
 Bench runs are named by their plusarg (``+test=stall``). ``make bench-lanes``
@@ -639,8 +640,8 @@ recorded in ``runs/``. The status column says what has run so far.
      - The wait states of the interface left out the ``rst_n`` release and
        the handshake after ``presetn``.
      - minor
-     - The interface gives five wait states, six with a late synchronizer,
-       up to three more at the release and at most eleven after ``presetn``.
+     - The interface gives the bounds at the release and after ``presetn``
+       (Access).
      - Simulation of the bridge with the register file at the rated clocks,
        outside the committed tests: five measured, up to nine after a cut
        handshake. Eleven is the bound with every synchronizer late, by
@@ -653,3 +654,17 @@ recorded in ``runs/``. The status column says what has run so far.
      - The table points to the text, which gives each field after reset.
      - None needed.
      - Fixed in the plan.
+   * - B9
+     - The interface gave five wait states at least for every access. The
+       plan refuses an access that finds the core in reset on the fourth
+       edge of its access phase (four wait states), and aborts an access
+       that ``rst_n`` cuts short on the first edge on which the view shows
+       the reset (two wait states when ``rst_n`` falls just before the
+       access's setup edge).
+     - minor
+     - The interface's Access gives the shorter end, two wait states at
+       least, and the plan points there for the figures.
+     - None needed. The top bench checks four wait states for an access in
+       the core reset and leaves the wait states of an access that ``rst_n``
+       cuts short unchecked.
+     - Fixed in the documents.

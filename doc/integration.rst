@@ -194,11 +194,11 @@ Release  Change for the chip
 1.4      A new layout, so every mask changes. The outline, the pins, their
          order and the supply stripes are those of release 1.3, and the
          abstract equals the 1.3 one in outline, pins and obstructions; the
-         antenna figures of 159 pins differ. An access now takes five wait
-         states, not four, and the bridge handles a reset that meets an
-         access as ``doc/interface.rst`` (Resets) gives, where earlier
-         releases could complete it without ``pslverr`` or carry it out
-         twice. The spare cells are placed anew (below).
+         antenna figures of 159 pins differ. An access now takes one wait
+         state more (``doc/interface.rst``, Access), and the bridge handles
+         a reset that meets an access as the interface's Resets gives,
+         where earlier releases could complete it without ``pslverr`` or
+         carry it out twice. The spare cells are placed anew (below).
 =======  ==================================================================
 
 After ``rst_n`` the firmware does, for each served channel:

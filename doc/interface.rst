@@ -368,8 +368,9 @@ The APB port follows APB3 with wait states. An access crosses into the
 At the rated clocks ``pready`` rises after five wait states, or six where a
 synchronizer resolves late. The first access after ``presetn`` takes at most
 eleven, and an access that meets the ``rst_n`` release up to three more than
-usual. ``pslverr`` is valid with ``pready``. On a read without error
-``prdata`` carries the register, and otherwise it is 0.
+usual. An access that ``rst_n`` refuses or cuts short can end sooner, after
+two wait states at least. ``pslverr`` is valid with ``pready``. On a read
+without error ``prdata`` carries the register, and otherwise it is 0.
 
 Addresses are byte addresses, one 32-bit word each. In the table ``c`` is the
 channel, 0 to ``2*LANES - 1``.

@@ -379,8 +379,8 @@ access phase if the view is still low then, with no effect, and served
 otherwise. An access whose setup phase begins on ``R+1`` or later is served,
 one whose setup phase begins on ``R`` is served unless a synchronizer resolves
 late, and one whose setup phase begins before ``R`` is refused. The wait
-states of an access that meets a release are therefore up to three more than
-usual.
+states that follow from these edges are given in ``doc/interface.rst``
+(Access).
 
 The bus side takes and raises an access only while it is out of its own
 reset, so an access whose access phase begins while the ``presetn``
